@@ -1,0 +1,788 @@
+Bequia-SALU specification
+=========================
+
+Bequia-SALU is the atomic stateful register unit of one match-action stage.
+Each cycle it can take one request from the stage's match logic, lock the
+request's index, read up to four register arrays at that index, evaluate a
+condition and two candidate updates in each selected array, and combine the
+conditions into one predicate. Then all selected arrays are written, or none
+is, and one result leaves for the next stage. The unit runs at 1.35 GHz in
+ASAP7. It is built as a top level, ``salu``, that holds four copies
+(``u_bank0`` to ``u_bank3``) of one hardened partition, ``salu_bank``, placed
+with no parameter override. Ports, widths and registers are listed in
+Bequia-SALU interface.
+
+Operation
+---------
+
+A request carries a 9-bit index, a 6-bit program number, four 64-bit
+operands and a 32-bit tag. It waits in the request buffer until the scheduler
+grants it. At the grant its index enters the lock table and its program
+number addresses the program table. The program word names up to four arrays
+and the operations to apply in each. The top sends the index, the operands
+and each selected array's decoded operation to the banks that hold those
+arrays. Each selected array reads the entry at the index, evaluates the
+condition, computes the new value for both outcomes and returns its condition
+bit and a result value. The top looks the four condition bits up in the
+program's truth table and broadcasts commit or abort to the banks. On commit
+the selected arrays write their new values. The lock is released in the cycle
+the write would land, on commit and abort alike. The result carries one value
+for each program slot, the tag and the commit flag.
+
+The unit always has four banks and therefore 4 x ``ARRAYS_PER_BANK`` arrays,
+16 at the planned value of 4. The parameter may be set from 2 to 5 once
+synthesis gives the area. Array *a* is local array *a* mod
+``ARRAYS_PER_BANK`` of bank *a* / ``ARRAYS_PER_BANK`` (integer division).
+Bank 0 is north-west, 1 north-east, 2 south-west and 3 south-east. An array
+holds 512 entries of 64 bits in four two-port 128 x 64 register-file macros.
+Index bits 8:7 select the macro and bits 6:0 address it, and the write mask
+is tied to all ones.
+
+With distinct indices and no control traffic the unit grants one transaction
+every cycle.
+
+Pipeline
+--------
+
+Edges are counted from E0, the ``clk`` edge at which a transaction is granted.
+The offsets are constants of ``salu_pkg``, used by both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 10 52
+
+   * - Edge
+     - Constant
+     - Level
+     - Register loaded
+   * - E0
+     -
+     - top
+     - grant and lock insert, program-table address sampled by the macro
+   * - E1
+     - ``STAGE_PROGRAM`` = 1
+     - top
+     - program word, operands, index and tag, credit pulse
+   * - E2
+     - ``STAGE_DECODE`` = 2
+     - top
+     - slot decode into each bank's issue registers
+   * - E3
+     - ``STAGE_BANK_ISSUE`` = 3
+     - bank
+     - issue input registers
+   * - E4
+     - ``STAGE_READ_ADDRESS`` = 4
+     - bank
+     - read address sampled by the register-file macros
+   * - E5
+     - ``STAGE_READ_DATA`` = 5
+     - bank
+     - read data after the select among the array's four macros
+   * - E6
+     - ``STAGE_BANK_RETURN`` = 6
+     - bank
+     - condition, both updates, chosen new value and the return output
+       registers
+   * - E7
+     - ``STAGE_RETURN_CAPTURE`` = 7
+     - top
+     - return capture at each bank's pin edge (predicate stage input)
+   * - E8
+     - ``STAGE_PREDICATE`` = 8
+     - top
+     - predicate, one commit register per bank, return select stage 1
+   * - E9
+     - ``STAGE_COMMIT`` = 9, ``STAGE_RESULT`` = 9
+     - bank, top
+     - bank commit input register, return select stage 2 and result
+       registers
+   * - E10
+     - ``STAGE_WRITE`` = 10, ``STAGE_RELEASE`` = 10
+     - bank, top
+     - write lands in every selected array, lock entry released
+
+``READ_LATENCY_BOUND`` (8) and ``WRITE_LATENCY_BOUND`` (16) are the
+specification's latency limits, and ``PENDING_DEPTH`` (4) is the length of
+each array's pending-write line.
+
+An array keeps the index and new value of each transaction issued to it in a
+pending-write line of four positions, E6 to E9. The commit that the bank
+captures at E9 applies to the transaction at the line's E9 position, so the
+commit meets its transaction by position and no identifier crosses the
+partition boundary. At E10 the bank writes local array *j* when that position
+holds a valid entry for *j* and the captured commit is 1. The line's valid
+bits shift every cycle whether or not the array is selected (see Clock gating
+and scan).
+
+Transactions
+------------
+
+A program has four slots, *k* = 0 to 3. An enabled slot names an array, a
+condition operation, an update for a true condition, an update for a false
+one, two operand selects, whether the result is the new or the stored value,
+and a 64-bit immediate. An operand select of 0 to 3 picks request operand 0
+to 3, and 4 to 7 picks the slot's immediate.
+
+For each enabled slot *k*, S is the stored entry of the slot's array at the
+request's index, A and B are the selected operands, c\ :sub:`k` is the
+condition and new\ :sub:`k` is the update chosen by c\ :sub:`k`. A disabled
+slot has c\ :sub:`k` = 0. All values are 64 bits wide.
+
+.. list-table:: Condition operations (``cond_op``)
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Code
+     - Name
+     - True when
+   * - 0
+     - ``TRUE``
+     - always
+   * - 1
+     - ``FALSE``
+     - never
+   * - 2
+     - ``EQ``
+     - S = A
+   * - 3
+     - ``NE``
+     - S /= A
+   * - 4
+     - ``LTU``
+     - S < A, unsigned
+   * - 5
+     - ``GEU``
+     - S >= A, unsigned
+   * - 6
+     - ``LTS``
+     - S < A, two's complement
+   * - 7
+     - ``GES``
+     - S >= A, two's complement
+   * - 8
+     - ``MASK_EQ``
+     - (S and B) = A
+   * - 9
+     - ``IN_RANGE``
+     - A <= S and S < B, unsigned
+   * - 10 to 15
+     -
+     - never
+
+.. list-table:: Update operations (``true_op``, ``false_op``)
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Code
+     - Name
+     - New value
+   * - 0
+     - ``KEEP``
+     - S
+   * - 1
+     - ``SET_A``
+     - A
+   * - 2
+     - ``SET_B``
+     - B
+   * - 3
+     - ``ADD``
+     - S + A modulo 2\ :sup:`64`
+   * - 4
+     - ``SUB``
+     - S - A modulo 2\ :sup:`64`
+   * - 5
+     - ``AND``
+     - S and A
+   * - 6
+     - ``OR``
+     - S or A
+   * - 7
+     - ``XOR``
+     - S xor A
+   * - 8
+     - ``MIN``
+     - the smaller of S and A, unsigned
+   * - 9
+     - ``MAX``
+     - the larger of S and A, unsigned
+   * - 10
+     - ``ADD_AB``
+     - A + B modulo 2\ :sup:`64`
+   * - 11
+     - ``CLEAR``
+     - 0
+   * - 12
+     - ``ADD_SAT``
+     - S + A, unsigned, saturated at 2\ :sup:`64` - 1
+   * - 13 to 15
+     -
+     - S
+
+The predicate is bit 8c\ :sub:`3` + 4c\ :sub:`2` + 2c\ :sub:`1` +
+c\ :sub:`0` of the 16-bit truth table in slot 0, which is used whether or not
+slot 0 is enabled. A program whose only enabled slot is slot 0 and that
+commits when the condition holds has the truth table 0xAAAA, and 0xFFFF
+commits always. If the predicate is 1 the transaction commits and each
+enabled slot's array is written with new\ :sub:`k` at the index. If it is 0
+the transaction aborts and nothing is written.
+
+.. list-table:: Result of one transaction
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Field
+     - Value
+   * - result slot *k*, enabled slot
+     - new\ :sub:`k` if ``result_new`` is 1, else S, on commit and abort alike
+   * - result slot *k*, disabled slot
+     - 0
+   * - tag
+     - the request's tag
+   * - commit flag
+     - the predicate
+
+Note that an aborted transaction with ``result_new`` set returns the value it
+would have written. Results leave for one cycle each, in grant order, with no
+back-pressure. Every accepted request gives exactly one result unless a core
+reset discards it. A program with no enabled slot writes nothing and returns
+zeros with the commit flag equal to truth-table bit 0.
+
+Program format
+--------------
+
+The program table holds 64 words of 512 bits in two 64 x 256 single-port
+macros. Slot *k* occupies word bits 128\ *k* + 127 to 128\ *k*. Macro 0 holds
+slots 0 and 1 (bits 255:0) and macro 1 holds slots 2 and 3. Both macros are
+read by each grant and written together by a program write. The field
+positions below are within a slot (``slot_t`` in ``salu_pkg``). Bits 24:6
+have the layout of ``array_op_t``, which is what a bank receives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Bits
+     - Field
+     - Content
+   * - 0
+     - ``enable``
+     - slot in use
+   * - 5:1
+     - ``array``
+     - array number, 0 to 4 x ``ARRAYS_PER_BANK`` - 1
+   * - 9:6
+     - ``cond_op``
+     - condition operation
+   * - 13:10
+     - ``true_op``
+     - update when the condition is true
+   * - 17:14
+     - ``false_op``
+     - update when the condition is false
+   * - 20:18
+     - ``select_a``
+     - operand A, 0 to 3 an operand, 4 to 7 the immediate
+   * - 23:21
+     - ``select_b``
+     - operand B, coded the same way
+   * - 24
+     - ``result_new``
+     - result is the new value (1) or the stored value (0)
+   * - 31:25
+     - reserved
+     - ignored
+   * - 47:32
+     - ``truth_table``
+     - predicate truth table, used in slot 0 only
+   * - 63:48
+     - reserved
+     - ignored
+   * - 127:64
+     - ``immediate``
+     - the slot's immediate
+
+A program is refused when it is written if an enabled slot names an array at
+or above 4 x ``ARRAYS_PER_BANK``, or if two enabled slots name the same
+array. The entry is then left unchanged. Reserved bits and the fields of
+disabled slots are never checked. The program table and the arrays are not
+initialized, so their contents are undefined after power-up. Every program
+entry that a request names must be written, and the arrays must be cleared
+or written, before traffic starts.
+
+Request buffer and credits
+--------------------------
+
+The request buffer has 16 entries, one per credit. An entry holds the
+request's 303 bits (9 + 6 + 256 + 32) and a registered blocked bit. A request
+enters the buffer at the ``clk`` edge that ends its ``req_valid`` cycle and
+can be granted from the next edge on. Its credit returns at its E1 as a
+one-cycle pulse on ``req_credit``. Each request spends one of the sender's
+credits. A request sent without a credit, or while the core is in reset, is
+dropped.
+
+A core reset empties the buffer, and the same reset clears the sender's
+count. The unit then returns all 16 credits on 16 consecutive cycles, the
+first one ``CREDIT_START_DELAY`` (64) cycles after the core logic leaves
+reset. The
+delay covers match logic that leaves reset later than the unit. The sender's
+credit count must be cleared while ``rst_n`` is low and must leave reset
+within 32 ``clk`` cycles of ``rst_n`` rising, which leaves a margin of 32
+cycles. Because one pulse carries one credit, no request is granted before
+the edge that drives the last of the 16 initial pulses, so a granted
+request's credit cannot fall in the same cycle as an initial one. The window
+in which the first pulse is seen at the port is given in Bequia-SALU
+interface, section Request link.
+
+Lock table and scheduler
+------------------------
+
+The lock table has 32 entries. A transaction holds its index from E0 to E10
+and releases it at the E10 edge. With one grant a cycle at most 11 entries
+are in use. A follower on the same index can be granted at E11 at the
+earliest and reads at E15, after the write at E10, so no bypass is needed.
+Array accesses from the control port take a lock entry in the same way.
+
+The blocked bit of a buffer entry follows these rules.
+
+* On arrival it is set if the index is in the lock table and is not released
+  at that edge, if an older waiting request has the index, or if a request or
+  a control access with the index is granted at that edge.
+* When an entry of the lock table is released, the blocked bit of the oldest
+  waiting request with that index is cleared. Younger requests with the index
+  stay blocked.
+* When a control access is granted, the blocked bit of every waiting request
+  with its index is set. The release of that access clears them by the rule
+  above.
+
+Each cycle the scheduler grants at most one transaction, the oldest
+unblocked request by arrival order, or a control transaction under the rule
+in Control port. The grant reads only registered blocked bits, so the lock
+check and insert take one cycle. Requests with one index are granted in
+arrival order. A request with another index may overtake a blocked older
+request, so results follow grant order, not arrival order.
+
+Control port
+------------
+
+The control port is an AXI4-Lite slave on ``axi_clk`` that serves one access
+at a time. Its registers, responses and handshakes are in Bequia-SALU
+interface, section Register map. Three registers hold commands that need the
+core (``PROG_WRITE``, ``ARRAY_CMD`` and ``CLEAR``). A command's write response
+is given when it has finished. A command is carried out with the register
+values it had when its write was accepted.
+
+Commands cross from ``axi_clk`` to ``clk`` as a toggle and answers cross back
+as a toggle, so each command acts once. While either domain is in reset, the
+receiving copy of each toggle follows the incoming toggle without
+acting. The answer copy on the ``axi_clk`` side also follows the incoming
+toggle whenever no answer is awaited. Commands therefore start only when both
+domains are out of reset, and a reset of one domain produces neither a false
+command nor a stale answer.
+
+Grant slots
+~~~~~~~~~~~
+
+A program write and an array access each need one grant slot. The control
+transaction is granted in a cycle in which no request is granted. Once it
+has waited ``CONTROL_WAIT_LIMIT`` (64) ``clk`` cycles from reaching the
+core, it takes the next slot in which its index is not locked, and no
+request is granted in that slot. A program write has no index. At full load
+each access therefore costs the sender one grant cycle.
+
+Program write
+~~~~~~~~~~~~~
+
+A write to ``PROG_WRITE`` checks the 512-bit staging word held in
+``PROG_STAGE`` and, if the program is accepted, writes it to entry
+``PROG_INDEX`` of both macros in one cycle. That cycle is the command's grant
+slot, so transactions granted before it read the old entry and those granted
+after it read the new one. A refused program is answered with SLVERR.
+
+Array access
+~~~~~~~~~~~~
+
+A write of 1 or 2 to ``ARRAY_CMD`` reads or writes the entry of
+``ARRAY_ADDR``. The access is a transaction with a fixed internal program.
+Slot 0 is enabled on the named array with condition ``TRUE``, update ``KEEP``
+for a read or ``SET_A`` from the immediate for a write, the immediate equal
+to ``ARRAY_WDATA``, ``result_new`` 0 and a truth table of all ones. The
+access takes the lock like a request and sets the blocked bits of waiting
+requests with its index. A read's value is captured into ``ARRAY_RDATA`` at
+its E9, and the response is given then. A write's response is given when the
+write lands at its E10. Array accesses send nothing on the result link and
+are not counted.
+
+Clear
+~~~~~
+
+A write to ``CLEAR`` sets every entry of every array to 0. From the cycle the
+command reaches the core, no grant is made. Once no transaction is in flight
+the core issues 512 clear slots on consecutive cycles, for indices 0 to 511,
+each with all arrays enabled, condition ``TRUE``, update ``CLEAR`` and
+commit. Grants resume only after the last clear write has landed at its E10,
+and the response is given then. Requests keep arriving meanwhile and wait in
+the buffer, and no credit returns until grants resume.
+
+Counters
+~~~~~~~~
+
+Four 32-bit counters count transactions of the request link only. Results
+sent, commits and aborts are counted at E9 as the result register is loaded,
+so the first equals the sum of the other two at each edge, modulo
+2\ :sup:`32`. Lock waits count requests whose blocked bit is set on
+arrival. The counters wrap, are cleared by a core reset only and are read
+directly, because the two clocks are synchronous.
+
+Colliding accesses
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - two requests with one index
+     - granted in arrival order, the follower reads the leader's committed
+       value
+   * - requests with different indices on one array
+     - independent, the lock keeps a read and a write of one entry apart
+   * - one array in two enabled slots of a program
+     - the program write is refused with SLVERR and the entry is unchanged
+   * - program write during traffic
+     - transactions granted before its slot use the old entry, those after it
+       the new one
+   * - array access and requests with its index
+     - order free, each atomic, no update lost
+   * - array access and a waiting unblocked request with its index
+     - the request is blocked at the access's grant and granted after its
+       release
+   * - clear during traffic
+     - each request wholly before or wholly after the clear, in grant order,
+       and the clear lands whole in every array
+   * - core reset during traffic
+     - see Resets, each transaction is whole
+   * - control reset during traffic
+     - traffic is unaffected
+
+The clear falls at one point of the grant order between the acceptance of the
+``CLEAR`` write and its response. Every result before that point reflects
+the arrays before the clear, and every result after it reflects cleared
+arrays.
+
+Resets
+------
+
+``rst_n`` resets the core (``clk``) and ``axi_rst_n`` the control port
+(``axi_clk``). Both are active low and asserted asynchronously at the ports.
+Each passes through a ``salu_reset_sync`` of two flops without asynchronous
+clear, so assertion and release both reach the logic on a clock edge. The
+synchronized core reset then reaches the four banks and the top's logic
+through ``RESET_PIPELINE_DEPTH`` (2) register stages of equal depth. The
+first stage is in the top and drives each bank's ``rst_n`` pin, and the
+second is in the bank, or in the top for its own logic. The top and all four
+banks therefore enter and leave reset at the same edge, and a commit lands
+in all selected arrays or in none. Counting the first ``clk`` edge that
+samples ``rst_n`` high as edge 1, the reset input of the core logic rises at
+edge 4 and its registers leave their reset state at edge 5. All logic uses
+synchronous reset. ``rst_n`` must be held low for at least 8 ``clk`` cycles
+and ``axi_rst_n`` for at least 8 ``axi_clk`` cycles.
+
+.. list-table:: State across a reset of one domain
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - State
+     - Core reset
+     - Control reset
+   * - arrays and program table
+     - kept
+     - kept
+   * - request buffer, lock table, transactions in flight
+     - emptied, discarded without result
+     - unaffected
+   * - sender's credits
+     - cleared, 16 returned again
+     - unaffected
+   * - counters, ``ARRAY_RDATA``
+     - cleared
+     - kept
+   * - ``PROG_INDEX``, ``PROG_STAGE``, ``ARRAY_ADDR``, ``ARRAY_WDATA``
+     - kept
+     - cleared
+   * - command in flight
+     - ends with SLVERR
+     - finished by the core, no response
+
+.. list-table:: Ports while the logic behind them is in reset
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Port
+     - Behaviour
+   * - request link
+     - ``req_credit`` is 0 and requests are dropped
+   * - result link
+     - ``res_valid`` is 0
+   * - control port, core in reset
+     - commands end with SLVERR at once with no effect, other registers
+       answer OKAY, ``STATUS`` bit 2 reads 1
+   * - control port, control logic in reset
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+       ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0
+   * - bank ports
+     - ``iss_enable`` and ``cmt_commit`` are 0, ``rtn_value`` and
+       ``rtn_cond`` are ignored by the top
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A transaction whose E9 edge passes before the core logic enters reset
+completes. Its result is sent and, on commit, its write lands at E10 in all
+selected arrays. A transaction whose E9 edge falls in reset gives no result
+and writes nothing. The arrays therefore hold the commits whose results
+were sent. The sender and the unit restart the credits as described in
+Request buffer and credits.
+
+A command in flight at a core reset ends with SLVERR. A program write or an
+array write cut in this way has taken effect whole or not at all. A clear
+cut in this way has cleared indices 0 to *n* in every array, for some *n*
+(possibly none), and left the others unchanged. While ``STATUS`` bit 2 reads
+1 all commands are refused at once. A command written in the first control
+cycle after ``rst_n`` rises is therefore refused, and software reads
+``STATUS`` until bit 2 is 0 before its first command.
+
+Control reset alone
+~~~~~~~~~~~~~~~~~~~
+
+Traffic runs on, and the counters keep counting. A command that the core has
+taken is finished by the core with the values it was accepted with, and its
+answer is absorbed by the toggle rule in Control port. Once out of reset, the
+control port accepts no command until the core reports idle (``STATUS`` bit 0
+is 0). It holds ``s_axi_awready`` and ``s_axi_wready`` at 0 for a command
+write until then, so no stale answer is delivered. An AXI transfer in
+progress when ``axi_rst_n`` is asserted is lost, and the master must be reset
+with it.
+
+Clocks
+------
+
+``clk`` has a period of 740.7 ps (1.35 GHz). ``axi_clk`` has a period of
+1481.4 ps (675 MHz). It is divided by two outside the unit from the source of
+``clk`` and rises with every other rising edge of ``clk``. Both run at 10 ns
+in scan shift. The two clocks are timed as synchronous clocks. Paths between
+them are timed from the launching edge to the next capturing edge, so the
+command and answer toggles and the counter reads need no synchronizer. The
+reset synchronizers and the reset pipeline are described in Resets. The path
+from each reset port to the first flop of its synchronizer is not timed,
+because the port is asserted and released asynchronously.
+
+The core clock tree is rooted at the center of the top's band and runs a
+trunk down the north-south channel. Each bank's clock pin is at its
+north-west corner, and the top's registers at each bank's edge are balanced
+to the bank's internal insertion delay. Every macro input needs about 50 ps
+of hold, so the macro clock pins are taken off the tree before clock tree
+synthesis and hung on the register tree afterwards, early enough that few
+hold buffers are needed.
+
+Clock gating and scan
+---------------------
+
+Clock gates are ASAP7 integrated clock gates behind ``salu_clock_gate``, with
+the test enable on ``scan_en``. They gate the array data stages, the
+request buffer entries and the staging registers. Each data stage of a
+pending-write line, and of the top's return select, is gated on its own
+incoming valid. The line's valid bits shift every cycle and are never gated.
+A gate on "array selected" would hold an aborted transaction in the line
+until a later transaction's commit wrote it.
+
+Scan is full in both levels. ASAP7 scan flops, which have only an inverted
+output and no asynchronous reset, are swapped in after the floorplan, and the
+chains are stitched by location after global placement. A chain stays within
+one clock domain and holds at most 2,000 flops. Each bank has
+``SCAN_CHAINS_BANK`` (8) chains, which reach top-level scan ports directly,
+and the top has ``SCAN_CHAINS_TOP`` (8) chains of its own, the last of them
+for ``axi_clk``. The top's scan ports therefore number ``SCAN_CHAINS`` = 4 x 8
++ 8 = 40 in each direction. The reset synchronizer flops stay off the chains
+and are bypassed by ``test_mode``. In RTL each ``scan_out`` is tied to 0, and
+the chains exist only in the layout. Scan shift runs at 100 MHz with
+``scan_en`` and ``test_mode`` at 1.
+
+Floorplan
+---------
+
+The top outline is square. The four banks stand in two rows with 12 um
+channels between them, and the top's own logic is a band along the north
+edge, so no gap between partitions is wider than 12 um. Requests enter the
+band's west end, results leave its east end, and the control port, clocks,
+resets and test pins enter its north edge. Banks 0 and 1 face the band. The
+issue, return and commit registers of banks 2 and 3 stand in the channel
+between the rows at those banks' pin edges, and the top reaches them on M7
+over banks 0 and 1 and through the north-south channel.
+
+Each bank is drawn with its pin edge on its north side and its clock, commit
+and condition pins at its north-west corner. Banks 1 and 3 are placed R0 and
+banks 0 and 2 MY, so all pin edges face north and all such corners face
+the vertical center line.
+
+The sizes below are first-cut sizes. They are set again from the placed area
+at RTL freeze.
+
+A bank holds 16 register-file macros of 8.36 x 33.6 um, 16 x 280.9 = 4,494
+um\ :sup:`2`, and about 6,100 um\ :sup:`2` of cells. At 62% utilization these
+need (4,494 + 6,100) / 0.62 = 17,087 um\ :sup:`2`. The reserved area for the
+monitor adds 34 x 34 = 1,156 um\ :sup:`2`, for 18,243 um\ :sup:`2` in all. The
+bank is drawn 148 x 124 um, 18,352 um\ :sup:`2`, which gives a utilization of
+10,594 / (18,352 - 1,156) = 61.6%. Bank utilization is the area of cells,
+taps and macros over the core less the reserved area, measured after
+placement by the project's floorplan check.
+
+The band is 52 um tall. The two program-table macros (33.25 x 46.8 um) are
+turned to lie 33.25 um tall in the band's west part, with both read ports
+facing the slot decoder. The remaining 52 - 33.25 = 18.75 um holds their
+halos and a lane of free rows beside them that carries the request bus and
+its buffers. East of the macros the band holds the top's registers and
+buses.
+
+Across the die, two banks, one channel and a 4 um margin on each side give 2
+x 148 + 12 + 2 x 4 = 316 um. Up the die, a 4 um margin at the south edge, two
+banks, one channel and the band give 4 + 2 x 124 + 12 + 52 = 316 um, so the
+outline is 316 x 316 um.
+
+.. list-table:: Partition positions (um, lower-left origin)
+   :header-rows: 1
+   :widths: 20 20 15 45
+
+   * - Item
+     - Origin
+     - Placement
+     - Extent
+   * - bank 2
+     - (4, 4)
+     - MY
+     - x 4 to 152, y 4 to 128
+   * - bank 3
+     - (164, 4)
+     - R0
+     - x 164 to 312, y 4 to 128
+   * - bank 0
+     - (4, 140)
+     - MY
+     - x 4 to 152, y 140 to 264
+   * - bank 1
+     - (164, 140)
+     - R0
+     - x 164 to 312, y 140 to 264
+   * - band
+     - (0, 264)
+     -
+     - x 0 to 316, y 264 to 316
+
+The channels are x 152 to 164 and y 128 to 140. The pipe's thermal and
+process monitor needs a 30 x 30 um keep-out centered at 70% of the width and
+25% of the height, 0.7 x 316 = 221.2 um and 0.25 x 316 = 79 um. It spans x
+206.2 to 236.2 and y 64 to 94, inside bank 3, and it holds no cells and no M1
+to M7 routing. In bank 3's own frame it spans x 42.2 to 72.2 and y 60 to 90.
+Moving bank 3 clear of it in a square outline would grow the die by more than
+half. Instead each bank reserves the keep-out with 2 um around it, x 40.2 to
+74.2 and y 58 to 92 in its own frame, as a placement and M1 to M6 routing
+blockage, and the top adds an M7 blockage over the keep-out. The three copies
+that cover no monitor cost 3 x 1,156 = 3,468 um\ :sup:`2`, 3.5% of the
+99,856 um\ :sup:`2` die.
+
+In a bank, the macros stand in columns on the outer sides with their pin
+edges facing the logic, and the channels between macros are either wide
+enough for their pins' wires or absent. Banks route on M1 to M6. The top
+routes on M1 to M7, and its signals cross the banks only on M7. M8 and M9
+carry power.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Budget
+     - Figure
+   * - corners
+     - setup at SS, 0.63 V, 100 C, hold at SS and FF
+   * - uncertainty
+     - setup 22 ps, hold 8 ps
+   * - derating
+     - 5% OCV, 10% more on the typical-only macro models
+   * - request link, ``req_*`` inputs and ``req_credit``
+     - 300 ps outside the unit, against ``clk``
+   * - result link, ``res_*`` outputs
+     - 330 ps outside the unit, against ``clk``
+   * - control port, ``s_axi_*``
+     - 740 ps input and output delay, against ``axi_clk``
+   * - scan ports
+     - 30% of the 10 ns shift period, 3 ns
+   * - bank inputs ``iss_*``, ``cmt_commit``
+     - 40% of the period outside the bank, 296.3 ps, in all four placements
+   * - bank outputs ``rtn_*``
+     - 35% of the period outside the bank, 259.2 ps, in all four placements
+   * - grant cycle
+     - blocked bit, oldest pick, program-number select and macro address
+       setup within 740.7 ps at SS
+   * - cells
+     - bank about 58,000 at ``ARRAYS_PER_BANK`` = 4, top about 30,000
+
+``req_credit`` takes the request link's 300 ps because the same abutting
+match logic receives it. Timing is closed flat across both levels with
+extracted parasitics. The macro Liberty views are typical only, so figures
+that rest on them are estimates.
+
+Latency and throughput
+----------------------
+
+Read data from each bank reaches the predicate stage at E7, 7 cycles after
+the grant, inside the bound of 8. A committed write lands at E10, 10 cycles
+after the grant, inside the bound of 16. Neither bound can grow, because the
+lock table's depth and the stage's packet budget rest on them. The spare
+read cycle is a reserve. Spending it moves the stage constants, the
+pending-write depth and the commit edge together, so the bank must be
+hardened again.
+
+At the ports the credit pulse marks the grant (E1), the result follows the
+predicate by one edge (E9), and a same-index follower shows the write. The
+testbench bounds both latencies for each bank this way. The gate-level run
+on the routed netlists measures them to the cycle by instance name, from the
+lock insert to the predicate-stage capture and to each bank's macro write
+enable.
+
+The unit sustains one transaction a cycle while indices differ and no
+control traffic runs. Each control access costs one grant slot. A clear holds
+grants for its 512 slots, the drain before them and the ten cycles until its
+last write lands.
+
+Power grid and IR drop
+----------------------
+
+A bank's grid is M1 and M2 rails with M5 and M6 straps, which also strap the
+macros' M4 power pins, and its supply pins are on M6. The top's grid is M8
+and M9 straps fed from the chip's bumps, joined through M7 to the banks' M6
+pins and to the top's own M5 and M6 straps. The static drop limit is 3% per
+rail, at 2.5 mW per 128 x 64 macro and 4 mW per 64 x 256 macro (estimates),
+which is 40 mW of macro power in a bank and 168 mW in the unit. Because the
+drops of the two levels add, the limit is shared as 0.75% in the bank and
+2.25% in the top. The pitch and feed points of the top's M8 and M9 straps are
+set from the chip's bumps.
+
+Threshold voltage
+-----------------
+
+LVT cells may be used without limit, and flops and clock buffers are LVT.
+SLVT cells are at most 35% of the cells in every level.
+
+Protocol model
+--------------
+
+The protocol of locks, grants, commits and releases is model-checked in
+``model/`` by two Murphi models, one of the messages and one of the pipeline
+cycle by cycle, at two indices, two arrays and three requests, which check
+index ownership, the data written against a serial order, the order of
+same-index grants and freedom from deadlock.
