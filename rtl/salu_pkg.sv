@@ -1,7 +1,7 @@
 package salu_pkg;
 
   // sizing
-  localparam int ARRAYS_PER_BANK = 4;
+  localparam int ARRAYS_PER_BANK = 5;
   localparam int BANKS = 4;
   localparam int ARRAYS = BANKS * ARRAYS_PER_BANK;
   localparam int ARRAY_FIELD_BITS = 5;
