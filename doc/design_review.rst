@@ -84,7 +84,8 @@ other checks by the run that measures them.
        accepted just after, received R1's data with OKAY.
      - serious
      - Core-side logic that the control reset does not clear owns the
-       access, and the port takes no command until the core is idle.
+       access and its own copy of the arguments, and the port takes no
+       command until the core is idle.
      - test=axi_reset, access in the first control cycle after the reset
    * - R10
      - A clear writing index *k* at C101 + *k* raced transaction T, granted
@@ -105,8 +106,8 @@ other checks by the run that measures them.
        program-number select and the macro address setup summed to 774 ps
        with margins, against a period of 740.7 ps.
      - serious
-     - A registered blocked bit per buffer entry, set on arrival and cleared
-       on release, leaves about 640 ps with margins.
+     - A registered blocked bit per buffer entry, set as the request enters
+       the buffer and cleared on release, leaves about 640 ps with margins.
      - placed timing of the grant path at SS
    * - R13
      - Banks 0 and 2 stood 52 um apart across the top's central spine,

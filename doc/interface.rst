@@ -6,7 +6,7 @@ east edge, and an AXI4-Lite control port, clocks, resets and test pins on its
 north edge. Each of its four ``salu_bank`` partitions is joined to the top by
 an issue bus, a commit broadcast and return buses. Widths are given as
 expressions of ``salu_pkg`` names, with their values at ``ARRAYS_PER_BANK`` =
-4. Edges E0 to E10 count from the grant of a transaction, as in Bequia-SALU
+5. Edges E0 to E10 count from the grant of a transaction, as in Bequia-SALU
 specification, section Pipeline. An output driven from a register loaded at
 En is seen by a receiver that samples it at En+1. Every port but the resets
 is sampled and driven on the rising edge of its clock.
@@ -30,8 +30,8 @@ Request link
      - in
      - 1
      - 1
-     - sampled at every ``clk`` edge, qualifies the fields below for one
-       cycle
+     - sampled at every ``clk`` edge into an input register at the west
+       edge, qualifies the fields below for one cycle
    * - ``req_index``
      - in
      - ``INDEX_BITS``
@@ -57,24 +57,31 @@ Request link
      - out
      - 1
      - 1
-     - one-cycle pulse per returned credit, driven at the E1 of the granted
-       request
+     - 1 for one cycle per returned credit, driven 1 at the E1 of every
+       granted request and while credits are owed
 
 The link has ``CREDITS`` (16) credits. The sender spends one credit on each
-request and regains one with each ``req_credit`` pulse. A request sampled at
-edge *t* enters the request buffer at *t* and can be granted at *t* + 1 at
-the earliest. In that case ``req_credit`` is driven at *t* + 2 and the result
-at *t* + 10, so a receiver that samples on rising edges sees the credit at
-*t* + 3 and ``res_valid`` at *t* + 11. The credit and the result of one
-request are always 8 cycles apart. A request sent without a credit, or while
-the core is in reset, is dropped.
+request and regains one in each cycle in which ``req_credit`` is 1. A
+request whose ``req_valid`` cycle ends at edge *t* is registered at *t*,
+enters the request buffer at *t* + 1 and can be granted at *t* + 2 at the
+earliest. In that case ``req_credit`` is driven at *t* + 3 (E1) and the
+result at *t* + 11 (E9), so a receiver that samples on rising edges sees the
+credit at *t* + 4 and ``res_valid`` at *t* + 12. ``req_credit`` is 1 in the
+cycle 8 cycles before every ``res_valid``. It is also 1 in every cycle in
+which credits are still owed, so the pulse at E1 is one request's own credit
+only when no credit is owed at its grant. A request sent while the core
+logic is in reset is dropped. A request sent without a credit is outside the
+protocol, and the unit drops it only when its buffer is full.
 
-After a core reset the sender's count is 0. The unit drives 16 pulses on
-consecutive cycles, the first seen 64 to 72 ``clk`` cycles after ``rst_n``
-rises. No request is granted before the last of these, and each credit after
-them belongs to a granted request. The bound on the sender's own reset and
-the minimum reset width are in Bequia-SALU specification, sections Request
-buffer and credits, and Resets.
+After a core reset the sender's count is 0. The unit drives ``req_credit`` to
+1 on at least 16 consecutive cycles. Counting the first ``clk`` edge that
+samples ``rst_n`` high as edge 1, the first of them is driven at edge 68 and
+sampled at edge 69. A sender must allow for the first pulse anywhere from 64
+to 72 cycles after ``rst_n`` rises. Requests can be granted while these pulses
+are driven, and each such grant lengthens the run by one cycle. The count of
+credits owed, the bound on the sender's own reset and the minimum reset width
+are in Bequia-SALU specification, sections Request buffer and credits, and
+Resets.
 
 Result link
 ~~~~~~~~~~~
@@ -218,11 +225,16 @@ The control port is an AXI4-Lite slave with 32-bit data, clocked by
 The port serves one access at a time. It takes a write when
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are both 1, and then drives
 ``s_axi_awready`` and ``s_axi_wready`` to 1 together for one cycle. It takes
-a read when ``s_axi_arvalid`` is 1 and no write can be taken in that cycle, so
-a write is served first when both wait. ``s_axi_bvalid`` and ``s_axi_rvalid``
-stay 1 until the matching ready is 1, and the next access is taken only after
-that handshake. An access that needs no command is answered in the next
-``axi_clk`` cycle. A command is answered when it has finished, as given in
+a read when ``s_axi_arvalid`` is 1 and ``s_axi_awvalid`` and
+``s_axi_wvalid`` are not both 1, so a write is served first when both wait.
+The address, and for a write the data and strobes, are registered at the
+edge at which the access is taken, and the access is decoded from those
+registers. The master must therefore hold them from valid to the handshake,
+as AXI requires. ``s_axi_bvalid`` and ``s_axi_rvalid`` stay 1 until the
+matching ready is 1, and the next access is taken only after that handshake.
+An access that needs no command is answered in the next ``axi_clk`` cycle
+after its handshake, and a read returns the register's value at the
+handshake edge. A command is answered when it has finished, as given in
 Register map.
 
 Clocks and resets
@@ -301,9 +313,9 @@ Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``.
 Bank ports
 ----------
 
-A bank has 882 signal pins at ``ARRAYS_PER_BANK`` = 4, all on its north edge.
-Every bank port is clocked by ``clk``. Local array *j* of bank *b* is array
-``ARRAYS_PER_BANK`` x *b* + *j*.
+A bank has 1,031 signal pins at ``ARRAYS_PER_BANK`` = 5, all on its north
+edge. Every bank port is clocked by ``clk``. Local array *j* of bank *b* is
+array ``ARRAYS_PER_BANK`` x *b* + *j*.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +366,7 @@ Every bank port is clocked by ``clk``. Local array *j* of bank *b* is array
    * - ``iss_enable``
      - in
      - ``ARRAYS_PER_BANK``
-     - 4
+     - 5
      - E2, top
      - E3, bank
    * - ``iss_index``
@@ -372,13 +384,13 @@ Every bank port is clocked by ``clk``. Local array *j* of bank *b* is array
    * - ``iss_op``
      - in
      - ``ARRAYS_PER_BANK`` x ``OP_BITS``
-     - 76
+     - 95
      - E2, top
      - E3, bank
    * - ``iss_immediate``
      - in
      - ``ARRAYS_PER_BANK`` x ``DATA_BITS``
-     - 256
+     - 320
      - E2, top
      - E3, bank
    * - ``cmt_commit``
@@ -390,13 +402,13 @@ Every bank port is clocked by ``clk``. Local array *j* of bank *b* is array
    * - ``rtn_value``
      - out
      - ``ARRAYS_PER_BANK`` x ``DATA_BITS``
-     - 256
+     - 320
      - E6, bank
      - E7, top
    * - ``rtn_cond``
      - out
      - ``ARRAYS_PER_BANK``
-     - 4
+     - 5
      - E6, bank
      - E7, top
 
@@ -439,8 +451,9 @@ bus like any transaction, with every ``iss_enable`` bit set, condition
 These are bits 24:6 of the program slot. ``rtn_cond[j]`` is the condition of
 the transaction issued to local array *j* three edges before, and
 ``rtn_value[j]`` (bits 64\ *j* + 63 to 64\ *j*) its new value if
-``result_new`` is 1, else its stored value. The top ignores both for an array
-it did not select. ``cmt_commit`` applies to the transaction at the E9
+``result_new`` is 1, else its stored value. For an array that was not
+selected, ``rtn_cond[j]`` is 0 and ``rtn_value[j]`` keeps its last value,
+and the top ignores both. ``cmt_commit`` applies to the transaction at the E9
 position of the bank's pending-write line. The bank writes local array *j* at
 E10 when that position holds a valid entry for *j* and the captured commit is
 1. No transaction identifier crosses the boundary.
@@ -473,7 +486,7 @@ bits of a register read 0 and ignore writes.
    * - 0x004
      - ``CONFIG``
      - RO
-     - 0x0000_1004
+     - 0x0000_1405
      - constant
      - bits 7:0 ``ARRAYS_PER_BANK``, bits 15:8 number of arrays
    * - 0x008
@@ -560,7 +573,7 @@ bits of a register read 0 and ignore writes.
      - RO
      - 0
      - core
-     - requests blocked on arrival
+     - requests that entered the buffer blocked
    * - 0x100 + 4\ *w*
      - ``PROG_STAGE[w]``, *w* = 0 to 15
      - RW
@@ -568,14 +581,16 @@ bits of a register read 0 and ignore writes.
      - control
      - program word bits 32\ *w* + 31 to 32\ *w*
 
-``STATUS`` bit 2 is 1 from the assertion of ``rst_n`` until the reset input
-of the core logic rises, and bits 0 and 1 are 0 while it is 1. Bit 0 is 1
-from the cycle a command reaches the core until the core has finished it,
-and bit 1 from the cycle a clear reaches the core until its last write has
-landed. Because the port serves one access at a time, bits 0 and 1 can only
-be seen as 1 after a control reset has cut a command. ``ARRAY_RDATA`` is
-loaded at the E9 of every array read that the core carries out. The counters
-and ``ARRAY_RDATA`` are read directly from the core, because the clocks are
+``STATUS`` bit 2 is set at the second ``clk`` edge after ``rst_n`` falls, from
+the reset synchronizer, and stays 1 until the reset input of the core logic
+rises. Bits 0 and 1 read 0 while it is 1. Bit 0 is 1 from the cycle a command
+reaches the core until the core has finished it, and bit 1 from the cycle a
+clear reaches the core until one edge after its last write has landed. Because
+the port serves one access at a time, bits 0 and 1 can only be seen as 1 after
+a control reset has cut a command. ``ARRAY_RDATA`` is loaded at the E9 of
+every array read that the core carries out. ``COUNT_LOCK_WAIT`` counts a
+request one edge after it enters the buffer blocked. The counters and
+``ARRAY_RDATA`` are read directly from the core, because the clocks are
 synchronous.
 
 Byte strobes apply to RW registers. A command acts on any write whatever its
@@ -602,9 +617,10 @@ the whole 32-bit value.
        above 4 x ``ARRAYS_PER_BANK``
      - SLVERR
      - none
-   * - command while ``STATUS`` bit 2 is 1
+   * - command whose write was taken, or whose handshake fell, while
+       ``STATUS`` bit 2 was 1
      - SLVERR
-     - none, response at once
+     - none, response in the next cycle
    * - command cut by a core reset
      - SLVERR
      - whole or none
@@ -615,14 +631,16 @@ the whole 32-bit value.
      - SLVERR
      - none, read data 0
 
-A command is finished when the macros are written for ``PROG_WRITE``, when
-the value is captured at E9 for an array read, when the write lands at E10
-for an array write, and when the last clear write lands for ``CLEAR``. The
-behaviour of each command, its grant slot and its outcome against traffic and
-resets are in Bequia-SALU specification, sections Control port,
-Colliding accesses and Resets. After a control reset a command write is held
-off, with ``s_axi_awready`` and ``s_axi_wready`` at 0, until ``STATUS`` bit 0
-is 0, and the port serves no other access meanwhile.
+A command is finished when the macros are written for ``PROG_WRITE``, when the
+value is captured at E9 for an array read, when the write lands at E10 for an
+array write, and one edge after the last clear write lands (the last clear
+slot's E11) for ``CLEAR``. The behaviour of each command, its grant slot and
+its outcome against traffic and resets are in Bequia-SALU specification,
+sections Control port, Colliding accesses and Resets. A command write is held
+off, with ``s_axi_awready`` and ``s_axi_wready`` at 0, while the core is still
+busy with an earlier command, which happens only after a control reset has cut
+one. The port serves no other access meanwhile and takes the write once the
+core is idle.
 
 Program word
 ------------
@@ -647,7 +665,7 @@ specification, sections Transactions and Program format.
    * - 4\ *k*
      - 5:1
      - ``array``
-     - array number
+     - array number, 0 to 19
    * - 4\ *k*
      - 9:6
      - ``cond_op``

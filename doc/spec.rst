@@ -29,14 +29,19 @@ the selected arrays write their new values. The lock is released in the cycle
 the write would land, on commit and abort alike. The result carries one value
 for each program slot, the tag and the commit flag.
 
-The unit always has four banks and therefore 4 x ``ARRAYS_PER_BANK`` arrays,
-16 at the planned value of 4. The parameter may be set from 2 to 5 once
-synthesis gives the area. Array *a* is local array *a* mod
+The unit always has four banks and therefore 4 x ``ARRAYS_PER_BANK`` arrays.
+``ARRAYS_PER_BANK`` is 5, so the unit has 20 arrays, numbered 0 to 19. The
+value was set from trial synthesis of the bank, which gave 18,438 cells at 4
+arrays and 22,637 at 5 against a planned 58,000 (run record Sizing run:
+ARRAYS_PER_BANK). No value in the accepted range of 2 to 5 reaches the
+planned size, and 5 comes nearest. Array *a* is local array *a* mod
 ``ARRAYS_PER_BANK`` of bank *a* / ``ARRAYS_PER_BANK`` (integer division).
 Bank 0 is north-west, 1 north-east, 2 south-west and 3 south-east. An array
 holds 512 entries of 64 bits in four two-port 128 x 64 register-file macros.
 Index bits 8:7 select the macro and bits 6:0 address it, and the write mask
-is tied to all ones.
+is tied to all ones. A bank therefore holds 20 register-file macros, and the
+unit holds 82 macros in all, the 80 of the banks and the two program-table
+macros of the top.
 
 With distinct indices and no control traffic the unit grants one transaction
 every cycle.
@@ -271,7 +276,7 @@ have the layout of ``array_op_t``, which is what a bank receives.
      - slot in use
    * - 5:1
      - ``array``
-     - array number, 0 to 4 x ``ARRAYS_PER_BANK`` - 1
+     - array number, 0 to 4 x ``ARRAYS_PER_BANK`` - 1 (0 to 19)
    * - 9:6
      - ``cond_op``
      - condition operation
@@ -315,25 +320,39 @@ Request buffer and credits
 --------------------------
 
 The request buffer has 16 entries, one per credit. An entry holds the
-request's 303 bits (9 + 6 + 256 + 32) and a registered blocked bit. A request
-enters the buffer at the ``clk`` edge that ends its ``req_valid`` cycle and
-can be granted from the next edge on. Its credit returns at its E1 as a
-one-cycle pulse on ``req_credit``. Each request spends one of the sender's
-credits. A request sent without a credit, or while the core is in reset, is
-dropped.
+request's 303 bits (9 + 6 + 256 + 32) and a registered blocked bit. The
+request link's inputs are registered at the west edge. A request whose
+``req_valid`` cycle ends at edge *t* is registered at *t*, enters the buffer
+at *t* + 1 and can be granted from *t* + 2 on. Each request spends one of the
+sender's credits. A request that arrives while the core logic is in reset is
+dropped. A request sent without a credit is outside the protocol. The unit
+drops it only when every buffer entry is in use, and otherwise serves it like
+any other.
 
-A core reset empties the buffer, and the same reset clears the sender's
-count. The unit then returns all 16 credits on 16 consecutive cycles, the
-first one ``CREDIT_START_DELAY`` (64) cycles after the core logic leaves
-reset. The
-delay covers match logic that leaves reset later than the unit. The sender's
-credit count must be cleared while ``rst_n`` is low and must leave reset
-within 32 ``clk`` cycles of ``rst_n`` rising, which leaves a margin of 32
-cycles. Because one pulse carries one credit, no request is granted before
-the edge that drives the last of the 16 initial pulses, so a granted
-request's credit cannot fall in the same cycle as an initial one. The window
-in which the first pulse is seen at the port is given in Bequia-SALU
-interface, section Request link.
+Credits are returned through a count of credits owed. A grant adds one credit,
+and the end of the start-up delay adds 16. At every ``clk`` edge
+``req_credit`` is loaded with 1 if credits are owed, if a request was granted
+at the previous edge or if the start-up delay ends, and the count then loses
+the credit sent. Each cycle in which ``req_credit`` is 1 therefore returns
+exactly one credit, and ``req_credit`` is 1 after the E1 of every granted
+request. When no credit is owed at a grant, that pulse is the request's own
+credit and comes 8 cycles before its result. When credits are owed, the run of
+pulses in progress lasts one cycle longer instead. While a request is granted
+every cycle the count stays where it stands, and it falls by one in each cycle
+without a grant.
+
+A core reset empties the buffer and the count, and the same reset clears the
+sender's count. ``CREDIT_START_DELAY`` (64) cycles after the reset input of
+the core logic rises, the unit adds all 16 credits to the count, so
+``req_credit`` is 1 on at least 16 consecutive cycles. Counting the first
+``clk`` edge that samples ``rst_n`` high as edge 1 (see Resets), the first
+pulse is driven at edge 68 and sampled by the sender at edge 69. The delay
+covers match logic that leaves reset later than the unit. The sender's credit
+count must be cleared while ``rst_n`` is low and must leave reset within 32
+``clk`` cycles of ``rst_n`` rising, 32 cycles before the earliest first pulse
+allowed in Bequia-SALU interface, section Request link. Grants do not wait for
+the start-up pulses to end, so requests sent on the first credits lengthen the
+run.
 
 Lock table and scheduler
 ------------------------
@@ -346,9 +365,10 @@ Array accesses from the control port take a lock entry in the same way.
 
 The blocked bit of a buffer entry follows these rules.
 
-* On arrival it is set if the index is in the lock table and is not released
-  at that edge, if an older waiting request has the index, or if a request or
-  a control access with the index is granted at that edge.
+* When a request enters the buffer, its bit is set if the index is in the
+  lock table and is not released at that edge, if a request already waiting
+  in the buffer has the index, or if a request or a control access with the
+  index is granted at that edge.
 * When an entry of the lock table is released, the blocked bit of the oldest
   waiting request with that index is cleared. Younger requests with the index
   stay blocked.
@@ -370,35 +390,44 @@ The control port is an AXI4-Lite slave on ``axi_clk`` that serves one access
 at a time. Its registers, responses and handshakes are in Bequia-SALU
 interface, section Register map. Three registers hold commands that need the
 core (``PROG_WRITE``, ``ARRAY_CMD`` and ``CLEAR``). A command's write response
-is given when it has finished. A command is carried out with the register
-values it had when its write was accepted.
+is given when it has finished.
+
+The core accepts a command at the first ``clk`` edge after the write's
+handshake and takes its own copy of the command's arguments then. A program
+write copies the staging word and ``PROG_INDEX``, and an array access copies
+``ARRAY_ADDR``, ``ARRAY_WDATA`` and the read or write code. The command is
+carried out from that copy, so a control reset that clears ``PROG_STAGE``
+and ``ARRAY_ADDR`` cannot change a command that the core still owns.
 
 Commands cross from ``axi_clk`` to ``clk`` as a toggle and answers cross back
 as a toggle, so each command acts once. While either domain is in reset, the
 receiving copy of each toggle follows the incoming toggle without
-acting. The answer copy on the ``axi_clk`` side also follows the incoming
-toggle whenever no answer is awaited. Commands therefore start only when both
-domains are out of reset, and a reset of one domain produces neither a false
-command nor a stale answer.
+acting. The answer copy on the ``axi_clk`` side follows the incoming toggle
+at every ``axi_clk`` edge, and a change is taken as an answer only while a
+command is awaited. Commands therefore start only when both domains are out
+of reset, and a reset of one domain produces neither a false command nor a
+stale answer.
 
 Grant slots
 ~~~~~~~~~~~
 
 A program write and an array access each need one grant slot. The control
-transaction is granted in a cycle in which no request is granted. Once it
-has waited ``CONTROL_WAIT_LIMIT`` (64) ``clk`` cycles from reaching the
-core, it takes the next slot in which its index is not locked, and no
-request is granted in that slot. A program write has no index. At full load
-each access therefore costs the sender one grant cycle.
+transaction is granted in a cycle in which no request is unblocked, and an
+array access only when its index is not locked. Once it has waited
+``CONTROL_WAIT_LIMIT`` (64) ``clk`` cycles from reaching the core, it takes
+the next slot in which its index is not locked, and no request is granted in
+that slot. A program write has no index. At full load each access therefore
+costs the sender one grant cycle.
 
 Program write
 ~~~~~~~~~~~~~
 
-A write to ``PROG_WRITE`` checks the 512-bit staging word held in
-``PROG_STAGE`` and, if the program is accepted, writes it to entry
-``PROG_INDEX`` of both macros in one cycle. That cycle is the command's grant
-slot, so transactions granted before it read the old entry and those granted
-after it read the new one. A refused program is answered with SLVERR.
+A write to ``PROG_WRITE`` makes the core check its copy of the 512-bit staging
+word one cycle after it accepts the command. If the program passes, the core
+writes it to the copied entry ``PROG_INDEX`` of both macros in one cycle. That
+cycle is the command's grant slot, so transactions granted before it read the
+old entry and those granted after it read the new one. A refused program is
+answered with SLVERR.
 
 Array access
 ~~~~~~~~~~~~
@@ -406,13 +435,13 @@ Array access
 A write of 1 or 2 to ``ARRAY_CMD`` reads or writes the entry of
 ``ARRAY_ADDR``. The access is a transaction with a fixed internal program.
 Slot 0 is enabled on the named array with condition ``TRUE``, update ``KEEP``
-for a read or ``SET_A`` from the immediate for a write, the immediate equal
-to ``ARRAY_WDATA``, ``result_new`` 0 and a truth table of all ones. The
-access takes the lock like a request and sets the blocked bits of waiting
+for a read or ``SET_A`` from the immediate for a write, the immediate equal to
+the copy of ``ARRAY_WDATA``, ``result_new`` 0 and a truth table of all ones.
+The access takes the lock like a request and sets the blocked bits of waiting
 requests with its index. A read's value is captured into ``ARRAY_RDATA`` at
 its E9, and the response is given then. A write's response is given when the
-write lands at its E10. Array accesses send nothing on the result link and
-are not counted.
+write lands at its E10. Array accesses send nothing on the result link and are
+not counted.
 
 Clear
 ~~~~~
@@ -421,9 +450,11 @@ A write to ``CLEAR`` sets every entry of every array to 0. From the cycle the
 command reaches the core, no grant is made. Once no transaction is in flight
 the core issues 512 clear slots on consecutive cycles, for indices 0 to 511,
 each with all arrays enabled, condition ``TRUE``, update ``CLEAR`` and
-commit. Grants resume only after the last clear write has landed at its E10,
-and the response is given then. Requests keep arriving meanwhile and wait in
-the buffer, and no credit returns until grants resume.
+commit. Clear slots take no lock entry. The core answers at the last clear
+slot's E11, one edge after its write has landed, and the first grant after
+the clear can fall at that slot's E12. Requests keep arriving meanwhile and
+wait in the buffer. Their credits return only after they are granted, and
+credits still owed when the clear starts are returned as usual.
 
 Counters
 ~~~~~~~~
@@ -431,9 +462,10 @@ Counters
 Four 32-bit counters count transactions of the request link only. Results
 sent, commits and aborts are counted at E9 as the result register is loaded,
 so the first equals the sum of the other two at each edge, modulo
-2\ :sup:`32`. Lock waits count requests whose blocked bit is set on
-arrival. The counters wrap, are cleared by a core reset only and are read
-directly, because the two clocks are synchronous.
+2\ :sup:`32`. Lock waits count requests whose blocked bit is set when they
+enter the buffer, each one edge after it enters. The counters wrap, are
+cleared by a core reset only and are read directly, because the two clocks
+are synchronous.
 
 Colliding accesses
 ------------------
@@ -480,15 +512,17 @@ Resets
 Each passes through a ``salu_reset_sync`` of two flops without asynchronous
 clear, so assertion and release both reach the logic on a clock edge. The
 synchronized core reset then reaches the four banks and the top's logic
-through ``RESET_PIPELINE_DEPTH`` (2) register stages of equal depth. The
-first stage is in the top and drives each bank's ``rst_n`` pin, and the
-second is in the bank, or in the top for its own logic. The top and all four
-banks therefore enter and leave reset at the same edge, and a commit lands
-in all selected arrays or in none. Counting the first ``clk`` edge that
-samples ``rst_n`` high as edge 1, the reset input of the core logic rises at
-edge 4 and its registers leave their reset state at edge 5. All logic uses
-synchronous reset. ``rst_n`` must be held low for at least 8 ``clk`` cycles
-and ``axi_rst_n`` for at least 8 ``axi_clk`` cycles.
+through ``RESET_PIPELINE_DEPTH`` (2) register stages of equal depth. The first
+stage is in the top and drives each bank's ``rst_n`` pin, and the second is in
+the bank, or in the top for its own logic. The top and all four banks
+therefore enter and leave reset at the same edge, and a commit lands in all
+selected arrays or in none. Counting the first ``clk`` edge that samples
+``rst_n`` high as edge 1, the reset input of the core logic rises at edge 4
+and its registers leave their reset state at edge 5. Assertion takes as long.
+Counting the first edge that samples ``rst_n`` low as edge 1, the synchronizer
+output falls at edge 2 and the core logic's registers take their reset state
+at edge 5. All logic uses synchronous reset. ``rst_n`` must be held low for at
+least 8 ``clk`` cycles and ``axi_rst_n`` for at least 8 ``axi_clk`` cycles.
 
 .. list-table:: State across a reset of one domain
    :header-rows: 1
@@ -527,8 +561,8 @@ and ``axi_rst_n`` for at least 8 ``axi_clk`` cycles.
    * - result link
      - ``res_valid`` is 0
    * - control port, core in reset
-     - commands end with SLVERR at once with no effect, other registers
-       answer OKAY, ``STATUS`` bit 2 reads 1
+     - ``STATUS`` bit 2 reads 1, commands are refused with SLVERR and no
+       effect, other registers answer OKAY
    * - control port, control logic in reset
      - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
        ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0
@@ -539,32 +573,37 @@ and ``axi_rst_n`` for at least 8 ``axi_clk`` cycles.
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-A transaction whose E9 edge passes before the core logic enters reset
-completes. Its result is sent and, on commit, its write lands at E10 in all
-selected arrays. A transaction whose E9 edge falls in reset gives no result
-and writes nothing. The arrays therefore hold the commits whose results
-were sent. The sender and the unit restart the credits as described in
-Request buffer and credits.
+A transaction whose E9 edge passes before the core logic's registers take
+their reset state completes. Its result is sent and, on commit, its write
+lands at E10 in all selected arrays. A transaction whose E9 edge falls in
+reset gives no result and writes nothing. The arrays therefore hold the
+commits whose results were sent. The sender and the unit restart the credits
+as described in Request buffer and credits.
 
 A command in flight at a core reset ends with SLVERR. A program write or an
 array write cut in this way has taken effect whole or not at all. A clear
 cut in this way has cleared indices 0 to *n* in every array, for some *n*
-(possibly none), and left the others unchanged. While ``STATUS`` bit 2 reads
-1 all commands are refused at once. A command written in the first control
-cycle after ``rst_n`` rises is therefore refused, and software reads
-``STATUS`` until bit 2 is 0 before its first command.
+(possibly none), and left the others unchanged.
+
+``STATUS`` bit 2 is set at the second ``clk`` edge after ``rst_n`` falls,
+from the synchronizer output, and stays 1 until the reset input of the core
+logic rises (edge 4 above). A command is refused with SLVERR, without
+effect, if bit 2 was 1 at the edge at which its write was taken or at the
+edge of its handshake. A command written in the first control cycle after
+``rst_n`` rises is therefore refused, and software reads ``STATUS`` until
+bit 2 is 0 before its first command.
 
 Control reset alone
 ~~~~~~~~~~~~~~~~~~~
 
 Traffic runs on, and the counters keep counting. A command that the core has
-taken is finished by the core with the values it was accepted with, and its
+accepted is finished by the core from its own copy of the arguments, and its
 answer is absorbed by the toggle rule in Control port. Once out of reset, the
-control port accepts no command until the core reports idle (``STATUS`` bit 0
-is 0). It holds ``s_axi_awready`` and ``s_axi_wready`` at 0 for a command
-write until then, so no stale answer is delivered. An AXI transfer in
-progress when ``axi_rst_n`` is asserted is lost, and the master must be reset
-with it.
+control port accepts no command until the core is idle (``STATUS`` bit 0 is
+0). It holds ``s_axi_awready`` and ``s_axi_wready`` at 0 for a command write
+until then and serves no other access meanwhile, so no stale answer is
+delivered. An AXI transfer in progress when ``axi_rst_n`` is asserted is lost,
+and the master must be reset with it.
 
 Clocks
 ------
@@ -627,17 +666,20 @@ and condition pins at its north-west corner. Banks 1 and 3 are placed R0 and
 banks 0 and 2 MY, so all pin edges face north and all such corners face
 the vertical center line.
 
-The sizes below are first-cut sizes. They are set again from the placed area
-at RTL freeze.
+The sizes below are the first cut, derived when a bank held 16 register-file
+macros. A bank now holds 20, and its outline is derived again in Bequia-SALU
+floorplan. Every figure below that rests on the bank's size (the die, the
+partition positions, the channels and the keep-out's position) is set again
+with it, and all of them are set again from the placed area at RTL freeze.
 
-A bank holds 16 register-file macros of 8.36 x 33.6 um, 16 x 280.9 = 4,494
-um\ :sup:`2`, and about 6,100 um\ :sup:`2` of cells. At 62% utilization these
-need (4,494 + 6,100) / 0.62 = 17,087 um\ :sup:`2`. The reserved area for the
-monitor adds 34 x 34 = 1,156 um\ :sup:`2`, for 18,243 um\ :sup:`2` in all. The
-bank is drawn 148 x 124 um, 18,352 um\ :sup:`2`, which gives a utilization of
-10,594 / (18,352 - 1,156) = 61.6%. Bank utilization is the area of cells,
-taps and macros over the core less the reserved area, measured after
-placement by the project's floorplan check.
+The first cut takes 16 register-file macros of 8.36 x 33.6 um, 16 x 280.9 =
+4,494 um\ :sup:`2`, and about 6,100 um\ :sup:`2` of cells a bank. At 62%
+utilization these need (4,494 + 6,100) / 0.62 = 17,087 um\ :sup:`2`. The
+reserved area for the monitor adds 34 x 34 = 1,156 um\ :sup:`2`, for 18,243
+um\ :sup:`2` in all. The bank is drawn 148 x 124 um, 18,352 um\ :sup:`2`,
+which gives a utilization of 10,594 / (18,352 - 1,156) = 61.6%. Bank
+utilization is the area of cells, taps and macros over the core less the
+reserved area, measured after placement by the project's floorplan check.
 
 The band is 52 um tall. The two program-table macros (33.25 x 46.8 um) are
 turned to lie 33.25 um tall in the band's west part, with both read ports
@@ -651,7 +693,7 @@ x 148 + 12 + 2 x 4 = 316 um. Up the die, a 4 um margin at the south edge, two
 banks, one channel and the band give 4 + 2 x 124 + 12 + 52 = 316 um, so the
 outline is 316 x 316 um.
 
-.. list-table:: Partition positions (um, lower-left origin)
+.. list-table:: Partition positions, first cut (um, lower-left origin)
    :header-rows: 1
    :widths: 20 20 15 45
 
@@ -728,8 +770,16 @@ Timing budgets
    * - grant cycle
      - blocked bit, oldest pick, program-number select and macro address
        setup within 740.7 ps at SS
-   * - cells
-     - bank about 58,000 at ``ARRAYS_PER_BANK`` = 4, top about 30,000
+   * - cells, bank
+     - 22,637 synthesized cells at ``ARRAYS_PER_BANK`` = 5 (Sizing run:
+       ARRAYS_PER_BANK)
+   * - cells, top
+     - about 37,000 synthesized cells, about 14,000 of them registers, from
+       trial synthesis of ``salu`` with the banks as black boxes
+   * - cells, unit
+     - about 128,000 synthesized cells, four banks and the top
+   * - macros
+     - 20 register-file macros a bank, 82 macros in the unit
 
 ``req_credit`` takes the request link's 300 ps because the same abutting
 match logic receives it. Timing is closed flat across both levels with
@@ -747,17 +797,18 @@ read cycle is a reserve. Spending it moves the stage constants, the
 pending-write depth and the commit edge together, so the bank must be
 hardened again.
 
-At the ports the credit pulse marks the grant (E1), the result follows the
-predicate by one edge (E9), and a same-index follower shows the write. The
-testbench bounds both latencies for each bank this way. The gate-level run
-on the routed netlists measures them to the cycle by instance name, from the
-lock insert to the predicate-stage capture and to each bank's macro write
-enable.
+At the ports a credit pulse marks the grant (E1) while no credit is owed (see
+Request buffer and credits), the result follows the predicate by one edge
+(E9), and a same-index follower shows the write. The testbench bounds both
+latencies for each bank this way. The gate-level run on the routed netlists
+measures them to the cycle by instance name, from the lock insert to the
+predicate-stage capture and to each bank's macro write enable.
 
 The unit sustains one transaction a cycle while indices differ and no
 control traffic runs. Each control access costs one grant slot. A clear holds
-grants for its 512 slots, the drain before them and the ten cycles until its
-last write lands.
+grants from the edge after it reaches the core until the E12 of its last
+slot, which covers the drain, the 512 slots and the 11 edges after the last
+one.
 
 Power grid and IR drop
 ----------------------
@@ -767,7 +818,7 @@ macros' M4 power pins, and its supply pins are on M6. The top's grid is M8
 and M9 straps fed from the chip's bumps, joined through M7 to the banks' M6
 pins and to the top's own M5 and M6 straps. The static drop limit is 3% per
 rail, at 2.5 mW per 128 x 64 macro and 4 mW per 64 x 256 macro (estimates),
-which is 40 mW of macro power in a bank and 168 mW in the unit. Because the
+which is 50 mW of macro power in a bank and 208 mW in the unit. Because the
 drops of the two levels add, the limit is shared as 0.75% in the bank and
 2.25% in the top. The pitch and feed points of the top's M8 and M9 straps are
 set from the chip's bumps.
