@@ -57,10 +57,10 @@ again from the placed area at RTL freeze: the core less the reserved area
 must be the placed area divided by 0.62, and the reserved area is added
 back.
 
-At ``ARRAYS_PER_BANK`` = 5 the placed bank uses 9,317 um\ :sup:`2` (5,618 of
-them macros, 3,587 movable cells, the rest taps), 56.1% of the 16,613
-um\ :sup:`2` available. 62% needs 9,317 / 0.62 = 15,027 um\ :sup:`2`, plus
-1,156 for the reserved area, so the core would be 9.5% smaller. The clock
+At ``ARRAYS_PER_BANK`` = 5 the placed bank uses 9,288 um\ :sup:`2` (5,618 of
+them macros, 3,559 movable cells, the rest taps), 55.9% of the 16,613
+um\ :sup:`2` available. 62% needs 9,288 / 0.62 = 14,981 um\ :sup:`2`, plus
+1,156 for the reserved area, so the core would be 9.8% smaller. The clock
 tree and the hold buffers still add cells, so the outline is not changed
 before they are placed.
 
@@ -70,9 +70,9 @@ Register files
 A bank holds ``4 x ARRAYS_PER_BANK`` register-file macros of 8.36 x 33.6 um,
 20 at the present value. Four macros (134.4 um) do not fit the bank's
 height, so an array stands as a pair of columns two macros high that face
-each other across a channel. The array's read select, write fan-out and the
-ties of its write mask sit in that channel, which opens north into the
-logic. The west column of a pair is mirrored (MY) so that its pins face
+each other across a channel. The channel leaves room beside the pins for
+the array's read select, write fan-out and write-mask ties, and it opens
+north into the logic. The west column of a pair is mirrored (MY) so that its pins face
 east, and the east column is upright (R0) with its pins facing west. Macros
 0 and 2 of an array stand in its west column, 1 and 3 in its east column.
 The backs of neighbouring pairs abut, and macros stacked in a column abut,
@@ -134,10 +134,12 @@ follow-pin rails land inside. The power grid stops at the obstructions.
 Bank pins
 ---------
 
-All 890 signal ports stand on the north edge on M5, every second track at
-least. The clock, reset, commit and condition ports take x 2 to 8 um at the
-north-west corner, the test ports x 8 to 14 um, and the issue and return
-buses the rest of the edge. The pin placer orders them within these ranges
+All 1,031 signal ports stand on the north edge on M5, every second track at
+least, which takes 99 um of the edge. A north-edge pin needs a vertical
+layer, and the bank's only vertical layer above M3 is M5. The clock, reset,
+commit and condition ports take x 2 to 8 um at the north-west corner, the
+test ports x 8 to 14 um, and the issue and return buses the rest of the
+edge. The pin placer orders them within these ranges
 after a first global placement. The supply pins are the M6 straps.
 
 Bank power grid
@@ -193,8 +195,8 @@ The die is ``DIE_SIZE`` (316 um) square, with the core 3.78 um (14 rows, 70
 sites) inside it, so that the banks' outer edges at 4 um lie inside the
 core. Each bank is moved by less than one M5 track from its planned origin,
 toward the vertical center line, so that its M5 pins, mirrored or not, lie
-on the top's tracks. The channels between the rows are then 11.928 um wide,
-and between the columns 12 um.
+on the top's tracks. The north-south channel is then 11.928 um wide, and the
+channel between the rows 12 um.
 
 .. list-table:: Top placement (um)
    :header-rows: 1
@@ -239,7 +241,9 @@ the east edge within the band. Clocks and resets enter the north edge at its
 center, the test ports west of them and the control port east of them.
 
 Over the keep-out (x 206.2 to 236.2, y 64 to 94) the top adds a placement
-blockage and an M7 obstruction. Bank 3 covers M1 to M6 there.
+blockage and an M7 obstruction. Bank 3 covers M1 to M6 there with its
+reserved area, which, with the bank 32 nm west of its planned origin, still
+extends 1.968 um beyond the keep-out on every side.
 
 Top power grid
 --------------
@@ -341,17 +345,17 @@ trial global route of ``bank-route`` and ``top-route`` (adjustment 0.25).
      - detailed placement
      - detailed placement
    * - instances (taps and endcaps)
-     - 29,475 (3,812)
-     - 48,917 (3,318)
+     - 28,613 (3,812)
+     - 48,631 (3,318)
    * - utilization
-     - 56.1% (target 62%)
+     - 55.9% (target 62%)
      - 89.9% with the banks, no target
    * - setup WNS, TNS
-     - +34.0 ps, 0
-     - -135.2 ps, -7,660 ps on 171 endpoints
+     - +43.2 ps, 0
+     - -125.0 ps, -3,394.5 ps on 111 endpoints
    * - hold WNS
-     - +17.1 ps
-     - +16.9 ps
+     - +19.2 ps
+     - +20.9 ps
    * - scan chains
      - 8 of 540 or 541 flops
      - 7 of 1,904 or 1,905 on ``clk``, 1 of 696 on ``axi_clk``
@@ -359,8 +363,8 @@ trial global route of ``bank-route`` and ``top-route`` (adjustment 0.25).
      - 4,358 loads, 100 + 4 buffers
      - 14,094 loads, 306 + 9 buffers
    * - trial global route
-     - 1 track over on one gcell edge (M6)
-     - 221,448 tracks over, 25.5% of the die above capacity
+     - 7 tracks over on 7 gcell edges, 0.3% of the die above capacity
+     - 216,632 tracks over, 25.0% of the die above capacity
    * - floorplan check
      - fails utilization only
      - passes
@@ -380,24 +384,24 @@ trial global route of ``bank-route`` and ``top-route`` (adjustment 0.25).
 Open problems
 -------------
 
-The bank's utilization is 56.1%, below the specification's 62% by more than
+The bank's utilization is 55.9%, below the specification's 62% by more than
 the check's tolerance, because the first-cut outline was sized for the
 plan's estimate of cells. The outline is to be set from the placed area at
 RTL freeze, as described above, and the top's outline follows it.
 
 The top is not routable as placed. In the trial global route M2, M4 and M6
-carry 87% of the overflow, while M7 is 30% used. The tightest places are
-the north-south channel next to bank 1 (468% of capacity), the channel
+carry 85% of the overflow, while M7 is 30% used. The tightest places are
+the north-south channel next to bank 1 (455% of capacity), the channel
 between the rows, and the band's west part around the program table and the
-request lane. The placer also raised the band's density to 0.99 to make
-room for routing, so the top's own rows are too few for its cells and
-buses. Room for the top can come from the bank's outline: at 62% the banks
-shrink by about a tenth, which the band and channels can take.
+request lane. To make room for the wires, the placer raised its target
+density from 0.62 to 0.99, so the top's own rows are too few for its cells
+and buses. Room for the top can come from the bank's outline: at 62% a bank's
+core is about a tenth smaller, and within the present die that area can go
+to the band.
 
-The top's setup misses by 135 ps at placement, before any timing repair. The
-worst path runs from the program word to the slot decoder's issue registers
-of bank 3, from the band's west part to the east half of the channel between
-the rows.
+The top's setup misses by 125 ps at placement, before any timing repair. The
+worst path runs from the packet context's slot map in the band to the first
+return select of bank 3, in the east half of the channel between the rows.
 
 Neither level has a clock tree, routing or sign-off run yet. The bank's
 views are written from the placed database with ideal clocks, so the top's

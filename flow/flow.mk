@@ -1,0 +1,161 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+ifeq ($(origin PNR_EXE),undefined)
+include $(FLOW_ROOT)/tools/tools.mk
+endif
+
+NUM_CORES ?= 6
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+# the stock flow, run in a level's work folder on a netlist made beforehand;
+# -o keeps it from synthesizing that netlist again
+define stock_flow
+	mkdir -p $(1)
+	$(MAKE) --no-print-directory -C $(1) -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(2) WORK_HOME=$(1) NUM_CORES=$(NUM_CORES) \
+	  OPENROAD_EXE=$(shell command -v $(PNR_EXE)) \
+	  -o $(3)/1_2_yosys.v -o $(3)/1_2_yosys.sdc $(4)
+endef
+
+# the flow reads its constraints through a stub, so that a constraint file
+# still finds the files it sources beside itself
+define flow_inputs
+	mkdir -p $(3)
+	cp $(1) $(3)/1_2_yosys.v
+	echo "source $(abspath $(2))" > $(3)/1_2_yosys.sdc
+endef
+
+# OpenROAD proper draws the pictures, from DEF
+define layout_image
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(1) IMAGE_LEFS="$(2)" IMAGE_FILE=$(3) \
+	  openroad -no_splash -exit $(FLOW_ROOT)/flow/common/save_image.tcl > $(3:.png=.log) 2>&1
+endef
+
+# a global route of a placed level, to see its congestion before the tree is built
+define trial_route
+	cd $(FLOW_ROOT) && ROUTE_DB=$(1) ROUTE_LAYERS=$(2) ROUTE_REPORT=$(3).rpt \
+	  $(shell command -v $(PNR_EXE)) -no_splash -threads $(NUM_CORES) -exit flow/common/trial_route.tcl \
+	  > $(3).log 2>&1
+	grep -A10 "Final congestion report" $(3).log
+	grep -E "GRT-90(10|11|12)|GRT-0018" $(3).log
+endef
+
+# the placed design against the level's targets, with the settings the flow recorded
+define floorplan_check
+	cd $(FLOW_ROOT) && CHECK_DEF=$(1) CHECK_LEFS="$(2)" CHECK_VARS=$(3) CHECK_TARGETS=$(4) \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl
+endef
+
+FLOW_HOOKS = $(addprefix $(FLOW_ROOT)/flow/common/,reserve.tcl scan_swap.tcl scan_stitch.tcl \
+  scan_enable_tree.tcl tapcell.tcl write_placed_def.tcl)
+
+PLATFORM_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# bank
+BANK_WORK = $(FLOW_ROOT)/build/salu_bank/flow
+BANK_RESULTS = $(BANK_WORK)/results/asap7/salu_bank/base
+BANK_CONFIG = $(FLOW_ROOT)/flow/bank/config.mk
+BANK_FLOW_SDC ?= $(FLOW_ROOT)/constraints/salu_bank_func.sdc
+BANK_VIEWS = $(FLOW_ROOT)/build/salu_bank/views
+BANK_LEFS = $(PLATFORM_LEFS) $(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef
+
+$(BANK_RESULTS)/1_synth.odb: build/salu_bank/synth.v $(wildcard constraints/salu_bank_*.sdc)
+	$(call flow_inputs,$<,$(BANK_FLOW_SDC),$(BANK_RESULTS))
+	$(call stock_flow,$(BANK_WORK),$(BANK_CONFIG),$(BANK_RESULTS),do-1_synth)
+
+.PHONY: bank-floorplan bank-place bank-report bank-route bank-views bank-check bank-image
+bank-floorplan: $(BANK_RESULTS)/1_synth.odb
+	$(call stock_flow,$(BANK_WORK),$(BANK_CONFIG),$(BANK_RESULTS),floorplan)
+
+# a changed netlist or flow script rebuilds the level from its floorplan
+$(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/1_synth.odb $(BANK_CONFIG) $(FLOW_HOOKS) \
+    $(filter-out %/targets.tcl,$(wildcard $(FLOW_ROOT)/flow/bank/*.tcl))
+	$(call stock_flow,$(BANK_WORK),$(BANK_CONFIG),$(BANK_RESULTS),clean_floorplan clean_place)
+	$(call stock_flow,$(BANK_WORK),$(BANK_CONFIG),$(BANK_RESULTS),place)
+
+bank-place: $(BANK_RESULTS)/3_place.odb
+
+bank-report: bank-place
+	cd $(FLOW_ROOT) && REPORT_DB=$(BANK_RESULTS)/3_place.odb REPORT_SDC=$(BANK_FLOW_SDC) \
+	  REPORT_LIBS="$(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*) \
+	  $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib" \
+	  $(shell command -v $(PNR_EXE)) -no_splash -exit flow/common/report_placed.tcl \
+	  | tee $(FLOW_ROOT)/build/salu_bank/placed_timing.txt
+
+bank-route: bank-place
+	$(call trial_route,$(BANK_RESULTS)/3_place.odb,M2-M6,$(FLOW_ROOT)/build/salu_bank/placed_route)
+
+bank-check: bank-place
+	$(call stock_flow,$(BANK_WORK),$(BANK_CONFIG),$(BANK_RESULTS),vars)
+	$(call floorplan_check,$(BANK_RESULTS)/3_place.def,$(BANK_LEFS),$(BANK_WORK)/objects/asap7/salu_bank/base/vars.tcl,flow/bank/targets.tcl)
+
+bank-image: bank-place
+	$(call layout_image,$(BANK_RESULTS)/3_place.def,$(BANK_LEFS),$(FLOW_ROOT)/build/salu_bank/placed.png)
+
+# timing views and abstract of the placed bank for the top, one corner a session
+bank-views: $(BANK_VIEWS)/salu_bank.lef
+
+$(BANK_VIEWS)/salu_bank.lef: $(BANK_RESULTS)/3_place.odb
+	mkdir -p $(BANK_VIEWS)
+	for corner in slow typical fast; do \
+	  cd $(FLOW_ROOT) && VIEW_CORNER=$$corner VIEW_DB=$(BANK_RESULTS)/3_place.odb \
+	    VIEW_SDC=$(BANK_FLOW_SDC) VIEW_DIR=$(BANK_VIEWS) VIEW_DESIGN=salu_bank \
+	    VIEW_MACRO_LIB=$(FLOW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib \
+	    $(shell command -v $(PNR_EXE)) -no_splash -exit flow/common/write_views.tcl \
+	    > $(BANK_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
+
+# top
+TOP_WORK = $(FLOW_ROOT)/build/salu/flow
+TOP_RESULTS = $(TOP_WORK)/results/asap7/salu/base
+TOP_CONFIG = $(FLOW_ROOT)/flow/top/config.mk
+TOP_FLOW_SDC ?= $(FLOW_ROOT)/constraints/salu_func.sdc
+TOP_LEFS = $(PLATFORM_LEFS) $(FLOW_PLATFORM)/lef/fakeram7_64x256.lef $(BANK_VIEWS)/salu_bank.lef
+
+$(TOP_RESULTS)/1_synth.odb: build/salu/synth.v $(wildcard constraints/salu_*.sdc) \
+    $(BANK_VIEWS)/salu_bank.lef
+	$(call flow_inputs,$<,$(TOP_FLOW_SDC),$(TOP_RESULTS))
+	$(call stock_flow,$(TOP_WORK),$(TOP_CONFIG),$(TOP_RESULTS),do-1_synth)
+
+.PHONY: top-floorplan top-place top-report top-route top-check top-image
+top-floorplan: $(TOP_RESULTS)/1_synth.odb
+	$(call stock_flow,$(TOP_WORK),$(TOP_CONFIG),$(TOP_RESULTS),floorplan)
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_CONFIG) $(FLOW_HOOKS) \
+    $(filter-out %/targets.tcl,$(wildcard $(FLOW_ROOT)/flow/top/*.tcl))
+	$(call stock_flow,$(TOP_WORK),$(TOP_CONFIG),$(TOP_RESULTS),clean_floorplan clean_place)
+	$(call stock_flow,$(TOP_WORK),$(TOP_CONFIG),$(TOP_RESULTS),place)
+
+top-place: $(TOP_RESULTS)/3_place.odb
+
+top-report: top-place
+	cd $(FLOW_ROOT) && REPORT_DB=$(TOP_RESULTS)/3_place.odb REPORT_SDC=$(TOP_FLOW_SDC) \
+	  REPORT_LIBS="$(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*) \
+	  $(FLOW_PLATFORM)/lib/NLDM/fakeram7_64x256.lib $(BANK_VIEWS)/salu_bank_slow.lib" \
+	  $(shell command -v $(PNR_EXE)) -no_splash -exit flow/common/report_placed.tcl \
+	  | tee $(FLOW_ROOT)/build/salu/placed_timing.txt
+
+top-route: top-place
+	$(call trial_route,$(TOP_RESULTS)/3_place.odb,M2-M7,$(FLOW_ROOT)/build/salu/placed_route)
+
+top-check: top-place
+	$(call stock_flow,$(TOP_WORK),$(TOP_CONFIG),$(TOP_RESULTS),vars)
+	$(call floorplan_check,$(TOP_RESULTS)/3_place.def,$(TOP_LEFS),$(TOP_WORK)/objects/asap7/salu/base/vars.tcl,flow/top/targets.tcl)
+
+top-image: top-place
+	$(call layout_image,$(TOP_RESULTS)/3_place.def,$(TOP_LEFS),$(FLOW_ROOT)/build/salu/placed.png)
+
+# the check must reject a small placed design whose only fault is a pin on the wrong side
+CHECK_CASE = tests/cases/floorplan_pin_side
+
+.PHONY: floorplan-check-case
+floorplan-check-case:
+	mkdir -p $(FLOW_ROOT)/build/floorplan_check
+	cd $(FLOW_ROOT) && ! CHECK_DEF=$(CHECK_CASE)/placed.def \
+	  CHECK_LEFS="$(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef" \
+	  CHECK_VARS=$(CHECK_CASE)/settings.tcl CHECK_TARGETS=$(CHECK_CASE)/targets.tcl \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > build/floorplan_check/case.log 2>&1
+	grep "^FAIL" $(FLOW_ROOT)/build/floorplan_check/case.log
+	test "$$(grep -c '^FAIL' $(FLOW_ROOT)/build/floorplan_check/case.log)" = 1
+	grep -q "^FAIL  pin sides: 1 misplaced {rtn_value\[0\] on east, not north}" $(FLOW_ROOT)/build/floorplan_check/case.log

@@ -1,0 +1,63 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+export PROJECT_ROOT ?= $(abspath $(FLOW_DIR)/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = salu
+export DESIGN_NICKNAME = salu
+
+# design, with the placed bank as a hardened block
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/salu/synth.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/salu_func.sdc
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+BANK_VIEWS = $(PROJECT_ROOT)/build/salu_bank/views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BANK_VIEWS)/salu_bank.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(BANK_VIEWS)/salu_bank_slow.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+  $(BANK_VIEWS)/salu_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+  $(BANK_VIEWS)/salu_bank_fast.lib
+
+# floorplan
+export DIE_SIZE ?= 316
+export DIE_AREA = 0 0 $(DIE_SIZE) $(DIE_SIZE)
+export CORE_MARGIN_UM = 3.78
+export CORE_AREA = $(shell awk 'BEGIN { m = $(CORE_MARGIN_UM); print m, m, $(DIE_SIZE) - m, $(DIE_SIZE) - m }')
+export BANK_ORIGINS = u_bank0 4 140 MY u_bank1 164 140 R0 u_bank2 4 4 MY u_bank3 164 4 R0
+export MONITOR_KEEPOUT = 206.2 64 236.2 94
+export BAND_HEIGHT = 52
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export MACRO_PLACE_HALO = 1.0 1.0
+
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/common/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# routing: signals up to M7, M8 and M9 for power
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+# the request link takes every track of M4 and M6 in the lane
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks -corner_avoidance 2
+
+# scan: the top's own chains follow the banks' 32
+export SCAN_FIRST_CHAIN = 32
+export SCAN_CHAIN_CLOCKS = clk clk clk clk clk clk clk axi_clk
+export SCAN_CHAIN_LIMIT = 2000
+export SCAN_EXCLUDE = *u_core_sync.* *u_axi_sync.*
+export SCAN_ENABLE_FANOUT = 48
+export SCAN_ENABLE_BUFFER = BUFx4f_ASAP7_75t_L
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_enable_tree.tcl
+
+# placement
+export PLACE_DENSITY ?= 0.62
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/write_placed_def.tcl

@@ -1,0 +1,6 @@
+set env(CORE_AREA) "1.08 1.08 38.92 38.92"
+set env(MONITOR_KEEPOUT) "10 10 20 20"
+set env(RESERVED_MARGIN_UM) "2"
+set env(MIN_ROUTING_LAYER) "M2"
+set env(MAX_ROUTING_LAYER) "M6"
+set env(SCAN_EXCLUDE) ""
