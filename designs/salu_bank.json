@@ -1,0 +1,20 @@
+{
+  "top": "salu_bank",
+  "files": ["rtl/salu_pkg.sv", "rtl/common/salu_regfile.sv", "rtl/common/salu_clock_gate.sv", "rtl/bank/*.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.7407, "target_ns": 0.7407}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "salu_tb",
+    "files": ["rtl/common/salu_program_ram.sv", "rtl/common/salu_reset_sync.sv", "rtl/top/*.sv", "tb/salu_model.sv", "tb/salu_tb.sv"],
+    "instance": "dut.u_bank0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/salu_model.sv",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/bank/config.mk", "sdc": ["constraints/salu_bank_func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
