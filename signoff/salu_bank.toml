@@ -18,6 +18,11 @@ sdc = ["constraints/salu_bank_shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# the top's program table, met only in the testbench that holds the bank
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
 # bank port budgets: issue and commit inputs 40% of the period outside, returns 35%
 [[timing.port]]
 name = ["iss_*", "cmt_*", "rst_n"]

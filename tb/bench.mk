@@ -1,0 +1,47 @@
+BENCH_DIR ?= build/bench
+BENCH_PERIOD_NS ?= 0.7407
+BENCH_RUNS ?= test=random,seed=1 test=random,seed=2 test=order,seed=1 test=arrays,seed=1 \
+              test=r1_gating,seed=1 test=control,seed=1 test=clear,seed=1 test=core_reset,seed=1 \
+              test=axi_reset,seed=1 test=workload,seed=1 test=latency,seed=1
+BENCH_SEED ?= 1
+BENCH_TIMEOUT ?= 300
+
+bench_sources := $(wildcard rtl/salu_pkg.sv rtl/common/*.sv models/*.sv models/cells/*.sv \
+                            rtl/bank/*.sv rtl/top/*.sv tb/*.sv) tb/bench.f
+
+.PHONY: bench bench-4state
+
+$(BENCH_DIR)/obj/salu_tb: $(bench_sources)
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module salu_tb \
+	  -Mdir $(BENCH_DIR)/obj -o salu_tb -f tb/bench.f -j 2 > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
+
+# a run passes when its last line, ahead of the simulator's own report, is BENCH PASS
+bench: $(BENCH_DIR)/obj/salu_tb
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  plusargs=$$(echo $$run | sed 's/^/+/; s/,/ +/g'); \
+	  log=$(BENCH_DIR)/$$run.log; \
+	  start=$$(date +%s.%N); \
+	  timeout $(BENCH_TIMEOUT) $(BENCH_DIR)/obj/salu_tb $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then verdict=PASS; \
+	  else verdict=FAIL; failed=1; fi; \
+	  printf '%-28s %s %6.1f s %s\n' $$run $$verdict $$(echo "$$end - $$start" | bc) \
+	    "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	done; \
+	exit $$failed
+
+# The four-state simulator's command line comes from the tools include, which defines
+# sim_four_state with the file list, the top, the seed and the plusargs as arguments.
+bench-4state:
+	@mkdir -p $(BENCH_DIR)
+	@test -n "$(call sim_four_state,x,x,x,x)" || { echo "sim_four_state is not defined, include the tools make file"; exit 1; }
+	@$(call sim_four_state,tb/bench.f,salu_tb,$(BENCH_SEED),+test=four_state +period_ns=$(BENCH_PERIOD_NS)) \
+	  > $(BENCH_DIR)/four_state.log 2>&1; \
+	last=$$(grep -v '^- ' $(BENCH_DIR)/four_state.log | tail -1); \
+	if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|unknown' $(BENCH_DIR)/four_state.log; then \
+	  echo "test=four_state,seed=$(BENCH_SEED) PASS"; \
+	else echo "test=four_state,seed=$(BENCH_SEED) FAIL"; tail -20 $(BENCH_DIR)/four_state.log; exit 1; fi
