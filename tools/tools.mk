@@ -68,8 +68,8 @@ quoted = $(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
 # rule is off, since the clocks are synchronous and crossings have their own check.
 # The checker refuses links and inputs in its own folder, so it runs in the
 # real build folder with the inputs one level down.
-.PHONY: eqcheck-salu_bank eqcheck-salu
-eqcheck-salu_bank eqcheck-salu: eqcheck-%: $(if $(NETLIST),,build/%/synth.v)
+.PHONY: equivalence-salu_bank equivalence-salu
+equivalence-salu_bank equivalence-salu: equivalence-%: $(if $(NETLIST),,build/%/synth.v)
 	set -e; folder=$$(readlink -f build)/$*/eqcheck; rm -rf $$folder; mkdir -p $$folder/in; \
 	$(SYNTH_EXE) ref --top $* $(addprefix --lib ,$(EQUIV_LIBS_$*)) $(addprefix --blackbox ,$(EQUIV_BOXES_$*)) \
 	  --remove-port scan_out --findings $$folder/findings.txt -o $$folder/in/reference.v $(EQUIV_RTL_$*) > $$folder/reference.log 2>&1 \
