@@ -99,3 +99,6 @@ equivalence-salu_bank equivalence-salu: equivalence-%: $(if $(NETLIST),,build/%/
 	cd $$folder && $(EQUIV_EXE) --config job.yaml
 
 .DEFAULT_GOAL := $(tools_previous_goal)
+
+# four-state simulation: file list, top, seed, plusargs
+sim_four_state = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) $(4)
