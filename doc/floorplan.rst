@@ -28,7 +28,8 @@ with every stage's database kept in ``results/asap7/<level>/base``.
    * - ``bank-floorplan``, ``top-floorplan``
      - ``2_1`` to ``2_4`` databases: outline, macros, taps, power grid
    * - ``bank-place``, ``top-place``
-     - ``3_1`` to ``3_5`` databases and ``3_place.def``
+     - ``3_1`` to ``3_5`` databases and ``3_place.def``; at the top this
+       includes setup repair
    * - ``bank-views``
      - ``build/salu_bank/views``: abstract LEF, Liberty at slow, typical and fast
    * - ``bank-report``, ``top-report``
@@ -49,20 +50,44 @@ placement rebuilds the top.
 Bank outline
 ------------
 
-The bank is ``BANK_WIDTH`` x ``BANK_HEIGHT``, at present the plan's first
-cut of 148 x 124 um, with the core 1.08 um (four rows, twenty sites) inside
-the outline on every side. Bank utilization is the area of cells, taps and
-macros over the core less the 34 x 34 um reserved area. The outline is set
-again from the placed area at RTL freeze: the core less the reserved area
-must be the placed area divided by 0.62, and the reserved area is added
-back.
+The bank is ``BANK_WIDTH`` x ``BANK_HEIGHT``, 148 x 112.86 um, with the core
+1.08 um (four rows, twenty sites) inside the outline on every side. Bank
+utilization is the area of cells, taps and macros over the core less the
+34 x 34 um reserved area, and it must be 62%. The width is the plan's. The
+height is set from the placed area: the core less the reserved area is the
+placed area divided by 0.62, and the reserved area is added back.
 
-At ``ARRAYS_PER_BANK`` = 5 the placed bank uses 9,288 um\ :sup:`2` (5,618 of
-them macros, 3,559 movable cells, the rest taps), 55.9% of the 16,613
-um\ :sup:`2` available. 62% needs 9,288 / 0.62 = 14,981 um\ :sup:`2`, plus
-1,156 for the reserved area, so the core would be 9.8% smaller. The clock
-tree and the hold buffers still add cells, so the outline is not changed
-before they are placed.
+At ``ARRAYS_PER_BANK`` = 5 the first placement, on a 124 um outline, used
+9,288 um\ :sup:`2` (5,618 of them macros, 3,559 movable cells, the rest
+taps), 55.9% of its 16,613 um\ :sup:`2`.
+
+.. list-table:: Bank height
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Step
+     - Area (um\ :sup:`2`)
+     - Height (um)
+   * - placed area at 62%, 9,288 / 0.62
+     - 14,981
+     -
+   * - plus the reserved area, 34 x 34
+     - 16,137
+     -
+   * - over the core width of 145.84 um
+     -
+     - 110.65
+   * - rounded up to whole rows of 0.27 um (410)
+     - 16,145
+     - 110.70
+   * - plus the core margins, 2 x 1.08
+     -
+     - 112.86
+
+The placed bank now uses 9,279 um\ :sup:`2` of the 14,988 um\ :sup:`2`
+available, 61.9%. The outline is a whole number of rows (418), margins
+included. The clock tree and the hold buffers will add cells, which the
+5-point tolerance of the check must absorb.
 
 Register files
 --------------
@@ -118,7 +143,9 @@ channels (8.34 um) close the gap between both groups exactly.
      - 131.32 to 138.52
 
 The macros' pins lie on M4, and each row starts on the 48 nm M4 pitch, so
-every pin lies on a track. Rows are cut 1 um around every macro
+every pin lies on a track. Above the two-high pairs (y 68.3 um) the bank
+has 43.5 um of rows up to its core's north edge, and above the reserved
+area 19.8 um. Rows are cut 1 um around every macro
 (``MACRO_ROWS_HALO_X``, ``MACRO_ROWS_HALO_Y``), which leaves 5.2 um of rows
 in a 7.2 um channel.
 
@@ -134,13 +161,41 @@ follow-pin rails land inside. The power grid stops at the obstructions.
 Bank pins
 ---------
 
-All 1,031 signal ports stand on the north edge on M5, every second track at
-least, which takes 99 um of the edge. A north-edge pin needs a vertical
-layer, and the bank's only vertical layer above M3 is M5. The clock, reset,
-commit and condition ports take x 2 to 8 um at the north-west corner, the
-test ports x 8 to 14 um, and the issue and return buses the rest of the
-edge. The pin placer orders them within these ranges
-after a first global placement. The supply pins are the M6 straps.
+All 1,031 signal ports stand on the north edge on M5, at least every second
+track. A north-edge pin needs a vertical layer, and the bank's only vertical
+layer above M3 is M5. The supply pins are the M6 straps.
+
+.. list-table:: North edge of the bank (bank frame)
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - x (um)
+     - Ports
+     - Placed by
+   * - 2 to 8
+     - ``clk``, ``rst_n``, ``cmt_commit``, ``rtn_cond``
+     - the pin placer
+   * - 8 to 14
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - the pin placer
+   * - 14 to 28
+     - ``iss_op``, ``iss_index``, ``iss_enable``
+     - the pin placer
+   * - 28 to 146
+     - ``iss_operand``, ``iss_immediate``, ``rtn_value`` in 64 bit slices
+     - the pin hook, in order
+
+Slice *i* holds bit *i* of the four operands, then of the five immediates,
+then of the five return values: ``iss_operand[64k+i]``,
+``iss_immediate[64a+i]`` and ``rtn_value[64a+i]``. Its 14 pins are followed
+by slice *i* + 1, and the 896 pins are spread evenly over the stretch, 2.7
+M5 tracks apart. The order serves the top, whose return select takes bit
+*i* of every array into one multiplexer and whose crossbar drives bit *i* of
+every immediate from the same slot bits. In a 12 um channel these gates
+then find their inputs side by side. The transposition to arrays is routed
+in the bank, whose logic has more horizontal tracks. The pin placer keeps no
+given order within a region, so ``flow/bank/pins.tcl`` places these pins
+itself, and the others by regions after a first global placement.
 
 Bank power grid
 ---------------
@@ -193,10 +248,16 @@ Top floorplan
 
 The die is ``DIE_SIZE`` (316 um) square, with the core 3.78 um (14 rows, 70
 sites) inside it, so that the banks' outer edges at 4 um lie inside the
-core. Each bank is moved by less than one M5 track from its planned origin,
+core. Across the die, two banks, one channel and two 4 um margins give 2 x
+148 + 12 + 2 x 4 = 316 um. Up the die, the 4 um margin, two banks and one
+channel reach 4 + 2 x 112.86 + 12 = 241.72 um, and the band takes the
+remaining 74.28 um (``BAND_HEIGHT``). The shorter banks give the band 22.28
+um more than the first cut.
+
+Each bank is moved by less than one M5 track from its planned origin,
 toward the vertical center line, so that its M5 pins, mirrored or not, lie
-on the top's tracks. The north-south channel is then 11.928 um wide, and the
-channel between the rows 12 um.
+on the top's tracks. The north-south channel is then 11.928 um wide, and
+the channel between the rows 12 um (y 116.86 to 128.86).
 
 .. list-table:: Top placement (um)
    :header-rows: 1
@@ -207,11 +268,11 @@ channel between the rows 12 um.
      - Placement
      - Pins
    * - ``u_bank0``
-     - (4.040, 140)
+     - (4.040, 128.86)
      - MY
      - north
    * - ``u_bank1``
-     - (163.968, 140)
+     - (163.968, 128.86)
      - R0
      - north
    * - ``u_bank2``
@@ -233,17 +294,86 @@ channel between the rows 12 um.
 
 The two program-table macros lie side by side in the west of the band,
 flush with its north edge. Turned a quarter, they are 33.25 um tall and
-their pins face south to the slot decoder. The 14.9 um of rows between them
-and bank 0's pin edge is the lane of the request bus: the ``req_*`` ports
-stand on the west edge within the lane, on M4 and M6, on every track,
-since 305 ports need more than every second track there. Results leave on
-the east edge within the band. Clocks and resets enter the north edge at its
-center, the test ports west of them and the control port east of them.
+their pins face south to the slot decoder. The 37.15 um of rows between
+them and bank 0's pin edge is the lane of the request bus. The ``req_*``
+ports stand on the west edge within the lane, on M4 and M6 on every second
+track, which gives 679 places for 305 ports. Results leave on the east edge
+within the band. Clocks and resets enter the north edge at its center, the
+test ports west of them and the control port east of them.
 
 Over the keep-out (x 206.2 to 236.2, y 64 to 94) the top adds a placement
 blockage and an M7 obstruction. Bank 3 covers M1 to M6 there with its
 reserved area, which, with the bank 32 nm west of its planned origin, still
 extends 1.968 um beyond the keep-out on every side.
+
+Top placement regions
+---------------------
+
+The pin edges of banks 2 and 3 face the channel between the rows, and the
+top's registers for them stand in it. Each of the two halves of that
+channel, over the full width of its bank, is an exclusive region
+(``flow/top/fences.tcl``), so that its bank's group is placed only there
+and no other cell of the top is. A bank's group is found by connectivity in
+the floorplan step:
+
+* the registers that drive the bank's signal inputs or take its outputs,
+  through buffers and inverters at most (issue, commit, return capture and
+  reset stage registers), leaving out the nets of ports;
+* the registers fed through logic from these and from no other bank's pin
+  registers (the first stage of the return select);
+* the clock gates whose loads are all in the group;
+* the logic between these registers and the bank's pins, whose loads are
+  all in the group or on the bank.
+
+.. list-table:: Channel regions
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``channel_u_bank2``
+     - ``channel_u_bank3``
+   * - region (um)
+     - x 4 to 152, y 116.86 to 128.86
+     - x 164 to 312, y 116.86 to 128.86
+   * - cells at the floorplan, registers and clock gates
+     - 2,729, 1,274
+     - 2,729, 1,274
+   * - cells after placement, area
+     - 3,793, 688 um\ :sup:`2`
+     - 3,738, 698 um\ :sup:`2`
+
+The rows of a region lie 1 um inside the banks' edges, 148 x 10 um, so the
+groups fill about 47% of them. The crossbar ahead of the issue registers
+and the decode of the return select belong to no group. Their inputs come
+from the band and serve all four banks, and the placer puts them at the
+band's south edge.
+
+The north-south channel (x 152 to 164) has no rows and a placement blockage
+from the core's south edge up to the band, so that it stays free for the
+clock trunk and for wires.
+
+Buffers that placement and repair add belong to no group, and legalization
+would push those inside a region out of it to whichever side of a bank is
+nearer, so that a net could cross a fence several times.
+``flow/top/region_members.tcl`` therefore assigns every repeater that the
+floorplan did not fence by its loads and its driver. A repeater whose loads
+are all in one group joins it. After global placement it is moved to its
+loads, and one that a group drives into the rest of the design is moved to
+the nearest free row straight across from its driver, so that each net
+crosses the fence once and at right angles. Before each later legalization
+either kind joins its group only where the region is nearer than any free
+row, and stays where the repair put it.
+
+Placement repair at the top
+---------------------------
+
+The top's paths cross the die, and the stock placement repairs only slew,
+capacitance and wire length, before legalization. After detailed
+placement the top's hook (``flow/top/repair_placed.tcl``) runs
+``repair_design`` and ``repair_timing -setup`` on the legal places, without
+logic rebuilds or gate copies so that every cell it adds is a buffer, then
+the region hook, a second legalization and the DEF. The placed timing of
+the top is read after this repair.
 
 Top power grid
 --------------
@@ -327,12 +457,14 @@ check rejects it with exactly that failure.
 Results
 -------
 
-Both levels were run from the netlists synthesized at ``ARRAYS_PER_BANK`` =
-5 (the bank's 21,850 cells, the top's 36,242), with the bank's placed views
-under the top. Timing is at SS with ideal clocks, 5% OCV, 10% on the
-register-file and program-table models and 22 ps of setup and 8 ps of hold
-uncertainty, from ``bank-report`` and ``top-report``. Overflow is from the
-trial global route of ``bank-route`` and ``top-route`` (adjustment 0.25).
+Both levels were run from the netlists of the run record Trial synthesis of
+both levels at ``ARRAYS_PER_BANK`` = 5 (the bank's 20,892 cells, the top's
+36,256), with the bank's placed views under the top. Timing is at SS with
+ideal clocks, 5% OCV, 10% on the register-file and program-table models and
+22 ps of setup and 8 ps of hold uncertainty, from ``bank-report`` and
+``top-report``. Overflow is from the trial global route of ``bank-route``
+and ``top-route`` (adjustment 0.25). The figures are those of the run
+record Floorplan run 2.
 
 .. list-table::
    :header-rows: 1
@@ -343,19 +475,19 @@ trial global route of ``bank-route`` and ``top-route`` (adjustment 0.25).
      - ``salu``
    * - stage reached
      - detailed placement
-     - detailed placement
+     - detailed placement and setup repair
    * - instances (taps and endcaps)
-     - 28,613 (3,812)
-     - 48,631 (3,318)
+     - 28,658 (3,628)
+     - 50,636 (2,158)
    * - utilization
-     - 55.9% (target 62%)
-     - 89.9% with the banks, no target
+     - 61.9% (target 62%)
+     - 83.2% with the banks, no target
    * - setup WNS, TNS
-     - +43.2 ps, 0
-     - -125.0 ps, -3,394.5 ps on 111 endpoints
+     - +33.1 ps, 0
+     - -3.2 ps, -6.1 ps on 2 endpoints
    * - hold WNS
-     - +19.2 ps
-     - +20.9 ps
+     - +19.4 ps
+     - +24.1 ps
    * - scan chains
      - 8 of 540 or 541 flops
      - 7 of 1,904 or 1,905 on ``clk``, 1 of 696 on ``axi_clk``
@@ -363,10 +495,10 @@ trial global route of ``bank-route`` and ``top-route`` (adjustment 0.25).
      - 4,358 loads, 100 + 4 buffers
      - 14,094 loads, 306 + 9 buffers
    * - trial global route
-     - 7 tracks over on 7 gcell edges, 0.3% of the die above capacity
-     - 216,632 tracks over, 25.0% of the die above capacity
+     - 364 tracks over, 1.4% of the die above capacity, worst 108%
+     - 869 tracks over, 0.7% of the die above capacity, worst 109%
    * - floorplan check
-     - fails utilization only
+     - passes
      - passes
 
 .. figure:: figures/bank_placed.png
@@ -377,32 +509,38 @@ trial global route of ``bank-route`` and ``top-route`` (adjustment 0.25).
 
 .. figure:: figures/top_placed.png
 
-   The top after detailed placement (``top-place``, ``top-image``): the four
-   banks, the program table in the band's west part, and the top's cells in
-   the band and both channels.
+   The top after detailed placement and setup repair (``top-place``,
+   ``top-image``): the four banks, the program table in the band's west
+   part, the top's cells in the band and in the two channel regions, and
+   the empty north-south channel.
 
 Open problems
 -------------
 
-The bank's utilization is 55.9%, below the specification's 62% by more than
-the check's tolerance, because the first-cut outline was sized for the
-plan's estimate of cells. The outline is to be set from the placed area at
-RTL freeze, as described above, and the top's outline follows it.
+The top misses by 3.2 ps on two bits of the program table's address. The
+scheduler is placed in the band's east half, about 180 um from the macros,
+so the grant cycle spends 154 ps of its period on that wire. Placements of
+the top differ by about 30 ps with small changes of the hooks.
 
-The top is not routable as placed. In the trial global route M2, M4 and M6
-carry 85% of the overflow, while M7 is 30% used. The tightest places are
-the north-south channel next to bank 1 (455% of capacity), the channel
-between the rows, and the band's west part around the program table and the
-request lane. To make room for the wires, the placer raised its target
-density from 0.62 to 0.99, so the top's own rows are too few for its cells
-and buses. Room for the top can come from the bank's outline: at 62% a bank's
-core is about a tenth smaller, and within the present die that area can go
-to the band.
+The trial global routes leave 869 tracks over capacity at the top, east of
+the program-table macros and at the band's south edge near its center,
+where the request bus and the return data of banks 0 and 2 cross the
+band's west part. The bank's route went from 7 to 364 tracks over capacity
+with the bit-slice pin order, over its reserved area, where 19.8 um of rows
+carry the buses between the arrays west and east of it.
 
-The top's setup misses by 125 ps at placement, before any timing repair. The
-worst path runs from the packet context's slot map in the band to the first
-return select of bank 3, in the east half of the channel between the rows.
+The clock tree step of the flow legalizes its buffers before any hook runs,
+so clock buffers in the channel regions would be pushed out of them. The
+region hook has to run there before the tree is legalized.
+
+Four pins at the top remain over their slew limit: the last scan input of
+banks 2 and 3, and two buffers in bank 2's channel region driven from the
+band.
+
+The floorplan check does not yet hold the channel regions, their members
+or the closed north-south channel to the plan.
 
 Neither level has a clock tree, routing or sign-off run yet. The bank's
 views are written from the placed database with ideal clocks, so the top's
-timing against them is an estimate.
+timing against them is an estimate, and the top's netlist was synthesized
+against an earlier bank view.

@@ -20,7 +20,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
 export BANK_WIDTH ?= 148
-export BANK_HEIGHT ?= 124
+export BANK_HEIGHT ?= 112.86
 export CORE_MARGIN_UM = 1.08
 export DIE_AREA = 0 0 $(BANK_WIDTH) $(BANK_HEIGHT)
 export CORE_AREA = $(shell awk 'BEGIN { m = $(CORE_MARGIN_UM); print m, m, $(BANK_WIDTH) - m, $(BANK_HEIGHT) - m }')

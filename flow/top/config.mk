@@ -26,9 +26,9 @@ export DIE_SIZE ?= 316
 export DIE_AREA = 0 0 $(DIE_SIZE) $(DIE_SIZE)
 export CORE_MARGIN_UM = 3.78
 export CORE_AREA = $(shell awk 'BEGIN { m = $(CORE_MARGIN_UM); print m, m, $(DIE_SIZE) - m, $(DIE_SIZE) - m }')
-export BANK_ORIGINS = u_bank0 4 140 MY u_bank1 164 140 R0 u_bank2 4 4 MY u_bank3 164 4 R0
+export BANK_ORIGINS = u_bank0 4 128.86 MY u_bank1 164 128.86 R0 u_bank2 4 4 MY u_bank3 164 4 R0
 export MONITOR_KEEPOUT = 206.2 64 236.2 94
-export BAND_HEIGHT = 52
+export BAND_HEIGHT = 74.28
 
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.0
@@ -45,8 +45,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
-# the request link takes every track of M4 and M6 in the lane
-export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks -corner_avoidance 2
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks -corner_avoidance 2
 
 # scan: the top's own chains follow the banks' 32
 export SCAN_FIRST_CHAIN = 32
@@ -56,8 +55,9 @@ export SCAN_EXCLUDE = *u_core_sync.* *u_axi_sync.*
 export SCAN_ENABLE_FANOUT = 48
 export SCAN_ENABLE_BUFFER = BUFx4f_ASAP7_75t_L
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_enable_tree.tcl
 
-# placement
+# placement, with the channel regions' buffers and setup repair
 export PLACE_DENSITY ?= 0.62
-export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/write_placed_def.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/repair_placed.tcl

@@ -4,3 +4,4 @@ source $::env(PROJECT_ROOT)/flow/common/reserve.tcl
 reserve_box $::env(MONITOR_KEEPOUT) {M7}
 
 source $::env(PROJECT_ROOT)/flow/common/scan_swap.tcl
+source $::env(PROJECT_ROOT)/flow/top/fences.tcl

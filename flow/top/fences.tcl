@@ -1,0 +1,304 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc is_register { inst } {
+  return [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]
+}
+
+proc is_logic { inst } {
+  set master [$inst getMaster]
+  return [expr {[$master getType] eq "CORE" && ![is_register $inst]}]
+}
+
+proc is_repeater { inst } {
+  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+}
+
+proc output_nets { inst } {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+proc input_nets { inst } {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+         && [[$iterm getMTerm] getName] ni {CLK SI SE} } {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc loads_of { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+
+# bank outlines at their planned origins, which the macro step keeps to
+# within a track
+set outlines [dict create]
+foreach {name x y orient} $::env(BANK_ORIGINS) {
+  set master [[$block findInst $name] getMaster]
+  dict set outlines $name [list $x $y [expr {$x + [$master getWidth] / double($dbu)}] \
+    [expr {$y + [$master getHeight] / double($dbu)}]]
+}
+
+# Edge registers of a bank: those that drive its inputs or take its
+# outputs, through repeaters at most. Nets of ports (clock, scan, test) are
+# left out.
+set edge_registers [dict create]
+dict for {name outline} $outlines {
+  set bank [$block findInst $name]
+  set found {}
+  foreach iterm [$bank getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set pending [list $net]
+    while { [llength $pending] > 0 } {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if { [$iterm isInputSignal] } {
+        set others [list [driver_of $net]]
+      } else {
+        set others [loads_of $net]
+      }
+      foreach other $others {
+        if { $other eq "" || $other eq $bank } {
+          continue
+        }
+        if { [is_register $other] } {
+          dict set found $other 1
+        } elseif { [is_repeater $other] } {
+          lappend pending {*}[expr {[$iterm isInputSignal] ? [input_nets $other] : [output_nets $other]}]
+        }
+      }
+    }
+  }
+  dict set edge_registers $name $found
+}
+
+# the channel north of a bank, where another bank stands over it
+set channels [dict create]
+dict for {name outline} $outlines {
+  lassign $outline x0 y0 x1 y1
+  dict for {other other_outline} $outlines {
+    lassign $other_outline ox0 oy0 ox1 oy1
+    if { $oy0 > $y1 && $ox0 < $x1 && $x0 < $ox1 } {
+      dict set channels $name [list $x0 $y1 $x1 $oy0]
+    }
+  }
+}
+
+# registers, macros and ports behind a register's logic cone, or nothing
+# where the cone is larger than the limit
+proc cone_sources { inst limit } {
+  set sources [dict create]
+  set seen [dict create]
+  set pending [input_nets $inst]
+  while { [llength $pending] > 0 && [dict size $seen] < $limit } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver [driver_of $net]
+    if { $driver eq "" || [dict exists $seen $driver] } {
+      continue
+    }
+    dict set seen $driver 1
+    if { [is_logic $driver] } {
+      lappend pending {*}[input_nets $driver]
+    } else {
+      dict set sources $driver 1
+    }
+  }
+  if { [llength $pending] > 0 } {
+    return ""
+  }
+  return [dict keys $sources]
+}
+
+# a group: the edge registers of its bank, and the registers fed from
+# them and from no other bank's edge (the return select's first stage)
+set member_of [dict create]
+dict for {name box} $channels {
+  dict for {inst one} [dict get $edge_registers $name] {
+    dict set member_of $inst $name
+  }
+}
+dict for {name box} $channels {
+  set own [dict get $edge_registers $name]
+  set reached [dict create]
+  foreach inst [dict keys $own] {
+    set pending [output_nets $inst]
+    set seen [dict create]
+    while { [llength $pending] > 0 } {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach load [loads_of $net] {
+        if { [dict exists $seen $load] } {
+          continue
+        }
+        dict set seen $load 1
+        if { [is_logic $load] } {
+          lappend pending {*}[output_nets $load]
+        } elseif { [is_register $load] && ![dict exists $member_of $load] } {
+          dict set reached $load 1
+        }
+      }
+    }
+  }
+  foreach inst [dict keys $reached] {
+    set sources [cone_sources $inst 2000]
+    if { $sources eq "" } {
+      continue
+    }
+    set foreign 0
+    foreach source $sources {
+      dict for {other registers} $edge_registers {
+        if { $other ne $name && [dict exists $registers $source] } {
+          set foreign 1
+        }
+      }
+      if { [[$source getMaster] getType] eq "BLOCK" } {
+        set foreign 1
+      }
+    }
+    if { !$foreign } {
+      dict set member_of $inst $name
+    }
+  }
+}
+
+# clock gates whose every load is in one group
+foreach inst [$block getInsts] {
+  if { ![string match "ICG*" [[$inst getMaster] getName]] } {
+    continue
+  }
+  set groups [dict create]
+  foreach net [output_nets $inst] {
+    foreach load [loads_of $net] {
+      dict set groups [expr {[dict exists $member_of $load] ? [dict get $member_of $load] : ""}] 1
+    }
+  }
+  if { [dict size $groups] == 1 && [lindex [dict keys $groups] 0] ne "" } {
+    dict set member_of $inst [lindex [dict keys $groups] 0]
+  }
+}
+
+# Logic between a group's registers and its bank's pins: every output
+# load is in the group or on the bank, and some input comes from them.
+dict for {name box} $channels {
+  set bank [$block findInst $name]
+  set inside [dict create $bank 1]
+  dict for {inst group} $member_of {
+    if { $group eq $name } {
+      dict set inside $inst 1
+    }
+  }
+  set candidates [dict create]
+  set pending {}
+  foreach inst [dict keys $inside] {
+    lappend pending {*}[input_nets $inst]
+  }
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver [driver_of $net]
+    if { $driver eq "" || ![is_logic $driver] || [dict exists $candidates $driver]
+         || [dict exists $member_of $driver] } {
+      continue
+    }
+    set enclosed 1
+    foreach out [output_nets $driver] {
+      if { [llength [$out getBTerms]] > 0 } {
+        set enclosed 0
+      }
+      foreach load [loads_of $out] {
+        if { ![dict exists $inside $load] && ![dict exists $candidates $load] } {
+          set enclosed 0
+        }
+      }
+    }
+    if { $enclosed } {
+      dict set candidates $driver 1
+      lappend pending {*}[input_nets $driver]
+    }
+  }
+  set pending {}
+  foreach inst [dict keys $inside] {
+    lappend pending {*}[output_nets $inst]
+  }
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach load [loads_of $net] {
+      if { [dict exists $candidates $load] && ![dict exists $member_of $load] } {
+        dict set member_of $load $name
+        lappend pending {*}[output_nets $load]
+      }
+    }
+  }
+}
+
+# one exclusive region over each channel, holding its bank's group
+dict for {name box} $channels {
+  lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+  set region [odb::dbRegion_create $block channel_$name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region channel_$name]
+  set count 0
+  set registers 0
+  dict for {inst group_name} $member_of {
+    if { $group_name eq $name } {
+      $group addInst $inst
+      odb::dbBoolProperty_create $inst fenced 1
+      incr count
+      incr registers [is_register $inst]
+    }
+  }
+  utl::info FLW 941 [format "region channel_%s at %s: %d cells, %d of them registers and clock gates" \
+    $name $box $count $registers]
+}
+
+# The north-south channel takes no cells, so that it stays free for the
+# clock trunk and for wires. Buffers that repair would put there are
+# legalized into the band or, where they join a group, into a channel
+# region, and their nets then cross the banks on M7 straight down.
+set west_edge 0
+set east_edge [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set north_edge 0
+set center [expr {$east_edge / 2}]
+dict for {name outline} $outlines {
+  lassign $outline x0 y0 x1 y1
+  if { $x1 <= $center } {
+    set west_edge [expr {max($west_edge, $x1)}]
+  } else {
+    set east_edge [expr {min($east_edge, $x0)}]
+  }
+  set north_edge [expr {max($north_edge, $y1)}]
+}
+set core [$block getCoreArea]
+reserve_box [list $west_edge [expr {[$core yMin] / double($dbu)}] $east_edge $north_edge] {}
+utl::info FLW 942 [format "placement blockage and no rows over the north-south channel, x %.3f to %.3f, up to y %.3f" \
+  $west_edge $east_edge $north_edge]

@@ -1,0 +1,4 @@
+source $::env(PROJECT_ROOT)/flow/common/scan_enable_tree.tcl
+
+source $::env(PROJECT_ROOT)/flow/top/region_members.tcl
+join_region_groups follow

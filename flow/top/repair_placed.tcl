@@ -1,0 +1,15 @@
+source $::env(PROJECT_ROOT)/flow/top/region_members.tcl
+
+# Repair on legal places belongs to placement here: the top's paths cross
+# the die, and the slew repair before legalization leaves long wires on
+# weak or displaced buffers. New buffers join the fenced groups before they
+# are legalized.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_remap -skip_gate_cloning -verbose
+join_region_groups nearest
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+source $::env(PROJECT_ROOT)/flow/common/write_placed_def.tcl

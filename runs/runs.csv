@@ -1,0 +1,10 @@
+stage,level,run,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
+placement,salu_bank,floorplan-1,43.2,0,19.2,7,,9288,"148 x 124 um at 55.9% utilization, trial global route only"
+placement,salu,floorplan-1,-125.0,-3394.5,20.9,216632,,84707,"52 um band, no setup repair at placement, 25.0% of the die over capacity (worst 455%)"
+placement,salu_bank,floorplan-2,33.1,0,19.4,364,,9279,"148 x 112.86 um at 61.9% utilization, bus pins in bit slices, 1.4% of the die over capacity (worst 108%)"
+placement,salu,floorplan-2,-3.2,-6.1,24.1,869,,78439,"74.28 um band with channel regions and a closed north-south channel, setup repair at placement, 0.7% of the die over capacity (worst 109%)"
+placement,salu,floorplan-2 trial A,-170.0,-6694.1,25.9,61213,,78211,"soft blockage over the north-south channel and the earlier buffer hooks, 10.3% of the die over capacity (worst 318%)"
+placement,salu,floorplan-2 trial B,-1.9,-3.3,24.7,701,,78300,"trial A with the north-south channel closed, 220 pins over the slew limit, 0.1% of the die over capacity (worst 107%)"
+placement,salu,floorplan-2 trial C,-96.3,-789.5,20.9,54189,,78548,"trial B with the bank's pins in array order, 6.9% of the die over capacity (worst 301%)"
+placement,salu,floorplan-2 trial D,-263.5,-57647.5,20.8,668,,78348,"trial B without setup repair at placement, 880 endpoints miss"
+placement,salu,floorplan-2 trial E,28.7,0,23.9,857,,78432,"final scripts with exit buffers half their width further east, 33 pins over the slew limit, 0.2% of the die over capacity (worst 106%)"
