@@ -1,0 +1,68 @@
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include tb/bench.mk
+include flow/flow.mk
+include model/model.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+LEVELS := salu_bank salu
+
+.PHONY: help synth place check-floorplan early function equivalence ci signoff lock
+
+help:
+	@echo "make bench            testbench runs on the RTL"
+	@echo "make bench-4state     four-state run: no control output unknown after reset"
+	@echo "make model            protocol models (outside CI)"
+	@echo "make synth            synthesis of the bank and the top"
+	@echo "make place            floorplan and placement of the bank, its views, then the top"
+	@echo "make check-floorplan  placed design against the floorplan and scan targets"
+	@echo "make early            sign-off's early checks on each placed level"
+	@echo "make function         sign-off's lock, design, bench and mutant checks on each level"
+	@echo "make equivalence      the last netlist of each level against the RTL"
+	@echo "make ci               what CI runs, with a pass and fail count"
+
+synth: build/salu_bank/synth.v build/salu/synth.v
+
+place: bank-place bank-views top-place bank-image top-image
+
+check-floorplan: bank-check top-check floorplan-check-case
+
+lock:
+	$(SIGNOFF) lock
+
+# sign-off runs each get their own folder, since a run empties it
+function: $(addprefix function-,$(LEVELS))
+function-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(FUNCTION_CHECKS) --out build/signoff/function-$*
+
+early: early-salu_bank early-salu
+early-salu_bank: bank-place
+	$(SIGNOFF) run signoff/salu_bank.toml -j $(SIGNOFF_CORES) --early $(BANK_RESULTS)/3_place.def --out build/signoff/early-salu_bank
+early-salu: top-place
+	$(SIGNOFF) run signoff/salu.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/3_place.def --out build/signoff/early-salu
+
+# the placed netlists carry scan, so they are compared in functional mode
+equivalence: bank-place top-place
+	$(MAKE) --no-print-directory equivalence-salu_bank NETLIST=$(BANK_RESULTS)/3_place.v
+	$(MAKE) --no-print-directory equivalence-salu NETLIST=$(TOP_RESULTS)/3_place.v
+
+CI_STEPS ?= lock bench function synth place check-floorplan early equivalence
+
+ci:
+	@mkdir -p build/ci; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	    verdict=PASS; passed=$$((passed + 1)); \
+	  else \
+	    verdict=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
+	  grep -h "^SIGNOFF\|^LOCK\|PASS\|FAIL" build/ci/$$step.log | tail -15 | sed 's/^/  /'; \
+	  test $$verdict = PASS || tail -40 build/ci/$$step.log | sed 's/^/  | /'; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
