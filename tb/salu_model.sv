@@ -127,17 +127,21 @@ package salu_model;
       return word;
     endfunction
 
-    // an operand A that makes the condition on the stored value come out as wanted where it can
+    // an operand A that makes the condition on the stored value come out as wanted where it can,
+    // usually some distance from the stored value so that updates on A see both orders
     static function automatic logic [63:0] steer(logic [3:0] cond_op, logic [63:0] stored, logic [63:0] b, bit want);
-      case (cond_op)
-        COND_EQ: return want ? stored : stored ^ 64'h1;
-        COND_NE: return want ? stored ^ 64'h1 : stored;
-        COND_LTU, COND_LTS: return want ? stored + 64'h1 : stored;
-        COND_GEU, COND_GES: return want ? stored : stored + 64'h1;
-        COND_MASK_EQ: return want ? (stored & b) : (stored & b) ^ 64'h1;
-        COND_IN_RANGE: return want ? stored : stored + 64'h1;
-        default: return {$urandom, $urandom};
-      endcase
+      logic [63:0] step;
+      logic [63:0] candidates [7];
+      int first;
+      step = 64'($urandom_range(65535)) + 64'h1;
+      candidates = '{stored + step, stored - step, stored & b, (stored & b) ^ step, stored, stored + 64'h1, stored - 64'h1};
+      first = $urandom_range(1);
+      for (int n = 0; n < 7; n++) begin
+        int pick;
+        pick = (n < 2) ? (n + first) % 2 : n;
+        if (condition(cond_op, stored, candidates[pick], b) == want) return candidates[pick];
+      end
+      return {$urandom, $urandom};
     endfunction
 
     static function automatic operands_t random_operands();

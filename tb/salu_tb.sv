@@ -542,6 +542,10 @@ module salu_tb;
       end else begin
         commands[found].granted = 1;
         if (commands[found].index >= 0) begin
+          if (index_locked(commands[found].index)) begin
+            fail($sformatf("array access on index %0d granted at cycle %0d while the index is locked",
+                           commands[found].index, e));
+          end
           locks.push_back('{commands[found].index, e + STAGE_RELEASE});
           foreach (waiting[i]) if (waiting[i].index == commands[found].index) waiting[i].blocked = 1;
         end
@@ -1373,47 +1377,84 @@ module salu_tb;
       end
       readback(0, 64, 8);
 
-      // every condition and every update in both outcomes in every array and slot position, with
-      // operands steered from the stored value so that each condition goes both ways
-      note("every operation in every array and slot position");
+      // every condition both ways in every array and slot position, with operand A steered from the
+      // stored value and the outcome shown by SET_A against SET_B
+      note("every condition in every array and slot position");
       fill();
       index = 0;
       for (int g = 0; g < GROUPS; g++) begin
         logic [63:0] immediates [SLOTS];
-        foreach (immediates[k]) immediates[k] = {$urandom, $urandom};
-        for (int u = 0; u < 16; u++) begin
+        // large immediates leave room above the stored value for IN_RANGE
+        foreach (immediates[k]) immediates[k] = {1'b1, 31'($urandom), $urandom};
+        // the last pass repeats MASK_EQ with a mask of all ones, so that every mask bit counts
+        for (int c = COND_EQ; c <= COND_IN_RANGE + 1; c++) begin
+          logic [3:0] cond_op;
+          cond_op = (c > COND_IN_RANGE) ? COND_MASK_EQ : 4'(c);
           word = '0;
           for (int k = 0; k < SLOTS; k++) begin
             int array;
-            array = SLOTS * g + (k + u) % SLOTS;
+            array = SLOTS * g + (k + c) % SLOTS;
             if (array < ARRAYS) begin
-              word = stimulus::with_slot(word, k, stimulus::make_slot(array, 4'(2 + u % 8), 4'(u), 4'((u + 7) % 16), 3'(k),
-                                         (u % 2 == 0) ? 3'(SELECT_IMMEDIATE + k) : 3'((k + 1) % OPERANDS), 1'b1,
-                                         immediates[k]));
+              word = stimulus::with_slot(word, k, stimulus::make_slot(array, cond_op, UPDATE_SET_A, UPDATE_SET_B, 3'(k),
+                                         3'(SELECT_IMMEDIATE + k), 1'b1, (c > COND_IN_RANGE) ? '1 : immediates[k]));
             end
           end
-          case (u % 3)
-            0: word = stimulus::set_truth_table(word, 16'h0000);
-            1: word = stimulus::set_truth_table(word, 16'hffff);
-            default: word = stimulus::set_truth_table(word, 16'($urandom));
-          endcase
-          load_program(10, word);
-          for (int n = 0; n < 4; n++) begin
-            send_steered(index, 10, n);
+          load_program(10, stimulus::set_truth_table(word, (c % 2 == 0) ? 16'hffff : 16'($urandom)));
+
+          // under the mask of all ones, stored values of all ones show every mask bit
+          if (c > COND_IN_RANGE) begin
+            for (int n = 0; n < 8; n += 2) send((index + n) % ENTRIES, FILL_ENTRY + g, '1);
+            drain();
+          end
+          for (int n = 0; n < 8; n++) begin
+            send_steered(index, 10, n % 4);
             index = (index + 1) % ENTRIES;
           end
         end
       end
       drain();
 
-      note("every immediate in every array and slot position");
-      for (int p = 0; p < ARRAYS; p++) begin
-        word = '0;
-        for (int k = 0; k < SLOTS; k++) begin
-          word = stimulus::with_slot(word, k, stimulus::make_slot((p + k * ARRAYS_PER_BANK) % ARRAYS, COND_TRUE, UPDATE_ADD,
-                                     UPDATE_KEEP, 3'(SELECT_IMMEDIATE + ((p + k) % 4)), 3'(k), 1'b1, {$urandom, $urandom}));
+      // every update on both outcomes in every array: a TRUE slot takes the true update and a FALSE
+      // slot the false one, both the same operation, and the slots swap roles in the second program
+      note("every update on both outcomes in every array and slot position");
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int u = 0; u < 32; u++) begin
+          word = '0;
+          for (int k = 0; k < SLOTS; k++) begin
+            int array;
+            array = SLOTS * g + (k + u / 2) % SLOTS;
+            if (array < ARRAYS) begin
+              word = stimulus::with_slot(word, k, stimulus::make_slot(array, ((k + u) % 2 == 0) ? COND_TRUE : COND_FALSE,
+                                         4'(u / 2), 4'(u / 2), 3'(k), 3'((k + 1) % OPERANDS), 1'b1, '0));
+            end
+          end
+          load_program(10, stimulus::set_truth_table(word, (u % 4 < 2) ? 16'hffff : 16'h0000));
+          for (int n = 0; n < 3; n++) begin
+            send(index, 10, stimulus::random_operands());
+            index = (index + 1) % ENTRIES;
+          end
         end
-        load_program(10, stimulus::set_truth_table(word, (p % 2 == 0) ? 16'hffff : 16'h0000));
+      end
+      drain();
+
+      // each immediate once as drawn and once inverted, so that every bit is seen as 1 and as 0
+      note("every immediate in every array and slot position");
+      for (int p = 0; p < 2 * ARRAYS; p++) begin
+        if (p % 2 == 0) begin
+          word = '0;
+          for (int k = 0; k < SLOTS; k++) begin
+            word = stimulus::with_slot(word, k, stimulus::make_slot((p / 2 + k * ARRAYS_PER_BANK) % ARRAYS, COND_TRUE,
+                                       UPDATE_ADD, UPDATE_KEEP, 3'(SELECT_IMMEDIATE + ((p / 2 + k) % 4)), 3'(k), 1'b1,
+                                       {$urandom, $urandom}));
+          end
+        end else begin
+          for (int k = 0; k < SLOTS; k++) begin
+            slot = stimulus::slot_of(word, k);
+            slot.immediate = ~slot.immediate;
+            word = stimulus::with_slot(word, k, slot);
+          end
+        end
+        load_program(10, stimulus::set_truth_table(word, (p % 4 < 2) ? 16'hffff : 16'h0000));
         for (int n = 0; n < 3; n++) begin
           send(index, 10, stimulus::random_operands());
           index = (index + 1) % ENTRIES;
@@ -1664,6 +1705,30 @@ module salu_tb;
         array_read(array, index);
       end
 
+      // the access reaches the core while the first request holds the index and the second waits
+      // for it, so it may only be granted after both; traffic on other indices moves the locks
+      // through the lock table
+      note("array reads behind two requests on their index, with traffic on other indices");
+      for (int n = 0; n < 4; n++) reserve(470 + n);
+      load_program(2, stimulus::random_program(SLOTS, 2));
+      start_traffic(TRAFFIC_DISTINCT, 50, 0, 3);
+      for (int n = 0; n < 40; n++) begin
+        array = (n * 7) % ARRAYS;
+        index = 470 + n % 4;
+        set_array_address(array, index);
+        send(index, FILL_ENTRY + array / SLOTS, stimulus::random_operands());
+        send(index, FILL_ENTRY + array / SLOTS, stimulus::random_operands());
+        control_write(ADDRESS_ARRAY_CMD, COMMAND_READ);
+        control_read(ADDRESS_ARRAY_RDATA_LO, value);
+        control_read(ADDRESS_ARRAY_RDATA_HI, written);
+        if ({written, value} !== model.read_entry(array, index)) begin
+          fail($sformatf("array read behind requests on index %0d gave %h, expected %h", index, {written, value},
+                         model.read_entry(array, index)));
+        end
+      end
+      drain();
+      for (int n = 0; n < 4; n++) reserved[470 + n] = 0;
+
       note("counters after controlled traffic");
       check_counters();
       for (int n = 0; n < 5; n++) send(450, n % 2, stimulus::random_operands());
@@ -1688,8 +1753,11 @@ module salu_tb;
         control_write(ADDRESS_ARRAY_CMD, (n % 2 == 0) ? COMMAND_READ : COMMAND_WRITE);
         if (first_edge < 0) first_edge = axi_aw_edge;
         last_edge = axi_b_edge;
-        if (axi_b_edge - axi_aw_edge > CONTROL_WAIT_LIMIT + 48) begin
-          fail($sformatf("array access under load answered after %0d cycles", axi_b_edge - axi_aw_edge));
+
+        // with no slot free the access takes the first one after its wait limit
+        gaps = credit_gaps(axi_aw_edge + 1, axi_b_edge - 1, gap);
+        if (gaps == 1 && (gap - 1 - axi_aw_edge < CONTROL_WAIT_LIMIT || gap - 1 - axi_aw_edge > CONTROL_WAIT_LIMIT + 4)) begin
+          fail($sformatf("array access under full load granted %0d cycles after its handshake", gap - 1 - axi_aw_edge));
         end
         if (n % 2 == 1) model.write_entry(array, index, data);
         accesses++;
@@ -1741,7 +1809,7 @@ module salu_tb;
       int reached;
       longint grant;
       longint aw_edge;
-      int offsets [5];
+      int offsets [12];
 
       load_program(3, stimulus::random_program(SLOTS, 2));
       start_traffic(TRAFFIC_DISTINCT, 100, 0, 4);
@@ -1757,15 +1825,24 @@ module salu_tb;
         fail($sformatf("control write under full load took its slot %0d cycles after its handshake", delay));
       end
 
-      offsets = '{delay - 11, delay - 8, delay - 5, delay - 3, delay - 1};
+      // the probe waits in whichever buffer entry it gets, so the case is repeated
+      foreach (offsets[n]) offsets[n] = delay - 1 - (n % 3);
       reached = 0;
       foreach (offsets[n]) begin
         int index;
         logic [63:0] value;
         request_t probe;
         longint probe_grant;
-        index = 480 + n;
+        index = 480 + n % 6;
         value = {$urandom, $urandom};
+
+        // a short pause empties the backlog and moves the buffer entries that the probe takes
+        if (n % 4 == 3) begin
+          traffic_mode = TRAFFIC_OFF;
+          wait_cycles(1 + $urandom_range(15));
+          traffic_mode = TRAFFIC_DISTINCT;
+          wait_cycles(40);
+        end
         array = $urandom_range(ARRAYS - 1);
         reserve(index);
         probe = make_request(index, READ_ENTRY + array / SLOTS, stimulus::random_operands());
@@ -2218,7 +2295,7 @@ module salu_tb;
       longint counted;
       int window;
       window = 4000;
-      for (int p = 0; p < 16; p++) load_program(p, stimulus::random_program(SLOTS - (p % 2), 2));
+      for (int p = 0; p < 16; p++) load_program(p, stimulus::random_program(SLOTS - (p % 4) / 2, p % 2));
       start_traffic(TRAFFIC_DISTINCT, 100, 0, 16);
       wait_cycles(200);
       window_start = $realtime;
@@ -2229,7 +2306,12 @@ module salu_tb;
       $display("FIGURE workload_start_ns %0d", longint'(window_start));
       $display("FIGURE workload_end_ns %0d", longint'($realtime));
       if (counted < window) fail($sformatf("%0d results in %0d cycles, less than one a cycle", counted, window));
+
+      // half the programs commit and half abort, so every counter passes bit 14 and the
+      // transaction count bit 15
+      while (model.count_txn + result_queue.size() + outstanding.size() < 34000) @(negedge clk);
       drain();
+      check_counters();
     endtask
 
     // latency: read latency and the write's landing, bounded from the ports for every bank
