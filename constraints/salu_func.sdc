@@ -48,11 +48,21 @@ set_max_delay -ignore_clock_latency 740.7 -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 1481.4 -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 
-# scan ports, with the shift budget so that they count as constrained
-set_input_delay {*}$core -max 3000 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 3000 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# scan ports, with the shift budget so that they count as constrained; the
+# last chain holds the axi_clk flops, so its ports count from that clock
+set last_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set control_scan_in [get_ports "scan_in\[$last_chain\]"]
+set control_scan_out [get_ports "scan_out\[$last_chain\]"]
+set core_scan_in [delete_from_list [get_ports scan_in*] $control_scan_in]
+set core_scan_out [delete_from_list [get_ports scan_out*] $control_scan_out]
+set_input_delay {*}$core -max 3000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 3000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$control -max 3000 $control_scan_in
+set_input_delay {*}$control -min 0 $control_scan_in
+set_output_delay {*}$control -max 3000 $control_scan_out
+set_output_delay {*}$control -min 0 $control_scan_out
 
 # with scan_en low nothing that the scan ports carry is sampled, so their
 # paths are false in this mode

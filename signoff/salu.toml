@@ -38,7 +38,14 @@ name = ["req_credit"]
 modes = ["func"]
 output_ns = [0, 0.300]
 
-# scan ports take 30% of the shift period
+# scan ports take 30% of the shift period, and keep it in func, where their
+# paths are false
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0, 3.0]
+output_ns = [0, 3.0]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
