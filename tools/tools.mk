@@ -74,9 +74,7 @@ equivalence-salu_bank equivalence-salu: equivalence-%: $(if $(NETLIST),,build/%/
 	$(SYNTH_EXE) ref --top $* $(addprefix --lib ,$(EQUIV_LIBS_$*)) $(addprefix --blackbox ,$(EQUIV_BOXES_$*)) \
 	  --remove-port scan_out --findings $$folder/findings.txt -o $$folder/in/reference.v $(EQUIV_RTL_$*) > $$folder/reference.log 2>&1 \
 	  || { tail -20 $$folder/reference.log; exit 1; }; \
-	sed -e '/^module /,/;/{s/\bscan_out *, *//;s/, *scan_out *)/)/}' \
-	  -e 's/^\( *\)output\( *\[[^]]*\]\)\? *scan_out *;/\1wire\2 scan_out;/' \
-	  $(or $(NETLIST),build/$*/synth.v) > $$folder/in/netlist.v; \
+	python3 scripts/drop_port.py $* scan_out $(or $(NETLIST),build/$*/synth.v) $$folder/in/netlist.v; \
 	if [ -d build/$*/synth_stages ]; then cp -r build/$*/synth_stages $$folder/in/stages; fi; \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
