@@ -1,5 +1,5 @@
-Protocol models
-===============
+Bequia-SALU protocol model
+==========================
 
 The lock, grant, commit and release protocol is checked by two Murphi models
 in ``model/`` with the rumur model checker (Debian package ``rumur``).
@@ -152,7 +152,8 @@ The stage offsets are the real ones (grant E0, credit E1, read address E4,
 pending line E6 to E9, predicate E8, commit input E9, write and release E10),
 so the pipeline is not compressed. The blocked bits, the scheduler, the
 control grant slot, the clear and the credit return follow the
-specification, with no stall or bypass beyond them. A waiting control
+specification, with no stall or bypass beyond them, except that grants
+resume one edge earlier after a clear (see below). A waiting control
 access's limit may expire in any cycle, which covers every value of
 ``CONTROL_WAIT_LIMIT``. Clear slots take no lock entry. A core reset at edge X
 lets the transaction whose E10 is X write and discards all others.
@@ -195,9 +196,13 @@ data (a program is fixed to commit or abort), the result link, the control
 port's side of a command (a new command may reach the core one cycle after the
 previous one ends, sooner than the port allows), the credits' start-up delay
 (owed credits leave from the edge after the reset) and the reset pipeline
-(the reset acts on every register at one edge). Grants resume after a clear at
-the last clear slot's E11, the earliest that the protocol allows. The
-specification resumes them one edge later, which only lengthens waits.
+(the reset acts on every register at one edge). The model resumes grants
+after a clear at the last clear slot's E11, the earliest that the protocol
+allows. The RTL resumes them one edge later, at E12, because its control
+logic leaves the clear at the first edge at which it finds the pipeline
+empty, which is E11, and the scheduler grants from the next edge on. The
+extra edge only lengthens waits, so a wait that ends in a clear can be one
+cycle longer in the RTL than the bound above.
 
 Runs
 ----
@@ -298,8 +303,9 @@ reaches E1.
 Rules the models require
 ------------------------
 
-Writing the models required the following decisions, which the specification
-must state as rules.
+Writing the models required the following decisions. Bequia-SALU
+specification states each of them as a rule, in the section that it
+concerns.
 
 1. A lock entry is released no earlier than the write of its transaction in
    every bank. In the RTL both fall at E10 because both levels take their
@@ -331,14 +337,16 @@ must state as rules.
    blocked bits by a release and their setting by a control grant therefore
    never fall on one edge for one index.
 9. In every cycle a blocked request has its index in the lock table or an
-   older waiting request with its index. The RTL can assert this.
+   older waiting request with its index. No assertion in the RTL checks
+   this yet.
 10. Every lock entry is held for exactly ten edges, so entries are released in
     the order in which they were inserted, and the entry released at E10 is
     the oldest one.
 11. Clear slots take no lock entry and block no request. The first slot is
     issued only once no transaction is in flight, and no request is granted
-    before the last clear write has landed. Requests that arrive during a
-    clear wait unblocked.
+    before the last clear write has landed. In the RTL the first grant after
+    a clear falls at the last slot's E12 at the earliest. Requests that
+    arrive during a clear wait unblocked.
 12. No array entry is read and written at one edge, because a follower on an
     index reads at its E15 at the earliest, five edges after the write. The
     register file's result for a read and a write of one address at one edge
@@ -351,8 +359,7 @@ must state as rules.
 Tests from the counterexamples
 ------------------------------
 
-Each counterexample is a case that the testbench must contain, in the run
-named below.
+Each counterexample is a case of the testbench, in the run named below.
 
 .. list-table::
    :header-rows: 1
@@ -371,9 +378,9 @@ named below.
        Once the link is idle the sender must hold exactly 16 credits again.
    * - ``FAULT_RESET_SKEW``
      - ``test=core_reset``
-     - Reset at each edge from E7 to E11 of a committing transaction on two
-       arrays in different banks. A result must come with the write in both
-       arrays, and no result with neither.
+     - A core reset reaching the core at each edge from E3 to E15 of a
+       committing transaction that writes one array in each bank. A result
+       must come with the write in all four arrays, and no result with none.
    * - ``FAULT_EARLY_RELEASE``
      - ``test=order``
      - Back-to-back requests on one index, the first committing. The

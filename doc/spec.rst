@@ -112,13 +112,19 @@ specification's latency limits, and ``PENDING_DEPTH`` (4) is the length of
 each array's pending-write line.
 
 An array keeps the index and new value of each transaction issued to it in a
-pending-write line of four positions, E6 to E9. The commit that the bank
-captures at E9 applies to the transaction at the line's E9 position, so the
-commit meets its transaction by position and no identifier crosses the
-partition boundary. At E10 the bank writes local array *j* when that position
-holds a valid entry for *j* and the captured commit is 1. The line's valid
-bits shift every cycle whether or not the array is selected (see Clock gating
-and scan).
+pending-write line of four positions, E6 to E9. The line advances one
+position at every edge, whether or not the transaction selects the array,
+and the position of an unselected array holds an invalid entry. Its valid
+bits are never clock gated, because a held valid bit would keep an aborted
+entry in the line until a later transaction's commit wrote it.
+
+Each bank loads its commit input register at E9, the edge at which the
+transaction's entry reaches the line's last position, and the captured
+commit applies to the entry at that position. The commit thus meets its
+transaction by position, and no identifier crosses the partition boundary.
+No stage may be added to the commit path or to the line alone. At E10 the
+bank writes local array *j* when the E9 position holds a valid entry for *j*
+and the captured commit is 1.
 
 Transactions
 ------------
@@ -329,12 +335,13 @@ dropped. A request sent without a credit is outside the protocol. The unit
 drops it only when every buffer entry is in use, and otherwise serves it like
 any other.
 
-Credits are returned through a count of credits owed. A grant adds one credit,
-and the end of the start-up delay adds 16. At every ``clk`` edge
+``req_credit`` carries exactly one credit in each cycle in which it is 1,
+never two, so credits that fall due in one cycle leave in consecutive
+cycles. They are returned through a count of credits owed. A grant adds one
+credit, and the end of the start-up delay adds 16. At every ``clk`` edge
 ``req_credit`` is loaded with 1 if credits are owed, if a request was granted
 at the previous edge or if the start-up delay ends, and the count then loses
-the credit sent. Each cycle in which ``req_credit`` is 1 therefore returns
-exactly one credit, and ``req_credit`` is 1 after the E1 of every granted
+the credit sent. ``req_credit`` is therefore 1 after the E1 of every granted
 request. When no credit is owed at a grant, that pulse is the request's own
 credit and comes 8 cycles before its result. When credits are owed, the run of
 pulses in progress lasts one cycle longer instead. While a request is granted
@@ -358,23 +365,38 @@ Lock table and scheduler
 ------------------------
 
 The lock table has 32 entries. A transaction holds its index from E0 to E10
-and releases it at the E10 edge. With one grant a cycle at most 11 entries
-are in use. A follower on the same index can be granted at E11 at the
-earliest and reads at E15, after the write at E10, so no bypass is needed.
-Array accesses from the control port take a lock entry in the same way.
+and releases it at the E10 edge. Every entry is held for exactly ten edges,
+so entries are released in the order in which they were inserted, and with
+one grant a cycle at most 11 entries are in use. Array accesses from the
+control port take a lock entry in the same way.
+
+A lock entry must not be released before its transaction's write has landed
+in every bank. Both fall at E10 because both levels take ``STAGE_WRITE`` and
+``STAGE_RELEASE`` from ``salu_pkg``, and an offset changed in one level alone
+breaks the rule. A follower on the same index can be granted at E11 at the
+earliest and reads at E15, five edges after the write, so no bypass is
+needed and no array entry is read and written at one edge. The register
+file's result for a read and a write of one address at one edge is not
+relied upon.
 
 The blocked bit of a buffer entry follows these rules.
 
 * When a request enters the buffer, its bit is set if the index is in the
-  lock table and is not released at that edge, if a request already waiting
-  in the buffer has the index, or if a request or a control access with the
-  index is granted at that edge.
+  lock table, if a request already waiting in the buffer has the index,
+  blocked or not, or if a request or a control access with the index is
+  granted at that edge. A lock entry released at that same edge does not
+  count.
 * When an entry of the lock table is released, the blocked bit of the oldest
   waiting request with that index is cleared. Younger requests with the index
   stay blocked.
 * When a control access is granted, the blocked bit of every waiting request
-  with its index is set. The release of that access clears them by the rule
-  above.
+  with its index is set, including a request that was unblocked and passed
+  over because the access's wait limit had expired. The release of that
+  access clears them by the rule above.
+
+In every cycle a blocked request has its index in the lock table or an older
+waiting request with the same index. A request blocked with neither would
+never be cleared.
 
 Each cycle the scheduler grants at most one transaction, the oldest
 unblocked request by arrival order, or a control transaction under the rule
@@ -416,8 +438,10 @@ transaction is granted in a cycle in which no request is unblocked, and an
 array access only when its index is not locked. Once it has waited
 ``CONTROL_WAIT_LIMIT`` (64) ``clk`` cycles from reaching the core, it takes
 the next slot in which its index is not locked, and no request is granted in
-that slot. A program write has no index. At full load each access therefore
-costs the sender one grant cycle.
+that slot. A program write has no index. For an array access, an index is
+still locked at the edge at which its lock entry is released, so a release
+and a control grant never fall on one edge for one index. At full load each
+access costs the sender one grant cycle.
 
 Program write
 ~~~~~~~~~~~~~
@@ -450,11 +474,13 @@ A write to ``CLEAR`` sets every entry of every array to 0. From the cycle the
 command reaches the core, no grant is made. Once no transaction is in flight
 the core issues 512 clear slots on consecutive cycles, for indices 0 to 511,
 each with all arrays enabled, condition ``TRUE``, update ``CLEAR`` and
-commit. Clear slots take no lock entry. The core answers at the last clear
-slot's E11, one edge after its write has landed, and the first grant after
-the clear can fall at that slot's E12. Requests keep arriving meanwhile and
-wait in the buffer. Their credits return only after they are granted, and
-credits still owed when the clear starts are returned as usual.
+commit. Clear slots take no lock entry and block no request, so requests
+that arrive meanwhile wait in the buffer unblocked. No request may be
+granted before the last clear write has landed at its slot's E10. The core
+answers at the last clear slot's E11, and the first grant after the clear
+can fall at that slot's E12. Credits of the waiting requests return only
+after they are granted, and credits still owed when the clear starts are
+returned as usual.
 
 Counters
 ~~~~~~~~
@@ -573,12 +599,14 @@ least 8 ``clk`` cycles and ``axi_rst_n`` for at least 8 ``axi_clk`` cycles.
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-A transaction whose E9 edge passes before the core logic's registers take
-their reset state completes. Its result is sent and, on commit, its write
-lands at E10 in all selected arrays. A transaction whose E9 edge falls in
-reset gives no result and writes nothing. The arrays therefore hold the
-commits whose results were sent. The sender and the unit restart the credits
-as described in Request buffer and credits.
+Let X be the edge at which the core logic's registers take their reset
+state (edge 5 of the assertion above). Every transaction whose E9 is X or
+later is discarded with no result and no write. A transaction whose E9 came
+before X has sent its result and, on commit, writes all its selected arrays
+at E10, also when E10 is X. The bank's macro write enable is therefore not
+gated by the core reset. The arrays hold exactly the commits whose results
+were sent. The sender and the unit restart the credits as described in
+Request buffer and credits.
 
 A command in flight at a core reset ends with SLVERR. A program write or an
 array write cut in this way has taken effect whole or not at all. A clear
@@ -633,9 +661,8 @@ Clock gates are ASAP7 integrated clock gates behind ``salu_clock_gate``, with
 the test enable on ``scan_en``. They gate the array data stages, the
 request buffer entries and the staging registers. Each data stage of a
 pending-write line, and of the top's return select, is gated on its own
-incoming valid. The line's valid bits shift every cycle and are never gated.
-A gate on "array selected" would hold an aborted transaction in the line
-until a later transaction's commit wrote it.
+incoming valid. No gate acts on "array selected" or on the line's valid bits
+(see Pipeline).
 
 Scan is full in both levels. ASAP7 scan flops, which have only an inverted
 output and no asynchronous reset, are swapped in after the floorplan, and the
@@ -666,34 +693,36 @@ and condition pins at its north-west corner. Banks 1 and 3 are placed R0 and
 banks 0 and 2 MY, so all pin edges face north and all such corners face
 the vertical center line.
 
-The sizes below are the first cut, derived when a bank held 16 register-file
-macros. A bank now holds 20, and its outline is derived again in Bequia-SALU
-floorplan. Every figure below that rests on the bank's size (the die, the
-partition positions, the channels and the keep-out's position) is set again
-with it, and all of them are set again from the placed area at RTL freeze.
-
-The first cut takes 16 register-file macros of 8.36 x 33.6 um, 16 x 280.9 =
-4,494 um\ :sup:`2`, and about 6,100 um\ :sup:`2` of cells a bank. At 62%
-utilization these need (4,494 + 6,100) / 0.62 = 17,087 um\ :sup:`2`. The
-reserved area for the monitor adds 34 x 34 = 1,156 um\ :sup:`2`, for 18,243
-um\ :sup:`2` in all. The bank is drawn 148 x 124 um, 18,352 um\ :sup:`2`,
-which gives a utilization of 10,594 / (18,352 - 1,156) = 61.6%. Bank
-utilization is the area of cells, taps and macros over the core less the
-reserved area, measured after placement by the project's floorplan check.
-
-The band is 52 um tall. The two program-table macros (33.25 x 46.8 um) are
-turned to lie 33.25 um tall in the band's west part, with both read ports
-facing the slot decoder. The remaining 52 - 33.25 = 18.75 um holds their
-halos and a lane of free rows beside them that carries the request bus and
-its buffers. East of the macros the band holds the top's registers and
-buses.
+The bank is 148 x 112.86 um. Its width is that of the first cut, which was 148
+x 124 um for 16 register files. Its height is set from the placed area that
+the first placement at ``ARRAYS_PER_BANK`` = 5 gave on that outline (row
+floorplan-1 of the run table), 9,288 um\ :sup:`2` of macros, cells and taps.
+At 62% utilization this needs 9,288 / 0.62 = 14,981 um\ :sup:`2` of core, and
+the reserved area for the monitor adds 34 x 34 = 1,156 um\ :sup:`2`, for
+16,137 um\ :sup:`2`. The core lies 1.08 um inside the outline on every side,
+so it is 148 - 2 x 1.08 = 145.84 um wide and needs 16,137 / 145.84 = 110.65 um
+of height. Rounded up to 410 rows of 0.27 um this is 110.70 um, and with the
+margins the bank is 110.70 + 2 x 1.08 = 112.86 um tall. Bank utilization is
+the area of cells, taps and macros over the core less the reserved area,
+measured after placement by the project's floorplan check. The placed bank of
+Floorplan run 2 uses 9,279 of the 14,988 um\ :sup:`2` so defined, 61.9%. The
+outline is set again from the placed area at RTL freeze, and the details are
+in Bequia-SALU floorplan and placement.
 
 Across the die, two banks, one channel and a 4 um margin on each side give 2
-x 148 + 12 + 2 x 4 = 316 um. Up the die, a 4 um margin at the south edge, two
-banks, one channel and the band give 4 + 2 x 124 + 12 + 52 = 316 um, so the
-outline is 316 x 316 um.
+x 148 + 12 + 2 x 4 = 316 um. Up the die, the 4 um margin at the south edge,
+two banks and one channel reach 4 + 2 x 112.86 + 12 = 241.72 um. The outline
+stays 316 x 316 um, and the band takes the remaining 316 - 241.72 = 74.28
+um.
 
-.. list-table:: Partition positions, first cut (um, lower-left origin)
+The two program-table macros (33.25 x 46.8 um) are turned to lie 33.25 um
+tall, side by side in the band's west part and flush with the core's north
+edge, with both read ports facing south to the slot decoder. The 37.15 um of
+rows between them and bank 0's pin edge (y 241.72 to 278.87) form the lane
+that carries the request bus and its buffers. East of the macros the band
+holds the top's registers and buses.
+
+.. list-table:: Partition positions (um, lower-left origin)
    :header-rows: 1
    :widths: 20 20 15 45
 
@@ -704,39 +733,43 @@ outline is 316 x 316 um.
    * - bank 2
      - (4, 4)
      - MY
-     - x 4 to 152, y 4 to 128
+     - x 4 to 152, y 4 to 116.86
    * - bank 3
      - (164, 4)
      - R0
-     - x 164 to 312, y 4 to 128
+     - x 164 to 312, y 4 to 116.86
    * - bank 0
-     - (4, 140)
+     - (4, 128.86)
      - MY
-     - x 4 to 152, y 140 to 264
+     - x 4 to 152, y 128.86 to 241.72
    * - bank 1
-     - (164, 140)
+     - (164, 128.86)
      - R0
-     - x 164 to 312, y 140 to 264
+     - x 164 to 312, y 128.86 to 241.72
    * - band
-     - (0, 264)
+     - (0, 241.72)
      -
-     - x 0 to 316, y 264 to 316
+     - x 0 to 316, y 241.72 to 316
 
-The channels are x 152 to 164 and y 128 to 140. The pipe's thermal and
-process monitor needs a 30 x 30 um keep-out centered at 70% of the width and
-25% of the height, 0.7 x 316 = 221.2 um and 0.25 x 316 = 79 um. It spans x
-206.2 to 236.2 and y 64 to 94, inside bank 3, and it holds no cells and no M1
-to M7 routing. In bank 3's own frame it spans x 42.2 to 72.2 and y 60 to 90.
-Moving bank 3 clear of it in a square outline would grow the die by more than
-half. Instead each bank reserves the keep-out with 2 um around it, x 40.2 to
-74.2 and y 58 to 92 in its own frame, as a placement and M1 to M6 routing
-blockage, and the top adds an M7 blockage over the keep-out. The three copies
-that cover no monitor cost 3 x 1,156 = 3,468 um\ :sup:`2`, 3.5% of the
-99,856 um\ :sup:`2` die.
+The channels are x 152 to 164 and y 116.86 to 128.86. In the layout each
+bank is moved toward the vertical center line by less than one M5 track, so
+that its pins lie on the top's tracks, which leaves the north-south channel
+11.928 um wide.
 
-In a bank, the macros stand in columns on the outer sides with their pin
-edges facing the logic, and the channels between macros are either wide
-enough for their pins' wires or absent. Banks route on M1 to M6. The top
+The pipe's thermal and process monitor needs a 30 x 30 um keep-out centered at
+70% of the width and 25% of the height, 0.7 x 316 = 221.2 um and 0.25 x 316 =
+79 um. It spans x 206.2 to 236.2 and y 64 to 94, inside bank 3, and it holds
+no cells and no M1 to M7 routing. In bank 3's own frame it spans x 42.2 to
+72.2 and y 60 to 90. Moving bank 3 clear of it in a square outline would grow
+the die by more than half. Instead each bank reserves the keep-out with 2 um
+around it, x 40.2 to 74.2 and y 58 to 92 in its own frame, as a placement and
+M1 to M6 routing blockage, and the top adds an M7 blockage over the keep-out.
+The three copies that cover no monitor cost 3 x 1,156 = 3,468 um\ :sup:`2`,
+3.5% of the 99,856 um\ :sup:`2` die.
+
+In a bank, the register files stand along the south edge in pairs of
+columns that face each other across a pin channel, so every channel between
+macros is either a pin channel or absent. Banks route on M1 to M6. The top
 routes on M1 to M7, and its signals cross the banks only on M7. M8 and M9
 carry power.
 
@@ -805,10 +838,9 @@ measures them to the cycle by instance name, from the lock insert to the
 predicate-stage capture and to each bank's macro write enable.
 
 The unit sustains one transaction a cycle while indices differ and no
-control traffic runs. Each control access costs one grant slot. A clear holds
-grants from the edge after it reaches the core until the E12 of its last
-slot, which covers the drain, the 512 slots and the 11 edges after the last
-one.
+control traffic runs. Each control access costs one grant slot. A clear
+costs the drain of the pipeline, its 512 slots and the 11 edges that follow
+the last one (see Clear).
 
 Power grid and IR drop
 ----------------------
@@ -832,8 +864,23 @@ SLVT cells are at most 35% of the cells in every level.
 Protocol model
 --------------
 
-The protocol of locks, grants, commits and releases is model-checked in
-``model/`` by two Murphi models, one of the messages and one of the pipeline
-cycle by cycle, at two indices, two arrays and three requests, which check
-index ownership, the data written against a serial order, the order of
-same-index grants and freedom from deadlock.
+The protocol of locks, grants, commits and releases is model-checked by two
+Murphi models in ``model/``, at two indices, two arrays in two banks and
+three requests. The message model treats each unit as a process and each
+link as a channel, and a message that its receiver does not expect is an
+error. The pipeline model follows the request buffer, the lock table, the
+scheduler, the pending-write lines, the clear and the credit return edge by
+edge at the offsets of ``salu_pkg``. Together they check index ownership,
+the data read and written against a serial order, the order of grants and
+results on one index, the count of credits, the blocked bits and freedom
+from deadlock. Neither found an error in the runs recorded in Bequia-SALU
+protocol model, section Runs.
+
+Writing the models required the rules stated above for the pending-write
+line (Pipeline), the credit return (Request buffer and credits), the lock
+hold, the blocked bits and the absence of read and write of one entry at one
+edge (Lock table and scheduler), the control grant (Grant slots), the clear
+(Clear) and the core reset (Core reset alone). Each of the faulty variants,
+in which one of these rules is broken, gives a counterexample, and each
+counterexample is a case of the testbench. The models' sizes, what they
+leave out and the faulty variants are described in the same document.
