@@ -522,10 +522,11 @@ scheduler is placed in the band's east half, about 180 um from the macros,
 so the grant cycle spends 154 ps of its period on that wire. Placements of
 the top differ by about 30 ps with small changes of the hooks.
 
-The trial global routes leave 869 tracks over capacity at the top, east of
-the program-table macros and at the band's south edge near its center,
-where the request bus and the return data of banks 0 and 2 cross the
-band's west part. The bank's route went from 7 to 364 tracks over capacity
+The trial global routes leave 869 tracks over capacity at the top, most of
+them in the request lane under the program-table macros (471, of which 377
+in the lane's east 17 um under macro 1), then east of the macros (246) and
+over them (151). About a third of the overflowing edges in the lane carry
+request nets. The bank's route went from 7 to 364 tracks over capacity
 with the bit-slice pin order, over its reserved area, where 19.8 um of rows
 carry the buses between the arrays west and east of it.
 

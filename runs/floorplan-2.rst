@@ -182,13 +182,13 @@ Not run and open
 * The bank's trial route went from 7 to 364 tracks over capacity, because
   each array's buses now cross the bank above its reserved area, where only
   20 um of rows remain.
-* The top's remaining overflow lies east of the program-table macros and at
-  the band's south edge near the center, where the return data of banks 0
-  and 2 and the request bus cross the band's west part. Merging the return
-  values of banks 2 and 3 in the channel before they rise would halve the
-  wires from the channel, but that is a change of the RTL.
+* The top's remaining overflow, read by area from the congestion report of
+  this route, is mostly in the request lane under the program-table macros
+  (471 of the 869 tracks, 377 of them in the lane's east 17 um under macro
+  1), then east of the macros up to x 180 um (246) and over the macros
+  (151). About a third of the overflowing edges in the lane carry request
+  nets, so the lane is not yet shown to be routable. The route log's
+  tightest area, (294.1, 128.8) um, lies at bank 1's south edge.
 * The top was not synthesized against the bank's new views. The views are
   written from the placed bank with ideal clocks, so the top's figures rest
   on estimates.
-* The specification's table of partition positions still gives the first
-  cut (124 um banks, 52 um band).
