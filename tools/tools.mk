@@ -66,7 +66,8 @@ quoted = $(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
 # scan is compared in functional mode: its controls are held at 0 and the
 # scan outputs leave both designs. With two clocks the glitch and crossing
 # rule is off, since the clocks are synchronous and crossings have their own check.
-# The checker refuses links and inputs in its own folder, so it runs in the
+# The synthesis stages that guide the search name the black boxes, so each
+# gets their declarations. The checker refuses links and inputs in its own folder, so it runs in the
 # real build folder with the inputs one level down.
 .PHONY: equivalence-salu_bank equivalence-salu
 equivalence-salu_bank equivalence-salu: equivalence-%: $(if $(NETLIST),,build/%/synth.v)
@@ -76,6 +77,9 @@ equivalence-salu_bank equivalence-salu: equivalence-%: $(if $(NETLIST),,build/%/
 	  || { tail -20 $$folder/reference.log; exit 1; }; \
 	python3 scripts/drop_port.py $* scan_out $(or $(NETLIST),build/$*/synth.v) $$folder/in/netlist.v; \
 	if [ -d build/$*/synth_stages ]; then cp -r build/$*/synth_stages $$folder/in/stages; fi; \
+	if [ -d $$folder/in/stages ] && [ -n "$(EQUIV_BOXES_$*)" ]; then \
+	  for stage in $$folder/in/stages/*.v; do cat $$folder/in/reference.v.boxes >> $$stage; done; \
+	fi; \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
