@@ -230,5 +230,6 @@ that measures them. A check that has not run yet is marked so.
      - Every run at start-up, and test=core_reset after each reset: the
        first credit 64 to 72 cycles after ``rst_n`` rises, then one a cycle
        to 16, none while the core is in reset, and exactly 16 at the sender
-       when idle. The bench's sender leaves reset with ``rst_n``, so a
-       sender that leaves reset late is not yet tested
+       when idle. test=core_reset also releases the sender's credit counter
+       with ``rst_n`` and 32 cycles later, and each time checks exactly 16
+       credits and then full-rate traffic

@@ -152,6 +152,9 @@ module salu_tb;
   logic [TAG_BITS-1:0] next_tag;
   int sender_credits;
   bit credit_pending;
+  logic sender_rst_n;
+  int sender_delay;
+  longint sender_release_edge;
   longint credit_stamp [RING];
   longint requests_sent;
   longint results_seen;
@@ -413,6 +416,7 @@ module salu_tb;
     for (int k = 0; k < OPERAND_BITS / 32; k++) req_operand[32*k +: 32] = $urandom;
 
     if (rst_n !== 1'b1) begin
+      sender_rst_n = 1'b0;
       sender_credits = 0;
       credit_pending = 0;
       if (drop_requests > 0 && core_quiet) begin
@@ -420,6 +424,15 @@ module salu_tb;
         req_program = PROGRAM_BITS'(READ_ENTRY);
         drop_requests--;
       end
+      return;
+    end
+
+    // the sender's credit counter has a reset of its own, which may end up to 32 cycles after
+    // rst_n rises; a pulse sampled before then is lost to the sender
+    sender_rst_n = (cycle + 1 >= sender_release_edge);
+    if (!sender_rst_n) begin
+      sender_credits = 0;
+      credit_pending = 0;
       return;
     end
 
@@ -923,6 +936,7 @@ module salu_tb;
     static task automatic core_reset_release();
       rst_n = 1'b1;
       release_edge = cycle + 1;
+      sender_release_edge = release_edge + sender_delay;
       core_quiet = 0;
       startup_watch = 1;
       startup_count = 0;
@@ -945,6 +959,37 @@ module salu_tb;
     static task automatic axi_reset_release();
       axi_rst_n = 1'b1;
       axi_quiet = 0;
+    endtask
+
+    // a read of ID raised one control cycle after axi_rst_n rises, the earliest that AXI allows;
+    // gives the control cycles from raising it to the first sample that sees arready, which is 2
+    // when the port takes it at the first edge
+    static task automatic read_after_axi_release(output int cycles);
+      axi_wait_drive();
+      axi_reset_assert();
+      wait_cycles(16);
+      axi_wait_drive();
+      axi_reset_release();
+      axi_wait_drive();
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr = ADDRESS_ID;
+      s_axi_rready = 1'b1;
+      cycles = 0;
+      do begin
+        axi_wait_sample();
+        cycles++;
+      end while (s_axi_arready !== 1'b1 && cycles < 50);
+      if (s_axi_arready !== 1'b1) fail("first read after a control reset not taken");
+      axi_waiting_r = 1;
+      axi_wait_drive();
+      s_axi_arvalid = 1'b0;
+      do axi_wait_sample(); while (s_axi_rvalid !== 1'b1 && cycle < 200 + axi_reset_cycle);
+      if (s_axi_rvalid !== 1'b1 || s_axi_rresp !== OKAY || s_axi_rdata !== ID_VALUE) begin
+        fail($sformatf("first read of ID after a control reset answered %b with %h", s_axi_rresp, s_axi_rdata));
+      end
+      axi_wait_drive();
+      axi_waiting_r = 0;
+      s_axi_rready = 1'b0;
     endtask
 
     static task automatic control_write(input logic [15:0] address, input logic [31:0] data,
@@ -1129,7 +1174,9 @@ module salu_tb;
 
     // operands chosen from the model's stored values so that slot conditions hold or fail by the
     // pattern; an operand that is also another slot's B can still move that slot's outcome
-    static function automatic void send_steered(int index, int entry, int pattern);
+    // a slot whose condition ignores the operands is steered as the compare steer_as instead, so
+    // that a code mistaken for that compare shows
+    static function automatic void send_steered(int index, int entry, int pattern, logic [3:0] steer_as = COND_TRUE);
       program_word_t word;
       operands_t operands;
       word = model.programs[entry];
@@ -1137,13 +1184,19 @@ module salu_tb;
       for (int k = SLOTS - 1; k >= 0; k--) begin
         slot_t slot;
         logic [63:0] b;
+        logic [3:0] steer_op;
         slot = stimulus::slot_of(word, k);
         if (!slot.enable || slot.select_a >= SELECT_IMMEDIATE) continue;
+        steer_op = constant_condition(slot.cond_op) ? steer_as : slot.cond_op;
         b = select_operand(slot.select_b, operands, slot.immediate);
         operands[DATA_BITS*slot.select_a +: DATA_BITS] =
-            stimulus::steer(slot.cond_op, model.read_entry(slot.array, index), b, pattern[k % 2] ^ (k >= 2));
+            stimulus::steer(steer_op, model.read_entry(slot.array, index), b, pattern[k % 2] ^ (k >= 2));
       end
       send(index, entry, operands);
+    endfunction
+
+    static function automatic bit constant_condition(logic [3:0] cond_op);
+      return cond_op == COND_TRUE || cond_op == COND_FALSE || cond_op > COND_IN_RANGE;
     endfunction
 
     static task automatic check_counters();
@@ -1179,6 +1232,7 @@ module salu_tb;
       rst_n = 1'b1;
       axi_rst_n = 1'b1;
       release_edge = cycle + 1;
+      sender_release_edge = release_edge;
       core_monitor = 1;
       axi_monitor = 1;
       startup_watch = 1;
@@ -1386,33 +1440,95 @@ module salu_tb;
         logic [63:0] immediates [SLOTS];
         // large immediates leave room above the stored value for IN_RANGE
         foreach (immediates[k]) immediates[k] = {1'b1, 31'($urandom), $urandom};
-        // the last pass repeats MASK_EQ with a mask of all ones, so that every mask bit counts
-        for (int c = COND_EQ; c <= COND_IN_RANGE + 1; c++) begin
+        // codes 0 to 15, then MASK_EQ again with a mask of all ones, so that every mask bit counts
+        for (int c = 0; c <= 16; c++) begin
           logic [3:0] cond_op;
-          cond_op = (c > COND_IN_RANGE) ? COND_MASK_EQ : 4'(c);
+          logic [3:0] neighbours [$];
+          cond_op = (c > 15) ? COND_MASK_EQ : 4'(c);
+          neighbours.delete();
           word = '0;
           for (int k = 0; k < SLOTS; k++) begin
             int array;
             array = SLOTS * g + (k + c) % SLOTS;
             if (array < ARRAYS) begin
               word = stimulus::with_slot(word, k, stimulus::make_slot(array, cond_op, UPDATE_SET_A, UPDATE_SET_B, 3'(k),
-                                         3'(SELECT_IMMEDIATE + k), 1'b1, (c > COND_IN_RANGE) ? '1 : immediates[k]));
+                                         3'(SELECT_IMMEDIATE + k), 1'b1, (c > 15) ? '1 : immediates[k]));
             end
           end
           load_program(10, stimulus::set_truth_table(word, (c % 2 == 0) ? 16'hffff : 16'($urandom)));
 
           // under the mask of all ones, stored values of all ones show every mask bit
-          if (c > COND_IN_RANGE) begin
+          if (c > 15) begin
             for (int n = 0; n < 8; n += 2) send((index + n) % ENTRIES, FILL_ENTRY + g, '1);
             drain();
           end
-          for (int n = 0; n < 8; n++) begin
-            send_steered(index, 10, n % 4);
-            index = (index + 1) % ENTRIES;
+
+          // a code that ignores the operands is run against each compare one bit away from it,
+          // both ways, so that a decode bit taken for another shows
+          if (constant_condition(cond_op)) begin
+            for (int b = 0; b < 4; b++) begin
+              logic [3:0] other;
+              other = cond_op ^ 4'(1 << b);
+              if (!constant_condition(other)) neighbours.push_back(other);
+            end
+            foreach (neighbours[i]) begin
+              for (int n = 0; n < 4; n++) begin
+                send_steered(index, 10, (n % 2 == 0) ? 0 : 3, neighbours[i]);
+                index = (index + 1) % ENTRIES;
+              end
+            end
+          end else begin
+            for (int n = 0; n < 8; n++) begin
+              send_steered(index, 10, n % 4);
+              index = (index + 1) % ENTRIES;
+            end
           end
         end
       end
       drain();
+
+      // unsigned compares with the stored value one below the bound and equal to it, for a drawn
+      // bound and its inverse, so that each bit of either compare input decides an outcome
+      note("unsigned compares at their bounds in every array and slot position");
+      for (int g = 0; g < GROUPS; g++) begin
+        logic [63:0] drawn [SLOTS];
+        foreach (drawn[k]) drawn[k] = {$urandom, $urandom};
+        for (int pass = 0; pass < 2; pass++) begin
+          logic [63:0] bound [SLOTS];
+          operands_t below;
+          operands_t at;
+          foreach (bound[k]) begin
+            bound[k] = (pass == 0) ? drawn[k] : ~drawn[k];
+            below[DATA_BITS*k +: DATA_BITS] = bound[k] - 64'h1;
+            at[DATA_BITS*k +: DATA_BITS] = bound[k];
+          end
+          send(index, FILL_ENTRY + g, below);
+          send((index + 1) % ENTRIES, FILL_ENTRY + g, at);
+          drain();
+
+          // IN_RANGE against B = bound, then GEU; both abort, so the stored values stay
+          for (int c = 0; c < 2; c++) begin
+            logic [3:0] cond_op;
+            cond_op = (c == 0) ? COND_IN_RANGE : COND_GEU;
+            word = '0;
+            for (int k = 0; k < SLOTS && SLOTS * g + k < ARRAYS; k++) begin
+              word = stimulus::with_slot(word, k, stimulus::make_slot(SLOTS * g + k, cond_op, UPDATE_SET_A, UPDATE_SET_B,
+                                         3'(k), 3'(SELECT_IMMEDIATE), 1'b1, bound[k]));
+            end
+            load_program(10, stimulus::set_truth_table(word, 16'h0000));
+            if (cond_op == COND_IN_RANGE) begin
+              send(index, 10, below);
+              send(index, 10, at);
+              send((index + 1) % ENTRIES, 10, at);
+            end else begin
+              send(index, 10, at);
+              send((index + 1) % ENTRIES, 10, at);
+            end
+            drain();
+          end
+          index = (index + 2) % ENTRIES;
+        end
+      end
 
       // every update on both outcomes in every array: a TRUE slot takes the true update and a FALSE
       // slot the false one, both the same operation, and the slots swap roles in the second program
@@ -1943,6 +2059,8 @@ module salu_tb;
 
     // core_reset: credits after a reset with requests buffered, mid-traffic, first request, R8 sweep
     static task automatic test_core_reset();
+      int functional;
+      int bypassed;
       logic [31:0] value;
       logic [1:0] response;
       bit completed;
@@ -2021,6 +2139,55 @@ module salu_tb;
       wait_cycles(200);
       drain();
       check_counters();
+
+      // S5: the sender's credit counter may leave reset as late as 32 cycles after rst_n rises,
+      // which the start-up delay covers; both extremes must end with exactly 16 credits and then
+      // carry one request a cycle
+      for (int delay = 0; delay <= 32; delay += 32) begin
+        longint results_start;
+        longint counted;
+        note($sformatf("case S5: sender's credit counter leaving reset %0d cycles after rst_n", delay));
+        start_traffic(TRAFFIC_POOL, 100, 0, 8);
+        wait_cycles(60 + $urandom_range(20));
+        traffic_mode = TRAFFIC_OFF;
+        sender_delay = delay;
+        core_reset_assert();
+        wait_cycles(10);
+        core_reset_release();
+        wait_startup();
+        note($sformatf("first start-up credit sampled %0d cycles after the sender left reset",
+                       startup_first + 1 - sender_release_edge));
+        wait_cycles(CREDITS);
+        if (sender_credits + credit_pending != CREDITS) begin
+          fail($sformatf("sender released %0d cycles after rst_n holds %0d credits, not %0d", delay,
+                         sender_credits + credit_pending, CREDITS));
+        end
+        start_traffic(TRAFFIC_DISTINCT, 100, 0, 8);
+        wait_cycles(40);
+        results_start = results_seen;
+        wait_cycles(400);
+        counted = results_seen - results_start;
+        if (counted < 400) fail($sformatf("%0d results in 400 cycles after the reset, less than one a cycle", counted));
+        drain();
+        check_counters();
+      end
+      sender_delay = 0;
+
+      // test_mode bypasses the synchronizer's two flops, so the start-up credits come two cycles
+      // sooner than in functional mode. Verilator settles the bypass multiplexer only at the clock
+      // edge after rst_n changes, which costs it one of the two cycles, so either shift is taken.
+      note("core reset with test_mode set");
+      functional = int'(startup_first - release_edge);
+      test_mode = 1'b1;
+      core_reset();
+      test_mode = 1'b0;
+      bypassed = int'(startup_first - release_edge);
+      note($sformatf("first start-up credit %0d cycles after rst_n rose, %0d with test_mode set", functional, bypassed));
+      if (functional - bypassed < 1 || functional - bypassed > 2) begin
+        fail($sformatf("test_mode moved the first credit by %0d cycles, not by the synchronizer's 2",
+                       functional - bypassed));
+      end
+      drain();
 
       // the sender counts a credit at the edge after its pulse, so it sends in the next cycle; a
       // request on every credit makes grant credits meet the start-up ones, and the sender must
@@ -2149,12 +2316,29 @@ module salu_tb;
       logic [63:0] control_value;
       int duration;
       program_word_t word;
+      int functional;
+      int bypassed;
 
       random_programs(0, 6);
       // sets array 1 at the index from operand 0
       word = '0;
       word = stimulus::with_slot(word, 0, stimulus::make_slot(1, COND_TRUE, UPDATE_SET_A, UPDATE_KEEP, 3'd1, 3'd0, 1'b0, '0));
       load_program(7, stimulus::set_truth_table(word, 16'hffff));
+
+      // test_mode bypasses the synchronizer's two flops, so the port is out of reset when the
+      // first read allowed after the release arrives and takes it at once, one control cycle
+      // sooner than in functional mode
+      note("control reset with test_mode set");
+      read_after_axi_release(functional);
+      test_mode = 1'b1;
+      read_after_axi_release(bypassed);
+      test_mode = 1'b0;
+      note($sformatf("first read after the release answered after %0d control cycles, %0d with test_mode set", functional,
+                     bypassed));
+      if (bypassed != 2 || functional != 3) begin
+        fail($sformatf("first read after a control reset answered after %0d control cycles, %0d with test_mode set, expected 3 and 2",
+                       functional, bypassed));
+      end
 
       note("case S3: a core reset alone after an odd number of commands");
       if (commands_done % 2 == 0) array_write(1, 20, {$urandom, $urandom});
@@ -2422,6 +2606,9 @@ module salu_tb;
     drop_requests = 0;
     sender_credits = 0;
     credit_pending = 0;
+    sender_rst_n = 1'b0;
+    sender_delay = 0;
+    sender_release_edge = 0;
     requests_sent = 0;
     results_seen = 0;
     results_checked = 0;
