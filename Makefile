@@ -28,7 +28,26 @@ synth: build/salu_bank/synth.v build/salu/synth.v
 
 place: bank-place bank-views top-place bank-image top-image
 
-check-floorplan: bank-check top-check floorplan-check-case
+check-floorplan: bank-check top-check floorplan-check-case floorplan-check-faults
+
+# the supply and macro checks must reject a case with one fault each: the
+# pin-side case with every supply pin but one cut off its net, and the placed
+# top with bank 1 moved onto bank 0
+FAULT_CASES = build/floorplan_check/faults
+floorplan-check-faults: top-place
+	mkdir -p $(FAULT_CASES)
+	sed 's/( \* VDD )/( f0 VDD )/' $(CHECK_CASE)/placed.def > $(FAULT_CASES)/supply.def
+	! CHECK_DEF=$(FAULT_CASES)/supply.def CHECK_LEFS="$(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef" \
+	  CHECK_VARS=$(CHECK_CASE)/settings.tcl CHECK_TARGETS=$(CHECK_CASE)/targets.tcl \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(FAULT_CASES)/supply.log 2>&1
+	grep "^FAIL  supply connections" $(FAULT_CASES)/supply.log
+	place=$$(awk '/^ *- u_bank0 salu_bank/ { match($$0, /\( [0-9]+ [0-9]+ \)/); print substr($$0, RSTART, RLENGTH) }' $(TOP_RESULTS)/3_place.def); \
+	  test -n "$$place" && \
+	  sed "/^ *- u_bank1 salu_bank/s/( [0-9]* [0-9]* )/$$place/" $(TOP_RESULTS)/3_place.def > $(FAULT_CASES)/overlap.def
+	! CHECK_DEF=$(FAULT_CASES)/overlap.def CHECK_LEFS="$(TOP_LEFS)" \
+	  CHECK_VARS=$(TOP_WORK)/objects/asap7/salu/base/vars.tcl CHECK_TARGETS=flow/top/targets.tcl \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(FAULT_CASES)/overlap.log 2>&1
+	grep "^FAIL  macro placement" $(FAULT_CASES)/overlap.log
 
 lock:
 	$(SIGNOFF) lock

@@ -1,4 +1,8 @@
 stage,level,run,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
+synthesis,salu_bank,sizing A=4,1,,,,,6590.5,"18,438 cells, synthesis estimate of slack"
+synthesis,salu_bank,sizing A=5,3,,,,,8196.7,"22,637 cells, synthesis estimate of slack"
+synthesis,salu_bank,synthesis,2,,,,,8467.0,"20,892 cells, 4,322 registers, 12.0% SLVT, synthesis estimate"
+synthesis,salu,synthesis,3,,,,,45468.6,"36,256 cells with the banks as black boxes, 1.4% SLVT, synthesis estimate"
 placement,salu_bank,floorplan-1,43.2,0,19.2,7,,9288,"148 x 124 um at 55.9% utilization, trial global route only"
 placement,salu,floorplan-1,-125.0,-3394.5,20.9,216632,,84707,"52 um band, no setup repair at placement, 25.0% of the die over capacity (worst 455%)"
 placement,salu_bank,floorplan-2,33.1,0,19.4,364,,9279,"148 x 112.86 um at 61.9% utilization, bus pins in bit slices, 1.4% of the die over capacity (worst 108%)"

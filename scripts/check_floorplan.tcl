@@ -493,6 +493,46 @@ foreach inst $macros {
 verdict [expr {[llength $narrow] == 0}] "channels between macros" \
   "[llength $narrow] narrower than $target(macro_channel_min) um but not closed [lrange $narrow 0 3]"
 
+# macros legal: inside the die, on the manufacturing grid, fixed, no overlap
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set illegal {}
+foreach inst $macros {
+  set box [box_um [$inst getBBox]]
+  lassign [$inst getLocation] x y
+  if { ![inside $box $die] } {
+    lappend illegal "[$inst getName] leaves the die"
+  }
+  if { $x % $grid != 0 || $y % $grid != 0 } {
+    lappend illegal "[$inst getName] is off the grid"
+  }
+  if { [$inst getPlacementStatus] ni {FIRM LOCKED COVER} } {
+    lappend illegal "[$inst getName] is [$inst getPlacementStatus]"
+  }
+  foreach other $macros {
+    if { [$other getId] > [$inst getId] && [overlap $box [box_um [$other getBBox]]] } {
+      lappend illegal "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+verdict [expr {[llength $illegal] == 0}] "macro placement" \
+  "[llength $macros] macros, [llength $illegal] illegal [lrange $illegal 0 3]"
+
+# every supply pin of every instance on a supply net
+set open_supplies {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne [[$iterm getMTerm] getSigType] } {
+      lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+verdict [expr {[llength $open_supplies] == 0}] "supply connections" \
+  "[llength $open_supplies] supply pins off their net [lrange $open_supplies 0 3]"
+
 # gaps between partitions at the top
 if { [info exists target(partition)] } {
   set partitions [lmap inst $macros {

@@ -23,8 +23,9 @@ still to come.
 
 ## Targets and measured results
 
-Figures are from commit 91a5ed8 and the runs named in the last column
-(records in `runs/`). Placed timing is at SS with ideal clocks, 5% OCV, 10%
+Layout figures are from commit 91a5ed8 and testbench and mutant figures
+from commit 3e3a325, each from the run named in the last column (records in
+`runs/`). Placed timing is at SS with ideal clocks, 5% OCV, 10%
 on the typical-only macro views and the specification's uncertainty, so it
 is an estimate until the clock trees and extraction exist.
 
@@ -44,7 +45,8 @@ is an estimate until the clock trees and extraction exist.
 | Committed write lands | within 16 cycles | 14 cycles, bounded from the ports (10 by the stage table) | bench, test=latency |
 | Lock check and insert | one cycle | registered blocked bits; grant path -3.2 ps placed | floorplan-2 |
 | Static IR drop | 3% per rail (bank 0.75%, top 2.25%) | not measured | |
-| Sign-off, both levels | SIGNOFF PASS | not run; lock, design, bench and mutants pass | `make function` |
+| Sign-off, both levels | SIGNOFF PASS | not run whole; lock, design, bench and mutants pass (bank 27 of 30 mutants caught, top 30 of 30) | `make function` |
+| Equivalence | placed netlist equal to the RTL | proved at both levels, scan held off | `make equivalence` |
 
 Sizes at first synthesis: the bank has 20,892 cells and the top 36,256 with
 the banks as black boxes, 119,820 cells and 82 macros in all. The plan's
@@ -62,9 +64,16 @@ synthesizes to, so `ARRAYS_PER_BANK` is 5, the nearest value in its range
   through every chain, and line and branch coverage.
 - The top's placed timing misses by 3.2 ps on the grant path into the
   program-table address.
-- Mutant survivors are listed by sign-off's mutant check: an IN_RANGE
-  condition bit, an immediate bit of the slot decoder, high counter bits, and
-  the reset synchronizer's scan bypass.
+- Three of the bank's mutants survive and no port-level test can reach
+  them: a register-file read enable stuck at 1 (the extra read's data is
+  never captured) and one macro's write clock inverted (the write lands half
+  a cycle early, and the lock keeps any read of that entry at least five
+  cycles away).
+- With `test_mode` at 1 the bank bypasses its own reset register while the
+  top's reset pipeline does not, so the banks leave reset one edge before
+  the top. The specification does not define traffic in test mode; the
+  behaviour is to be settled there or in the RTL.
+- The top's scan chains hold up to 1,905 flops against the limit of 2,000.
 
 ## Layout of the repository
 
