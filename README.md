@@ -74,6 +74,9 @@ synthesizes to, so `ARRAYS_PER_BANK` is 5, the nearest value in its range
   the top. The specification does not define traffic in test mode; the
   behaviour is to be settled there or in the RTL.
 - The top's scan chains hold up to 1,905 flops against the limit of 2,000.
+- Placement's timing repair changes flops to RVT and SLVT (the bank's placed
+  netlist has 3,506 RVT and 154 SLVT scan flops of 4,322), against the
+  plan's LVT flops. The flow's don't-use list must bar them.
 
 ## Layout of the repository
 
