@@ -34,7 +34,7 @@ with every stage's database kept in ``results/asap7/<level>/base``.
      - ``build/salu_bank/views``: abstract LEF, Liberty at slow, typical and fast
    * - ``bank-report``, ``top-report``
      - placed timing at SS with the constraints' derates and uncertainty
-   * - ``bank-route``, ``top-route``
+   * - ``bank-trial-route``, ``top-route``
      - a trial global route of the placed level, with its congestion
    * - ``bank-check``, ``top-check``
      - the floorplan check (below) on ``3_place.def``
@@ -462,7 +462,7 @@ both levels at ``ARRAYS_PER_BANK`` = 5 (the bank's 20,892 cells, the top's
 36,256), with the bank's placed views under the top. Timing is at SS with
 ideal clocks, 5% OCV, 10% on the register-file and program-table models and
 22 ps of setup and 8 ps of hold uncertainty, from ``bank-report`` and
-``top-report``. Overflow is from the trial global route of ``bank-route``
+``top-report``. Overflow is from the trial global route of ``bank-trial-route``
 and ``top-route`` (adjustment 0.25). The figures are those of the run
 record Floorplan run 2.
 

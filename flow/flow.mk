@@ -64,7 +64,7 @@ $(BANK_RESULTS)/1_synth.odb: build/salu_bank/synth.v $(wildcard constraints/salu
 	$(call flow_inputs,$<,$(BANK_FLOW_SDC),$(BANK_RESULTS))
 	$(call stock_flow,$(BANK_WORK),$(BANK_CONFIG),$(BANK_RESULTS),do-1_synth)
 
-.PHONY: bank-floorplan bank-place bank-report bank-route bank-views bank-check bank-image
+.PHONY: bank-floorplan bank-place bank-report bank-trial-route bank-views bank-check bank-image
 bank-floorplan: $(BANK_RESULTS)/1_synth.odb
 	$(call stock_flow,$(BANK_WORK),$(BANK_CONFIG),$(BANK_RESULTS),floorplan)
 
@@ -83,7 +83,7 @@ bank-report: bank-place
 	  $(shell command -v $(PNR_EXE)) -no_splash -exit flow/common/report_placed.tcl \
 	  | tee $(FLOW_ROOT)/build/salu_bank/placed_timing.txt
 
-bank-route: bank-place
+bank-trial-route: bank-place
 	$(call trial_route,$(BANK_RESULTS)/3_place.odb,M2-M6,$(FLOW_ROOT)/build/salu_bank/placed_route)
 
 bank-check: bank-place
@@ -104,6 +104,48 @@ $(BANK_VIEWS)/salu_bank.lef: $(BANK_RESULTS)/3_place.odb
 	    VIEW_MACRO_LIB=$(FLOW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib \
 	    $(shell command -v $(PNR_EXE)) -no_splash -exit flow/common/write_views.tcl \
 	    > $(BANK_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
+
+# clock tree, routing and final stages of the bank, each started from the
+# database of the stage before, with the closing settings
+BANK_CLOSING = $(FLOW_ROOT)/flow/bank/closing.mk
+BANK_FINAL_VIEWS = $(FLOW_ROOT)/build/salu_bank/final_views
+CLOSING_HOOKS = $(addprefix $(FLOW_ROOT)/flow/common/,cts_prepare.tcl macro_clock.tcl cts_repair.tcl)
+ROUTE_HOOKS = $(FLOW_ROOT)/flow/common/macro_pin_access.tcl
+
+.PHONY: bank-cts bank-grt bank-route bank-final bank-final-views
+bank-cts: $(BANK_RESULTS)/4_cts.odb
+bank-grt: $(BANK_RESULTS)/5_1_grt.odb
+bank-route: $(BANK_RESULTS)/5_route.odb
+bank-final: $(FLOW_ROOT)/build/salu_bank/final.gds
+bank-final-views: $(BANK_FINAL_VIEWS)/salu_bank.lef
+
+$(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/3_place.odb $(BANK_CLOSING) $(CLOSING_HOOKS)
+	$(call stock_flow,$(BANK_WORK),$(BANK_CLOSING),$(BANK_RESULTS),clean_cts do-cts)
+
+$(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb
+	$(call stock_flow,$(BANK_WORK),$(BANK_CLOSING),$(BANK_RESULTS),clean_route do-5_1_grt)
+	grep -A10 "Final congestion report" $(BANK_WORK)/logs/asap7/salu_bank/base/5_1_grt.log | tail -11
+
+$(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb $(ROUTE_HOOKS)
+	$(call stock_flow,$(BANK_WORK),$(BANK_CLOSING),$(BANK_RESULTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# the DEF and GDS that sign-off reads
+$(FLOW_ROOT)/build/salu_bank/final.gds: $(BANK_RESULTS)/5_route.odb
+	$(call stock_flow,$(BANK_WORK),$(BANK_CLOSING),$(BANK_RESULTS),clean_finish do-finish do-gds)
+	cp $(BANK_RESULTS)/6_final.def $(FLOW_ROOT)/build/salu_bank/final.def
+	cp $(BANK_RESULTS)/6_final.gds $@
+
+# timing views and abstract of the routed bank, on its extracted wires
+$(BANK_FINAL_VIEWS)/salu_bank.lef: $(FLOW_ROOT)/build/salu_bank/final.gds
+	mkdir -p $(BANK_FINAL_VIEWS)
+	for corner in slow typical fast; do \
+	  cd $(FLOW_ROOT) && VIEW_CORNER=$$corner VIEW_DB=$(BANK_RESULTS)/6_final.odb \
+	    VIEW_SPEF=$(BANK_RESULTS)/6_final.spef \
+	    VIEW_SDC=$(BANK_FLOW_SDC) VIEW_DIR=$(BANK_FINAL_VIEWS) VIEW_DESIGN=salu_bank \
+	    VIEW_MACRO_LIB=$(FLOW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib \
+	    $(shell command -v $(PNR_EXE)) -no_splash -exit flow/common/write_views.tcl \
+	    > $(BANK_FINAL_VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
 
 # top

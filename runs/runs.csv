@@ -12,3 +12,9 @@ placement,salu,floorplan-2 trial B,-1.9,-3.3,24.7,701,,78300,"trial A with the n
 placement,salu,floorplan-2 trial C,-96.3,-789.5,20.9,54189,,78548,"trial B with the bank's pins in array order, 6.9% of the die over capacity (worst 301%)"
 placement,salu,floorplan-2 trial D,-263.5,-57647.5,20.8,668,,78348,"trial B without setup repair at placement, 880 endpoints miss"
 placement,salu,floorplan-2 trial E,28.7,0,23.9,857,,78432,"final scripts with exit buffers half their width further east, 33 pins over the slew limit, 0.2% of the die over capacity (worst 106%)"
+clock tree,salu_bank,bank-route-1 trial A,9.4,0,-229.6,,,,"macro clocks four pins a buffer at taps far from the macros, 220 to 446 ps late; 5,880 hold buffers, stopped at the buffer limit"
+clock tree,salu_bank,bank-route-1,23.7,0,9.6,,,9580,"hold at FF; register tree 274 BUFx12f and BUFx6f, 10.7 ps skew; macro tree 26 buffers on the port net; 2,492 hold buffers, 63.9% utilization"
+global route,salu_bank,bank-route-1,18.2,0,10.4,692,,9673,"hold at FF; 676 more hold buffers; no gcell edge over its full track count, tightest 111% above the reserved area's north-east corner"
+detailed route,salu_bank,bank-route-1 trial B,,,,717,1620,9683,"no macro pin hook: 1,257 violations on M4 at the pin edges x 90.68 and 107.40, where an M5 track runs over the pins"
+final,salu_bank,bank-route-1 trial C,30.7,0,-25.3,717,0,9683,"sign-off setup at SS; hold fails in shift mode on 4 paths from scan_in to the first scan flop"
+final,salu_bank,bank-route-1,26.6,0,9.2,692,0,9673,"extracted, hold at FF, 64.6% utilization; sign-off slack, electrical and clocks pass: setup +34.4 ps, hold +9.1 ps, skew 27.5 ps, port skew 11.2 ps, clock slew 37.2 ps at TT"

@@ -12,9 +12,18 @@ read_db $::env(VIEW_DB)
 # the top drives the bank's inputs itself, and a driving cell here would be
 # counted into every arc of the view
 proc set_driving_cell { args } {}
-read_sdc $::env(VIEW_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+
+# a routed bank is timed on its extracted wires and its clock tree
+if { [info exists ::env(VIEW_SPEF)] } {
+  read_spef $::env(VIEW_SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(VIEW_SDC)
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+}
 
 set design $::env(VIEW_DESIGN)
 write_timing_model -library_name ${design}_$corner $::env(VIEW_DIR)/${design}_$corner.lib

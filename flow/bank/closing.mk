@@ -1,0 +1,31 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# clock tree
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/cts_repair.tcl
+export CLOCK_WIRE_LAYER = M5
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L} -max_skew 20
+
+# register files on a tree of their own, ahead of the registers
+export MACRO_CLOCK_PORT = clk
+export MACRO_CLOCK_PINS = rclk wclk
+export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export MACRO_CLOCK_LEAD = 25
+export MACRO_CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+  -max_skew 15 -max_slew 70 -sink_clustering_size 4 -distance_between_buffers 100
+
+# timing repair after the tree, against the constraints read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC_FILE = $(SDC_FILE)
+export SHIFT_HOLD_INPUTS = scan_in*
+export SHIFT_HOLD_OUTPUTS = scan_out*
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/macro_pin_access.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# final
+export GDS_ALLOW_EMPTY = fake.*
