@@ -10,13 +10,14 @@ SIGNOFF_CORES ?= 8
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 LEVELS := salu_bank salu
 
-.PHONY: help synth place check-floorplan early function equivalence ci signoff lock
+.PHONY: help synth floorplan place check-floorplan early function equivalence ci signoff lock
 
 help:
 	@echo "make bench            testbench runs on the RTL"
 	@echo "make bench-4state     four-state run: no control output unknown after reset"
 	@echo "make model            protocol models (outside CI)"
 	@echo "make synth            synthesis of the bank and the top"
+	@echo "make floorplan        floorplan of the bank, then of the top on the placed bank's views"
 	@echo "make place            floorplan and placement of the bank, its views, then the top"
 	@echo "make check-floorplan  placed design against the floorplan and scan targets"
 	@echo "make early            sign-off's early checks on each placed level"
@@ -25,6 +26,8 @@ help:
 	@echo "make ci               what CI runs, with a pass and fail count"
 
 synth: build/salu_bank/synth.v build/salu/synth.v
+
+floorplan: bank-floorplan top-floorplan
 
 place: bank-place bank-views top-place bank-image top-image
 

@@ -17,9 +17,10 @@ The top as placed in the second floorplan run (band on the north, banks 0
 and 1 below it, banks 2 and 3 in the south row, the monitor keep-out in
 bank 3).
 
-The design is **not signed off**. It has been synthesized and placed at full
-size at both levels; the clock trees, routing, GDS and the sign-off runs are
-still to come.
+The design is **not signed off**. Both levels are synthesized and placed at
+full size. The bank is also through its clock tree and routing to a GDS, on
+which sign-off's slack, electrical and clocks checks pass; the top's clock
+tree and routing, and whole sign-off runs, are still to come.
 
 ## Targets and measured results
 
@@ -37,7 +38,8 @@ is an estimate until the clock trees and extraction exist.
 | Top outline | square | 316 x 316 um | floorplan-2 |
 | Channels between partitions | 12 um at most | 11.93 um | floorplan-2, `make check-floorplan` |
 | Monitor keep-out | no cells, no M1 to M7 routing | placement and routing blockages in place | `make check-floorplan` |
-| Routing layers | bank M1 to M6, top M1 to M7 | set in the flow; nothing is routed yet | floorplan-2 |
+| Routing layers | bank M1 to M6, top M1 to M7 | bank routed on M2 to M6 with no router violation; top not routed | bank-route-1 |
+| Bank after routing | sign-off slack at SS and FF | setup +34.4 ps, hold +9.1 ps, skew 27.5 ps, clock slew 37.2 ps | bank-route-1 (commit b0c4749) |
 | Trial global route | no overflow | bank 364 tracks over, top 869 (0.7% of the die) | floorplan-2 |
 | SLVT share | 35% of cells at most | bank 12.0%, top 1.4% (synthesis) | synthesis |
 | Throughput | one transaction a cycle | 1,000 results per 1,000 cycles | bench, test=workload |
@@ -56,8 +58,10 @@ synthesizes to, so `ARRAYS_PER_BANK` is 5, the nearest value in its range
 
 ## Open items
 
-- Clock tree synthesis, routing, GDS and views of the routed bank; the top
-  is placed on the placed bank's views.
+- The top's clock tree and routing; the top is still placed on the placed
+  bank's views, not the routed ones. The bank's global route ends 692 tracks
+  over the adjusted capacity above its reserved area, though detailed
+  routing ends clean.
 - A whole sign-off run at each level; IR drop, flat timing across both
   levels, the bank port budgets in all four placements.
 - The gate-level latency run on routed netlists, the scan shift simulation
@@ -104,6 +108,7 @@ package `rumur`) runs the protocol models.
     make bench            # testbench on the RTL
     make model            # protocol models, outside CI
     make synth            # both levels
+    make floorplan        # bank, then the top on the placed bank's views
     make place            # bank, its views, then the top
     make check-floorplan  # placed design against floorplan and scan targets
     make function         # sign-off's lock, design, bench and mutant checks
