@@ -182,6 +182,37 @@ From trials A, B and C::
    Violations left: 755 Metal Spacing on M4, 213 Lef58EolKeepOut on M4, 206 Lef58SpacingEndOfLine on M4, 160 Short on M4, 100 Corner Spacing on M4
    fail hold/shift/SS: -0.025297 ns (at least 0), scan_in[2] to issue_op[79]$_DFF_P_/SI; 4 of 10280 endpoints miss
 
+Sign-off
+--------
+
+A whole sign-off run on the same DEF and GDS (``build/signoff/bank-full``,
+with 6 threads, 21 minutes) passed 25 checks: lock, placement, grid, size,
+structure, design, equiv, lvs, macros, electrical, parasitics, slack,
+corners, crossings, routing, coverage, bench, rtl, power, drc, mutants,
+exceptions, clocks, constrained and sdc. The router's rules, opens and
+shorts are clean on 31,776 signal nets, the deck's 258 rules leave no
+marker, and power is 206.4 mW at TT, 198.0 mW of it in the register files.
+Three checks failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Check
+     - Failure
+   * - ir
+     - 0.94% on VDD and 0.86% on VSS against the bank's 0.75%, worst at a
+       leaf buffer of the macro tree in array 3's pin channel (112.8, 32.7),
+       halfway up its two-high pair; 28 of 67,700 supply pins are over the
+       limit, all in pin channels at that height
+   * - gatesim
+     - 0 of 22 runs pass, on the synthesized netlist as on the final one:
+       the lock table's assertion in the top's RTL, which the testbench holds
+       around the bank, fails from random start states
+   * - record
+     - the run was not recorded (``--record``), so ``runs/signoff.csv`` has
+       no row for the bank
+
 Failed, not run and open
 ------------------------
 
@@ -200,10 +231,12 @@ Failed, not run and open
 * Utilization after the tree and repair is 64.6%, within the 5-point
   tolerance of the 62% target, and most of the growth is hold buffers at
   the input ports.
-* The final stage's own static analysis of the supply, with the flow's
-  default activity, reads a worst drop of 11.9 mV on VDD at 0.63 V (1.9%),
-  over the 0.75% that the bank may use. The sign-off ``ir`` check, with the
-  workload's activity, decides that.
+* The static drop fails sign-off. The register files draw nearly all the
+  bank's power, and the pin channels are fed only through the M5 straps
+  that cross them and the M1 and M2 rails. A denser grid over the arrays
+  is a change of the floorplan stage, which this run did not make.
+* Gate-level simulation fails on the synthesized netlist as well, so its
+  cause lies outside the layout. It was not looked into further here.
 * The routed views (``build/salu_bank/final_views``) were written but not
   read by the top, which still uses the placed views of
   ``build/salu_bank/views``.

@@ -9,7 +9,7 @@ synthesized against the bank view of 15:54 (the first placement had 36,242).
 Neither was synthesized again, although the bank's views changed under the
 top. Timing is at SS with ideal clocks, 5% OCV, 10% on the macro models, 22
 ps of setup and 8 ps of hold uncertainty (``bank-report``, ``top-report``).
-Overflow is the trial global route of ``bank-route`` and ``top-route`` with
+Overflow is the trial global route of ``bank-trial-route`` and ``top-route`` with
 the stock adjustment of 0.25 on every layer. Every run used 8 threads.
 
 Cause

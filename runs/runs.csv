@@ -18,3 +18,4 @@ global route,salu_bank,bank-route-1,18.2,0,10.4,692,,9673,"hold at FF; 676 more 
 detailed route,salu_bank,bank-route-1 trial B,,,,717,1620,9683,"no macro pin hook: 1,257 violations on M4 at the pin edges x 90.68 and 107.40, where an M5 track runs over the pins"
 final,salu_bank,bank-route-1 trial C,30.7,0,-25.3,717,0,9683,"sign-off setup at SS; hold fails in shift mode on 4 paths from scan_in to the first scan flop"
 final,salu_bank,bank-route-1,26.6,0,9.2,692,0,9673,"extracted, hold at FF, 64.6% utilization; sign-off slack, electrical and clocks pass: setup +34.4 ps, hold +9.1 ps, skew 27.5 ps, port skew 11.2 ps, clock slew 37.2 ps at TT"
+sign-off,salu_bank,bank-route-1,34.4,0,9.1,692,0,9673,"whole run: 25 checks pass; ir fails at 0.94% on VDD (limit 0.75%), gatesim fails on the synthesized netlist too, record not kept"
