@@ -46,7 +46,7 @@ is an estimate until the clock trees and extraction exist.
 | Read data to predicate | within 8 cycles | 7 cycles | bench, test=latency |
 | Committed write lands | within 16 cycles | 14 cycles, bounded from the ports (10 by the stage table) | bench, test=latency |
 | Lock check and insert | one cycle | registered blocked bits; grant path -3.2 ps placed | floorplan-2 |
-| Static IR drop | 3% per rail (bank 0.75%, top 2.25%) | not measured | |
+| Static IR drop | 3% per rail (bank 0.75%, top 2.25%) | bank 0.94% on VDD, 0.86% on VSS (missed); top not measured | bank-route-1 |
 | Sign-off, both levels | SIGNOFF PASS | not run whole; lock, design, bench and mutants pass (bank 27 of 30 mutants caught, top 30 of 30) | `make function` |
 | Equivalence | placed netlist equal to the RTL | proved at both levels, scan held off | `make equivalence` |
 
@@ -62,8 +62,14 @@ synthesizes to, so `ARRAYS_PER_BANK` is 5, the nearest value in its range
   bank's views, not the routed ones. The bank's global route ends 692 tracks
   over the adjusted capacity above its reserved area, though detailed
   routing ends clean.
-- A whole sign-off run at each level; IR drop, flat timing across both
-  levels, the bank port budgets in all four placements.
+- A whole sign-off run of the routed bank passes 25 checks (routing, DRC,
+  LVS, equivalence and power among them) and fails three: the static drop
+  is 0.94% on VDD and 0.86% on VSS against the bank's 0.75%, all in the
+  register files' pin channels; gate simulation stops on a lock-table
+  assertion of the top's RTL that is evaluated from a random start state
+  before reset has acted; and its figures were not recorded. The top has
+  had no whole run. Flat timing across both levels and the bank port
+  budgets in all four placements are not measured yet.
 - The gate-level latency run on routed netlists, the scan shift simulation
   through every chain, and line and branch coverage.
 - The top's placed timing misses by 3.2 ps on the grant path into the
