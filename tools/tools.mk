@@ -16,7 +16,7 @@ SLOW_CELL_LIBS ?= $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE 
   $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 REGFILE_LIB ?= $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
 PROGRAM_RAM_LIB ?= $(ASAP7_LIB_DIR)/fakeram7_64x256.lib
-BANK_SLOW_VIEW ?= build/salu_bank/views/salu_bank_slow.lib
+BANK_SLOW_VIEW ?= $(abspath build/salu_bank/views/salu_bank_slow.lib)
 
 BANK_RTL := rtl/salu_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/bank/*.sv)
 TOP_RTL := $(BANK_RTL) $(wildcard rtl/top/*.sv)
@@ -40,9 +40,9 @@ endef
 build/salu_bank/synth.v: tools/synth.tcl $(BANK_RTL) $(BANK_SDC)
 	$(call synthesize,salu_bank,$(BANK_RTL),$(SLOW_CELL_LIBS) $(REGFILE_LIB),constraints/salu_bank_func.sdc,)
 
-# the banks are black boxes, timed by their slow view once the bank has one
-build/salu/synth.v: tools/synth.tcl $(TOP_RTL) $(TOP_SDC) $(wildcard $(BANK_SLOW_VIEW))
-	$(call synthesize,salu,$(TOP_RTL),$(SLOW_CELL_LIBS) $(PROGRAM_RAM_LIB) $(wildcard $(BANK_SLOW_VIEW)),constraints/salu_func.sdc,salu_bank)
+# the banks are black boxes, timed by the routed bank's slow view
+build/salu/synth.v: tools/synth.tcl $(TOP_RTL) $(TOP_SDC) $(BANK_SLOW_VIEW)
+	$(call synthesize,salu,$(TOP_RTL),$(SLOW_CELL_LIBS) $(PROGRAM_RAM_LIB) $(BANK_SLOW_VIEW),constraints/salu_func.sdc,salu_bank)
 
 # equivalence of NETLIST (by default the level's synthesis) with the RTL
 EQUIV_RTL_salu_bank = $(BANK_RTL)
@@ -104,3 +104,6 @@ equivalence-salu_bank equivalence-salu: equivalence-%: $(if $(NETLIST),,build/%/
 
 # four-state simulation: file list, top, seed, plusargs
 sim_four_state = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) $(4)
+
+# gate-level simulation of layout netlists, without their timing: file list, top, seed, plusargs, threads
+sim_gate = $(SIM_EXE) sim -nospecify --threads $(5) --build-threads $(5) -f $(1) --top $(2) --seed $(3) $(4)
