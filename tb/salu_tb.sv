@@ -992,6 +992,99 @@ module salu_tb;
       s_axi_rready = 1'b0;
     endtask
 
+    // the master holds bready and rready low for hold_cycles control cycles. Each response must stay
+    // unchanged until its ready, and a read raised beside the write must wait for the write's
+    // response handshake.
+    static task automatic held_responses(int hold_cycles);
+      logic [31:0] written;
+      logic [31:0] first_data;
+      logic [1:0] first_response;
+      int waited;
+      written = $urandom;
+
+      note("write and read raised together, bready and rready low");
+      axi_wait_drive();
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr = ADDRESS_ARRAY_WDATA_LO;
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata = written;
+      s_axi_wstrb = 4'hf;
+      s_axi_bready = 1'b0;
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr = ADDRESS_ARRAY_WDATA_LO;
+      s_axi_rready = 1'b0;
+      waited = 0;
+      do begin
+        axi_wait_sample();
+        waited++;
+      end while (s_axi_awready !== 1'b1 && waited < 50);
+      if (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1) fail("write with bready low not taken");
+      if (s_axi_arready === 1'b1) fail("read taken in the cycle a write was taken");
+      axi_waiting_b = 1;
+      axi_wait_drive();
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+
+      // write response held
+      waited = 0;
+      do begin
+        axi_wait_sample();
+        waited++;
+      end while (s_axi_bvalid !== 1'b1 && waited < 50);
+      if (s_axi_bvalid !== 1'b1) fail("no write response while bready is low");
+      if (s_axi_bresp !== OKAY) fail($sformatf("held write answered %b", s_axi_bresp));
+      first_response = s_axi_bresp;
+      for (int n = 0; n < hold_cycles; n++) begin
+        axi_wait_sample();
+        if (s_axi_bvalid !== 1'b1 || s_axi_bresp !== first_response) begin
+          fail($sformatf("write response changed to valid %b response %b before bready", s_axi_bvalid, s_axi_bresp));
+        end
+        if (s_axi_arready === 1'b1) fail("read taken while a write response waits for bready");
+      end
+      axi_wait_drive();
+      s_axi_bready = 1'b1;
+      axi_wait_drive();
+      s_axi_bready = 1'b0;
+      if (s_axi_bvalid !== 1'b0) fail("bvalid stays 1 after its handshake");
+      axi_waiting_b = 0;
+
+      // read taken after the write's handshake, then its data held
+      waited = 0;
+      do begin
+        axi_wait_sample();
+        waited++;
+      end while (s_axi_arready !== 1'b1 && waited < 50);
+      if (s_axi_arready !== 1'b1) fail("read not taken after the write response");
+      axi_waiting_r = 1;
+      axi_wait_drive();
+      s_axi_arvalid = 1'b0;
+      waited = 0;
+      do begin
+        axi_wait_sample();
+        waited++;
+      end while (s_axi_rvalid !== 1'b1 && waited < 50);
+      if (s_axi_rvalid !== 1'b1 || s_axi_rresp !== OKAY || s_axi_rdata !== written) begin
+        fail($sformatf("read with rready low answered valid %b response %b data %h, expected %h", s_axi_rvalid,
+                       s_axi_rresp, s_axi_rdata, written));
+      end
+      first_data = s_axi_rdata;
+      first_response = s_axi_rresp;
+      for (int n = 0; n < hold_cycles; n++) begin
+        axi_wait_sample();
+        if (s_axi_rvalid !== 1'b1 || s_axi_rresp !== first_response || s_axi_rdata !== first_data) begin
+          fail($sformatf("read data changed to valid %b response %b data %h before rready", s_axi_rvalid, s_axi_rresp,
+                         s_axi_rdata));
+        end
+      end
+      axi_wait_drive();
+      s_axi_rready = 1'b1;
+      axi_wait_drive();
+      s_axi_rready = 1'b0;
+      if (s_axi_rvalid !== 1'b0) fail("rvalid stays 1 after its handshake");
+      axi_waiting_r = 0;
+      expect_register(ADDRESS_ARRAY_WDATA_LO, written);
+    endtask
+
     static task automatic control_write(input logic [15:0] address, input logic [31:0] data,
                                  input logic [1:0] expected = OKAY, input logic [3:0] strobe = 4'hf);
       logic [1:0] response;
@@ -1779,6 +1872,7 @@ module salu_tb;
       expect_register(ADDRESS_ARRAY_ADDR, 32'h0004_01a5);
       control_write(16'h0022, 32'h0000_0033);
       expect_register(16'h0021, 32'h0000_0033);
+      held_responses(5);
 
       // unmapped, read-only and write-only addresses
       control_read(16'h000c, value, SLVERR);

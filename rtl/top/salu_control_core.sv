@@ -232,6 +232,16 @@ module salu_control_core
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) control_granted |-> (state == PROGRAM_WAIT || state == ACCESS_WAIT));
+`ifndef SYNTHESIS
+  // Checks start once the internal reset has been low at an edge, because gate-level runs
+  // begin from random register states and this reset is itself a register.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen | (rst_n === 1'b0);
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) control_granted |-> (state == PROGRAM_WAIT || state == ACCESS_WAIT));
+`endif
 
 endmodule

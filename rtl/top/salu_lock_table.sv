@@ -125,8 +125,18 @@ module salu_lock_table
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) insert_valid |-> !insert_hit);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $countones(lock_valid) <= STAGE_RELEASE + 1);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) insert_valid |-> free_onehot != '0);
+`ifndef SYNTHESIS
+  // Checks start once the internal reset has been low at an edge, because gate-level runs
+  // begin from random register states and this reset is itself a register.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen | (rst_n === 1'b0);
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) insert_valid |-> !insert_hit);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) $countones(lock_valid) <= STAGE_RELEASE + 1);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) insert_valid |-> free_onehot != '0);
+`endif
 
 endmodule

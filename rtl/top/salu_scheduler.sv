@@ -232,11 +232,21 @@ module salu_scheduler
     e0_index <= grant_index;
   end
 
+`ifndef SYNTHESIS
+  // Checks start once the internal reset has been low at an edge, because gate-level runs
+  // begin from random register states and this reset is itself a register.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    reset_seen <= reset_seen | (rst_n === 1'b0);
+  end
+
   // grant rules
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(grant));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant & ~(entry_valid & ~entry_blocked)) == '0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) entry_ready == (entry_valid & ~entry_blocked));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0({request_grant, control_granted, clear_issue}));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) clear_issue |-> clear_active);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) $onehot0(grant));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (grant & ~(entry_valid & ~entry_blocked)) == '0);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) entry_ready == (entry_valid & ~entry_blocked));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) $onehot0({request_grant, control_granted, clear_issue}));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) clear_issue |-> clear_active);
+`endif
 
 endmodule
