@@ -11,7 +11,11 @@ proc verdict { ok name detail } {
 }
 
 proc um { value } {
-  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  global dbu_per_um
+  if { ![info exists dbu_per_um] } {
+    set dbu_per_um [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  }
+  return [expr {$value / $dbu_per_um}]
 }
 
 proc box_um { box } {
@@ -161,6 +165,53 @@ proc is_scan_flop { inst } {
   return [string match "SDF*" [[$inst getMaster] getName]]
 }
 
+# the routed shapes of a net, each as {layers box}; a via names both layers
+proc wire_shapes { net } {
+  global shape_cache
+  if { [info exists shape_cache($net)] } {
+    return $shape_cache($net)
+  }
+  set shapes {}
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while { [$paths getNextPath $path] } {
+      while { [$paths getNextShape $path_shape] } {
+        set shape [$path_shape cget -shape]
+        if { [$shape isVia] } {
+          set via [$shape getTechVia]
+          if { $via eq "NULL" } {
+            set via [$shape getVia]
+          }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$shape getTechLayer] getName]]
+        }
+        lappend shapes [list $layers [box_um $shape]]
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] } {
+        set via [$box getTechVia]
+        if { $via eq "NULL" } {
+          set via [$box getBlockVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$box getTechLayer] getName]]
+      }
+      lappend shapes [list $layers [box_um $box]]
+    }
+  }
+  set shape_cache($net) $shapes
+  return $shapes
+}
+
 # follows a net through buffers to the input pins it reaches
 proc reached_pins { net } {
   set pins {}
@@ -229,7 +280,19 @@ set block [ord::get_db_block]
 source $::env(CHECK_VARS)
 source $::env(CHECK_TARGETS)
 
-puts "floorplan check of $target(level) on $::env(CHECK_DEF)"
+# a routed layout is held to its wires, a placed one to its blockages
+set signal_nets {}
+set routed 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  lappend signal_nets $net
+  if { [$net getWire] ne "NULL" } {
+    set routed 1
+  }
+}
+puts "floorplan check of $target(level) on $::env(CHECK_DEF) ([expr {$routed ? "routed" : "placed"}])"
 set die [box_um [$block getDieArea]]
 lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
 set core [list $core_x0 $core_y0 $core_x1 $core_y1]
@@ -272,7 +335,8 @@ foreach inst [$block getInsts] {
 verdict [expr {[llength $intruders] == 0}] "keep-out free of cells" \
   "[llength $intruders] instances in $reserved [lrange $intruders 0 4]"
 
-foreach layer $target(keepout_layers) {
+# routing obstructions over the keep-out, on a placed layout
+foreach layer [expr {$routed ? {} : $target(keepout_layers)}] {
   set rects {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
@@ -313,6 +377,29 @@ foreach net [$block getNets] {
   }
 }
 verdict [expr {$wires == 0}] "keep-out free of supply wiring" "$wires shapes on [join $target(keepout_layers) ,]"
+
+# the final layout keeps no routing obstructions, so its wires stand in for them
+if { $routed } {
+  set in_keepout {}
+  foreach net [$block getNets] {
+    foreach shape [wire_shapes $net] {
+      lassign $shape layers box
+      if { ![overlap $box $keepout] } {
+        continue
+      }
+      foreach layer $layers {
+        if { $layer in $target(keepout_layers) } {
+          dict lappend in_keepout $layer [$net getName]
+        }
+      }
+    }
+  }
+  foreach layer $target(keepout_layers) {
+    set nets [expr {[dict exists $in_keepout $layer] ? [lsort -unique [dict get $in_keepout $layer]] : {}}]
+    verdict [expr {[llength $nets] == 0}] "keep-out free of routing on $layer" \
+      "[llength $nets] nets in $keepout [lrange $nets 0 4]"
+  }
+}
 
 # utilization as the plan defines it
 set used 0.0
@@ -414,21 +501,83 @@ verdict [expr {[llength $supply_layers] > 0 && [lsort $supply_layers] eq [lsort 
 # routing layers in the flow's settings
 verdict [expr {[layer_index $::env(MAX_ROUTING_LAYER)] <= $max_level}] "signal routing layers" \
   "flow routes $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), the level may use up to $target(max_routing_layer)"
+set levels {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  dict set levels [$layer getName] [$layer getRoutingLevel]
+}
 set high_wires 0
-foreach net [$block getNets] {
-  if { [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    foreach shape [odb::dbWire_getShapes $wire] {
-      if { ![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $max_level } {
-        incr high_wires
-      }
+set high_nets {}
+foreach net $signal_nets {
+  foreach shape [wire_shapes $net] {
+    lassign $shape layers box
+    if { [tcl::mathfunc::max {*}[lmap layer $layers { dict get $levels $layer }]] > $max_level } {
+      incr high_wires
+      lappend high_nets [$net getName]
     }
   }
 }
-verdict [expr {$high_wires == 0}] "signal wires" "$high_wires segments above $target(max_routing_layer)"
+verdict [expr {$high_wires == 0}] "signal wires" \
+  "$high_wires shapes above $target(max_routing_layer) [lrange [lsort -unique $high_nets] 0 4]"
+
+# over a partition the top routes only on its own layers; the stubs that
+# reach a partition's pins are the exception
+if { $routed && [info exists target(partition)] } {
+  set covered {}
+  set pin_bins {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne $target(partition) } {
+      continue
+    }
+    lappend covered [list $inst [box_um [$inst getBBox]]]
+    foreach iterm [$inst getITerms] {
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          set box [box_to_die $inst [box_um $geometry]]
+          set layer [[$geometry getTechLayer] getName]
+          for {set bin [expr {int(floor([lindex $box 0]))}]} {$bin <= int(floor([lindex $box 2]))} {incr bin} {
+            dict lappend pin_bins "[$inst getName] $layer $bin" $box
+          }
+        }
+      }
+    }
+  }
+  set low_wires 0
+  set low_nets {}
+  foreach net $signal_nets {
+    foreach shape [wire_shapes $net] {
+      lassign $shape layers box
+      set low [lmap layer $layers { expr {$layer in $target(partition_wire_layers) ? [continue] : $layer} }]
+      if { [llength $low] == 0 } {
+        continue
+      }
+      foreach entry $covered {
+        lassign $entry inst partition_box
+        if { ![overlap $box $partition_box] } {
+          continue
+        }
+        set at_pin 0
+        for {set bin [expr {int(floor([lindex $box 0]))}]} {!$at_pin && $bin <= int(floor([lindex $box 2]))} {incr bin} {
+          foreach layer $low {
+            set key "[$inst getName] $layer $bin"
+            if { [dict exists $pin_bins $key] } {
+              foreach pin_box [dict get $pin_bins $key] {
+                if { [overlap $box $pin_box] } {
+                  set at_pin 1
+                }
+              }
+            }
+          }
+        }
+        if { !$at_pin } {
+          incr low_wires
+          lappend low_nets [$net getName]
+        }
+      }
+    }
+  }
+  verdict [expr {$low_wires == 0}] "wires over partitions" \
+    "$low_wires shapes over a partition off [join $target(partition_wire_layers) ,] [lrange [lsort -unique $low_nets] 0 4]"
+}
 
 # macros: orientation, pin edge facing the logic, channels
 set macros {}
