@@ -7,6 +7,22 @@ endif
 NUM_CORES ?= 6
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
+# A stage is redone when the content of its inputs changes, not their dates.
+# A stamp holds the inputs' checksums and is rewritten only when they differ,
+# so a stage that depends on it sees a newer date only then.
+STAMPS = $(FLOW_ROOT)/build/stamps
+stamp = $(STAMPS)/$(1).sha256
+
+define content_stamp
+$(call stamp,$(1)): $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 # the stock flow, run in a level's work folder on a netlist made beforehand;
 # -o keeps it from synthesizing that netlist again
 define stock_flow
@@ -56,12 +72,23 @@ PLATFORM_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 BANK_WORK = $(FLOW_ROOT)/build/salu_bank/flow
 BANK_RESULTS = $(BANK_WORK)/results/asap7/salu_bank/base
 BANK_CONFIG = $(FLOW_ROOT)/flow/bank/config.mk
+BANK_CLOSING = $(FLOW_ROOT)/flow/bank/closing.mk
 BANK_FLOW_SDC ?= $(FLOW_ROOT)/constraints/salu_bank_func.sdc
 BANK_VIEWS = $(FLOW_ROOT)/build/salu_bank/views
 BANK_LEFS = $(PLATFORM_LEFS) $(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef
 
-$(BANK_RESULTS)/1_synth.odb: build/salu_bank/synth.v $(wildcard constraints/salu_bank_*.sdc)
-	$(call flow_inputs,$<,$(BANK_FLOW_SDC),$(BANK_RESULTS))
+CLOSING_HOOKS = $(addprefix $(FLOW_ROOT)/flow/common/,cts_prepare.tcl macro_clock.tcl cts_repair.tcl) \
+  $(FLOW_ROOT)/tools/layout.mk
+ROUTE_HOOKS = $(FLOW_ROOT)/flow/common/macro_pin_access.tcl
+
+$(eval $(call content_stamp,bank-netlist,build/salu_bank/synth.v $(wildcard constraints/salu_bank_*.sdc)))
+$(eval $(call content_stamp,bank-place,$(BANK_CONFIG) $(FLOW_HOOKS) \
+  $(filter-out %/targets.tcl,$(wildcard $(FLOW_ROOT)/flow/bank/*.tcl))))
+$(eval $(call content_stamp,bank-cts,$(BANK_CLOSING) $(CLOSING_HOOKS)))
+$(eval $(call content_stamp,bank-route,$(ROUTE_HOOKS)))
+
+$(BANK_RESULTS)/1_synth.odb: $(call stamp,bank-netlist)
+	$(call flow_inputs,build/salu_bank/synth.v,$(BANK_FLOW_SDC),$(BANK_RESULTS))
 	$(call stock_flow,$(BANK_WORK),$(BANK_CONFIG),$(BANK_RESULTS),do-1_synth)
 
 .PHONY: bank-floorplan bank-place bank-report bank-trial-route bank-views bank-check bank-image
@@ -69,8 +96,7 @@ bank-floorplan: $(BANK_RESULTS)/1_synth.odb
 	$(call stock_flow,$(BANK_WORK),$(BANK_CONFIG),$(BANK_RESULTS),floorplan)
 
 # a changed netlist or flow script rebuilds the level from its floorplan
-$(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/1_synth.odb $(BANK_CONFIG) $(FLOW_HOOKS) \
-    $(filter-out %/targets.tcl,$(wildcard $(FLOW_ROOT)/flow/bank/*.tcl))
+$(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/1_synth.odb $(call stamp,bank-place)
 	$(call stock_flow,$(BANK_WORK),$(BANK_CONFIG),$(BANK_RESULTS),clean_floorplan clean_place)
 	$(call stock_flow,$(BANK_WORK),$(BANK_CONFIG),$(BANK_RESULTS),place)
 
@@ -93,79 +119,78 @@ bank-check: bank-place
 bank-image: bank-place
 	$(call layout_image,$(BANK_RESULTS)/3_place.def,$(BANK_LEFS),$(FLOW_ROOT)/build/salu_bank/placed.png)
 
-# timing views and abstract of the placed bank for the top, one corner a session
-bank-views: $(BANK_VIEWS)/salu_bank.lef
-
-$(BANK_VIEWS)/salu_bank.lef: $(BANK_RESULTS)/3_place.odb
-	mkdir -p $(BANK_VIEWS)
-	for corner in slow typical fast; do \
-	  cd $(FLOW_ROOT) && VIEW_CORNER=$$corner VIEW_DB=$(BANK_RESULTS)/3_place.odb \
-	    VIEW_SDC=$(BANK_FLOW_SDC) VIEW_DIR=$(BANK_VIEWS) VIEW_DESIGN=salu_bank \
-	    VIEW_MACRO_LIB=$(FLOW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib \
-	    $(shell command -v $(PNR_EXE)) -no_splash -exit flow/common/write_views.tcl \
-	    > $(BANK_VIEWS)/$$corner.log 2>&1 || exit 1; \
-	done
-
 # clock tree, routing and final stages of the bank, each started from the
 # database of the stage before, with the closing settings
-BANK_CLOSING = $(FLOW_ROOT)/flow/bank/closing.mk
-BANK_FINAL_VIEWS = $(FLOW_ROOT)/build/salu_bank/final_views
-CLOSING_HOOKS = $(addprefix $(FLOW_ROOT)/flow/common/,cts_prepare.tcl macro_clock.tcl cts_repair.tcl)
-ROUTE_HOOKS = $(FLOW_ROOT)/flow/common/macro_pin_access.tcl
-
-.PHONY: bank-cts bank-grt bank-route bank-final bank-final-views
+.PHONY: bank-cts bank-grt bank-route bank-final bank-final-image
 bank-cts: $(BANK_RESULTS)/4_cts.odb
 bank-grt: $(BANK_RESULTS)/5_1_grt.odb
 bank-route: $(BANK_RESULTS)/5_route.odb
 bank-final: $(FLOW_ROOT)/build/salu_bank/final.gds
-bank-final-views: $(BANK_FINAL_VIEWS)/salu_bank.lef
 
-$(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/3_place.odb $(BANK_CLOSING) $(CLOSING_HOOKS)
+$(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/3_place.odb $(call stamp,bank-cts)
 	$(call stock_flow,$(BANK_WORK),$(BANK_CLOSING),$(BANK_RESULTS),clean_cts do-cts)
 
 $(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb
 	$(call stock_flow,$(BANK_WORK),$(BANK_CLOSING),$(BANK_RESULTS),clean_route do-5_1_grt)
 	grep -A10 "Final congestion report" $(BANK_WORK)/logs/asap7/salu_bank/base/5_1_grt.log | tail -11
 
-$(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb $(ROUTE_HOOKS)
+$(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb $(call stamp,bank-route)
 	$(call stock_flow,$(BANK_WORK),$(BANK_CLOSING),$(BANK_RESULTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# the DEF and GDS that sign-off reads
+# the DEF, GDS and netlist that sign-off and the top read
 $(FLOW_ROOT)/build/salu_bank/final.gds: $(BANK_RESULTS)/5_route.odb
 	$(call stock_flow,$(BANK_WORK),$(BANK_CLOSING),$(BANK_RESULTS),clean_finish do-finish do-gds)
 	cp $(BANK_RESULTS)/6_final.def $(FLOW_ROOT)/build/salu_bank/final.def
+	cp $(BANK_RESULTS)/6_final.v $(FLOW_ROOT)/build/salu_bank/final.v
 	cp $(BANK_RESULTS)/6_final.gds $@
 
-# timing views and abstract of the routed bank, on its extracted wires
-$(BANK_FINAL_VIEWS)/salu_bank.lef: $(FLOW_ROOT)/build/salu_bank/final.gds
-	mkdir -p $(BANK_FINAL_VIEWS)
+bank-final-image: bank-final
+	$(call layout_image,$(FLOW_ROOT)/build/salu_bank/final.def,$(BANK_LEFS),$(FLOW_ROOT)/build/salu_bank/final.png)
+
+# Timing views and abstract of the routed bank for the top, on its extracted
+# wires and clock tree, one corner a session: with several loaded, the fast
+# view takes the slow clock-to-output.
+bank-views: $(BANK_VIEWS)/salu_bank.lef
+
+$(addprefix $(BANK_VIEWS)/salu_bank_,slow.lib typical.lib fast.lib): $(BANK_VIEWS)/salu_bank.lef
+	test -f $@
+
+$(BANK_VIEWS)/salu_bank.lef: $(FLOW_ROOT)/build/salu_bank/final.gds $(FLOW_ROOT)/flow/common/write_views.tcl
+	mkdir -p $(BANK_VIEWS)
 	for corner in slow typical fast; do \
 	  cd $(FLOW_ROOT) && VIEW_CORNER=$$corner VIEW_DB=$(BANK_RESULTS)/6_final.odb \
 	    VIEW_SPEF=$(BANK_RESULTS)/6_final.spef \
-	    VIEW_SDC=$(BANK_FLOW_SDC) VIEW_DIR=$(BANK_FINAL_VIEWS) VIEW_DESIGN=salu_bank \
+	    VIEW_SDC=$(BANK_FLOW_SDC) VIEW_DIR=$(BANK_VIEWS) VIEW_DESIGN=salu_bank \
 	    VIEW_MACRO_LIB=$(FLOW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib \
 	    $(shell command -v $(PNR_EXE)) -no_splash -exit flow/common/write_views.tcl \
-	    > $(BANK_FINAL_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	    > $(BANK_VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
 
-# top
+# top, on the routed bank's views
 TOP_WORK = $(FLOW_ROOT)/build/salu/flow
 TOP_RESULTS = $(TOP_WORK)/results/asap7/salu/base
 TOP_CONFIG = $(FLOW_ROOT)/flow/top/config.mk
+TOP_CLOSING = $(FLOW_ROOT)/flow/top/closing.mk
 TOP_FLOW_SDC ?= $(FLOW_ROOT)/constraints/salu_func.sdc
 TOP_LEFS = $(PLATFORM_LEFS) $(FLOW_PLATFORM)/lef/fakeram7_64x256.lef $(BANK_VIEWS)/salu_bank.lef
 
-$(TOP_RESULTS)/1_synth.odb: build/salu/synth.v $(wildcard constraints/salu_*.sdc) \
-    $(BANK_VIEWS)/salu_bank.lef
-	$(call flow_inputs,$<,$(TOP_FLOW_SDC),$(TOP_RESULTS))
+$(eval $(call content_stamp,top-netlist,build/salu/synth.v $(wildcard constraints/salu_*.sdc) \
+  $(BANK_VIEWS)/salu_bank.lef $(wildcard $(BANK_VIEWS)/salu_bank_*.lib)))
+$(eval $(call content_stamp,top-place,$(TOP_CONFIG) $(FLOW_HOOKS) \
+  $(filter-out %/targets.tcl %/upper_layers.tcl %/clock_prepare.tcl,$(wildcard $(FLOW_ROOT)/flow/top/*.tcl))))
+$(eval $(call content_stamp,top-cts,$(TOP_CLOSING) $(CLOSING_HOOKS) $(FLOW_ROOT)/flow/top/clock_prepare.tcl))
+$(eval $(call content_stamp,top-route,$(ROUTE_HOOKS)))
+$(eval $(call content_stamp,top-final,$(FLOW_ROOT)/flow/top/upper_layers.tcl build/salu_bank/final.gds))
+
+$(TOP_RESULTS)/1_synth.odb: $(call stamp,top-netlist)
+	$(call flow_inputs,build/salu/synth.v,$(TOP_FLOW_SDC),$(TOP_RESULTS))
 	$(call stock_flow,$(TOP_WORK),$(TOP_CONFIG),$(TOP_RESULTS),do-1_synth)
 
-.PHONY: top-floorplan top-place top-report top-route top-check top-image
+.PHONY: top-floorplan top-place top-report top-trial-route top-check top-image
 top-floorplan: $(TOP_RESULTS)/1_synth.odb
 	$(call stock_flow,$(TOP_WORK),$(TOP_CONFIG),$(TOP_RESULTS),floorplan)
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_CONFIG) $(FLOW_HOOKS) \
-    $(filter-out %/targets.tcl,$(wildcard $(FLOW_ROOT)/flow/top/*.tcl))
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_synth.odb $(call stamp,top-place)
 	$(call stock_flow,$(TOP_WORK),$(TOP_CONFIG),$(TOP_RESULTS),clean_floorplan clean_place)
 	$(call stock_flow,$(TOP_WORK),$(TOP_CONFIG),$(TOP_RESULTS),place)
 
@@ -178,7 +203,7 @@ top-report: top-place
 	  $(shell command -v $(PNR_EXE)) -no_splash -exit flow/common/report_placed.tcl \
 	  | tee $(FLOW_ROOT)/build/salu/placed_timing.txt
 
-top-route: top-place
+top-trial-route: top-place
 	$(call trial_route,$(TOP_RESULTS)/3_place.odb,M2-M7,$(FLOW_ROOT)/build/salu/placed_route)
 
 top-check: top-place
@@ -187,6 +212,33 @@ top-check: top-place
 
 top-image: top-place
 	$(call layout_image,$(TOP_RESULTS)/3_place.def,$(TOP_LEFS),$(FLOW_ROOT)/build/salu/placed.png)
+
+# clock tree, routing and final stages of the top
+.PHONY: top-cts top-grt top-route top-final top-final-image
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(FLOW_ROOT)/build/salu/final.gds
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call stamp,top-cts)
+	$(call stock_flow,$(TOP_WORK),$(TOP_CLOSING),$(TOP_RESULTS),clean_cts do-cts)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(call stock_flow,$(TOP_WORK),$(TOP_CLOSING),$(TOP_RESULTS),clean_route do-5_1_grt)
+	grep -A10 "Final congestion report" $(TOP_WORK)/logs/asap7/salu/base/5_1_grt.log | tail -11
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamp,top-route)
+	$(call stock_flow,$(TOP_WORK),$(TOP_CLOSING),$(TOP_RESULTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# the DEF, netlist and GDS with the banks' layout merged in
+$(FLOW_ROOT)/build/salu/final.gds: $(TOP_RESULTS)/5_route.odb $(call stamp,top-final)
+	$(call stock_flow,$(TOP_WORK),$(TOP_CLOSING),$(TOP_RESULTS),clean_finish do-finish do-gds)
+	cp $(TOP_RESULTS)/6_final.def $(FLOW_ROOT)/build/salu/final.def
+	cp $(TOP_RESULTS)/6_final.v $(FLOW_ROOT)/build/salu/final.v
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+top-final-image: top-final
+	$(call layout_image,$(FLOW_ROOT)/build/salu/final.def,$(TOP_LEFS),$(FLOW_ROOT)/build/salu/final.png)
 
 # the check must reject a small placed design whose only fault is a pin on the wrong side
 CHECK_CASE = tests/cases/floorplan_pin_side

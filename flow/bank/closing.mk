@@ -4,15 +4,18 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/cts_repair.tcl
 export CLOCK_WIRE_LAYER = M5
-export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L} -max_skew 20
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+export CTS_MAX_SKEW = 20
 
 # register files on a tree of their own, ahead of the registers
+export MACRO_CLOCK_GROUPS = fakeregfile_128x64 {rclk wclk} 25
 export MACRO_CLOCK_PORT = clk
-export MACRO_CLOCK_PINS = rclk wclk
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
-export MACRO_CLOCK_LEAD = 25
 export MACRO_CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-  -max_skew 15 -max_slew 70 -sink_clustering_size 4 -distance_between_buffers 100
+  -sink_clustering_size 4 -distance_between_buffers 100
+export MACRO_CTS_MAX_SKEW = 15
+export MACRO_CTS_MAX_SLEW = 70
+include $(PROJECT_ROOT)/tools/layout.mk
 
 # timing repair after the tree, against the constraints read again
 export SKIP_CTS_REPAIR_TIMING = 1

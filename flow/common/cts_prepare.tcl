@@ -5,14 +5,17 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 # registers alone. macro_clock.tcl hangs them on that tree once it stands.
 set detached 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
-    continue
-  }
-  foreach name $::env(MACRO_CLOCK_PINS) {
-    set iterm [$inst findITerm $name]
-    if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
-      $iterm disconnect
-      incr detached
+  set master_name [[$inst getMaster] getName]
+  foreach {group_master pins lead} $::env(MACRO_CLOCK_GROUPS) {
+    if { $master_name ne $group_master } {
+      continue
+    }
+    foreach name $pins {
+      set iterm [$inst findITerm $name]
+      if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
+        $iterm disconnect
+        incr detached
+      }
     }
   }
 }

@@ -1,9 +1,11 @@
 # Macro clock pins that cts_prepare.tcl took off the clock net get a tree
-# of their own, under one buffer that taps the register tree where the
-# macros' clock then leads the registers' mean by MACRO_CLOCK_LEAD at the
-# fast corner. Every macro input needs about 50 ps of hold, which the lead
-# gives without padding, and the read data, launched early too, gains the
-# same time for setup. The register tree is left as it was built.
+# of their own for each group of MACRO_CLOCK_GROUPS (master, pins, lead),
+# under one buffer that taps the register tree where the group's clock then
+# leads the registers' mean by the lead at the fast corner. Every memory
+# input needs about 50 ps of hold, which a small lead gives without
+# padding. A hardened block leads by its own insertion delay, so that its
+# registers and the top's are balanced. The register tree is left as it
+# was built.
 
 proc pin_point { iterm } {
   set box [$iterm getBBox]
@@ -30,7 +32,7 @@ proc late_arrival { pin } {
 # clock pins of the registers, macros and clock gates left out
 proc register_clock_pins { } {
   set pins {}
-  foreach pin [all_registers -edge_triggered -clock_pins] {
+  foreach pin [all_registers -clock $::env(MACRO_CLOCK_PORT) -edge_triggered -clock_pins] {
     set cell [$pin instance]
     if { [[[sta::sta_to_db_inst $cell] getMaster] isBlock] } {
       continue
@@ -95,17 +97,17 @@ proc choose_tap { nets point latency target } {
   return $chosen
 }
 
-proc hang_macro_clocks { } {
+proc hang_macro_clocks { master_name pins lead } {
   set block [ord::get_db_block]
   set port $::env(MACRO_CLOCK_PORT)
 
   # free macro clock pins
   set sinks {}
   foreach inst [$block getInsts] {
-    if { ![[$inst getMaster] isBlock] } {
+    if { [[$inst getMaster] getName] ne $master_name } {
       continue
     }
-    foreach name $::env(MACRO_CLOCK_PINS) {
+    foreach name $pins {
       set iterm [$inst findITerm $name]
       if { $iterm ne "NULL" && [$iterm getNet] eq "NULL" } {
         lappend sinks $iterm
@@ -117,14 +119,15 @@ proc hang_macro_clocks { } {
 
   set registers [register_clock_pins]
   set register_early [mean [lmap pin $registers { early_arrival $pin }]]
-  set target [expr {$register_early - $::env(MACRO_CLOCK_LEAD)}]
+  set target [expr {$register_early - $lead}]
   set nets [ungated_tree_nets $port]
 
   # root buffer on the port's net, where it comes nearest the macros
   set root_net [get_full_name [get_nets -of_objects [get_ports $port]]]
   lassign [choose_tap [list [lsearch -inline -index 0 $nets $root_net]] $center 0 0] tap place
-  set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)] macro_clock_root]
-  set net [odb::dbNet_create $block macro_clock]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)] \
+    ${master_name}_clock_root]
+  set net [odb::dbNet_create $block ${master_name}_clock]
   $net setSigType CLOCK
   [$root findITerm A] connect [$block findNet $tap]
   [$root findITerm Y] connect $net
@@ -134,7 +137,7 @@ proc hang_macro_clocks { } {
   $root setLocation {*}$place
   $root setPlacementStatus PLACED
 
-  clock_tree_synthesis -clk_nets macro_clock {*}$::env(MACRO_CTS_ARGS)
+  clock_tree_synthesis -clk_nets ${master_name}_clock {*}$::env(MACRO_CTS_ARGS)
   estimate_parasitics -placement
 
   # the tap that gives the lead, with the wire to the root kept short
@@ -151,10 +154,12 @@ proc hang_macro_clocks { } {
   set early [lmap iterm $sinks { early_arrival [sta::db_to_sta_pin $iterm] }]
   set late [lmap iterm $sinks { late_arrival [sta::db_to_sta_pin $iterm] }]
   set register_late [mean [lmap pin $registers { late_arrival $pin }]]
-  utl::info FLW 972 [format "%d macro clock pins on %s: early arrival %.1f to %.1f, registers' mean %.1f; late %.1f to %.1f, registers' mean %.1f" \
-    [llength $sinks] $tap [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] \
+  utl::info FLW 972 [format "%d clock pins of %s on %s: early arrival %.1f to %.1f, registers' mean %.1f; late %.1f to %.1f, registers' mean %.1f" \
+    [llength $sinks] $master_name $tap [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] \
     [mean [lmap pin $registers { early_arrival $pin }]] [tcl::mathfunc::min {*}$late] \
     [tcl::mathfunc::max {*}$late] $register_late]
 }
 
-hang_macro_clocks
+foreach {master_name pins lead} $::env(MACRO_CLOCK_GROUPS) {
+  hang_macro_clocks $master_name $pins $lead
+}

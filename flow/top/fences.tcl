@@ -111,81 +111,14 @@ dict for {name outline} $outlines {
   }
 }
 
-# registers, macros and ports behind a register's logic cone, or nothing
-# where the cone is larger than the limit
-proc cone_sources { inst limit } {
-  set sources [dict create]
-  set seen [dict create]
-  set pending [input_nets $inst]
-  while { [llength $pending] > 0 && [dict size $seen] < $limit } {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set driver [driver_of $net]
-    if { $driver eq "" || [dict exists $seen $driver] } {
-      continue
-    }
-    dict set seen $driver 1
-    if { [is_logic $driver] } {
-      lappend pending {*}[input_nets $driver]
-    } else {
-      dict set sources $driver 1
-    }
-  }
-  if { [llength $pending] > 0 } {
-    return ""
-  }
-  return [dict keys $sources]
-}
-
-# a group: the edge registers of its bank, and the registers fed from
-# them and from no other bank's edge (the return select's first stage)
+# A group holds the edge registers of its bank. The return select's first
+# stage stays out and is placed in the band: from the channel under the
+# band, its wires to the band's east end ran along the channel before they
+# rose, and crowded it to 133% of its tracks.
 set member_of [dict create]
 dict for {name box} $channels {
   dict for {inst one} [dict get $edge_registers $name] {
     dict set member_of $inst $name
-  }
-}
-dict for {name box} $channels {
-  set own [dict get $edge_registers $name]
-  set reached [dict create]
-  foreach inst [dict keys $own] {
-    set pending [output_nets $inst]
-    set seen [dict create]
-    while { [llength $pending] > 0 } {
-      set net [lindex $pending 0]
-      set pending [lrange $pending 1 end]
-      foreach load [loads_of $net] {
-        if { [dict exists $seen $load] } {
-          continue
-        }
-        dict set seen $load 1
-        if { [is_logic $load] } {
-          lappend pending {*}[output_nets $load]
-        } elseif { [is_register $load] && ![dict exists $member_of $load] } {
-          dict set reached $load 1
-        }
-      }
-    }
-  }
-  foreach inst [dict keys $reached] {
-    set sources [cone_sources $inst 2000]
-    if { $sources eq "" } {
-      continue
-    }
-    set foreign 0
-    foreach source $sources {
-      dict for {other registers} $edge_registers {
-        if { $other ne $name && [dict exists $registers $source] } {
-          set foreign 1
-        }
-      }
-      if { [[$source getMaster] getType] eq "BLOCK" } {
-        set foreign 1
-      }
-    }
-    if { !$foreign } {
-      dict set member_of $inst $name
-    }
   }
 }
 
@@ -302,3 +235,25 @@ set core [$block getCoreArea]
 reserve_box [list $west_edge [expr {[$core yMin] / double($dbu)}] $east_edge $north_edge] {}
 utl::info FLW 942 [format "placement blockage and no rows over the north-south channel, x %.3f to %.3f, up to y %.3f" \
   $west_edge $east_edge $north_edge]
+
+# Below the band, the north-south channel and its crossing with the channel
+# between the rows are closed on M2 to M6, as the banks are. Wires between
+# the band and the lower channel then come down on M7 straight over the
+# registers they serve, and wires between the two halves of that channel
+# cross in the band, which has room for them; placement and repair lead
+# their estimates the same way. Open, the crossing took the return select's
+# 256 wires from bank 2 to the band's east end (140% of its tracks), and
+# the channel above it funnelled wires into the crossing's corners.
+set rows_south 1e9
+dict for {name outline} $outlines {
+  lassign $outline x0 y0 x1 y1
+  set rows_south [expr {min($rows_south, $y1)}]
+}
+set tech [[ord::get_db] getTech]
+foreach layer_name {M2 M3 M4 M5 M6} {
+  odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+    [expr {round($west_edge * $dbu)}] [expr {round($rows_south * $dbu)}] \
+    [expr {round($east_edge * $dbu)}] [expr {round($north_edge * $dbu)}]
+}
+utl::info FLW 943 [format "M2 to M6 closed over the north-south channel, x %.3f to %.3f, y %.3f to %.3f" \
+  $west_edge $east_edge $rows_south $north_edge]

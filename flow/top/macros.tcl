@@ -44,21 +44,30 @@ foreach {name x y orient} $::env(BANK_ORIGINS) {
   place $inst [expr {$offset + $steps * $pitch}] $y $orient
 }
 
-# Program table: both macros turned a quarter and side by side in the west
-# of the band, flush with its north edge, so that their pins face south to
-# the slot decoder. The rows below them are the lane of the request bus.
+# Program table: one macro at each end of the band, flush with its north
+# edge, with the pin edges facing each other across the slot decoder. The
+# M4 pins then leave on the tracks of M4. Turned a quarter, the pins left M4
+# only upward, between the tracks of M5, and had no access; side by side in
+# the west, one macro's wires or the decoder's crowded the rows under the
+# other. The rows below each end are the lanes of the request and result
+# buses.
+set m4_pitch 0.048
 set program {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "fakeram7_64x256" } {
     lappend program $inst
   }
 }
-set x $core_x0
-foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $program] {
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $program] \
+    end {west east} {
   set master [$inst getMaster]
-  set long_side [expr {[$master getHeight] / double($dbu)}]
-  set short_side [expr {[$master getWidth] / double($dbu)}]
-  set x [expr {ceil($x / $pitch - 1e-6) * $pitch}]
-  place $inst $x [expr {$core_y1 - $short_side}] MXR90
-  set x [expr {$x + $long_side}]
+  set width [expr {[$master getWidth] / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
+  set y [expr {floor(($core_y1 - $height) / $m4_pitch + 1e-6) * $m4_pitch}]
+  if { $end eq "west" } {
+    place $inst [expr {ceil($core_x0 / $pitch - 1e-6) * $pitch}] $y MY
+  } else {
+    place $inst [expr {floor(($core_x1 - $width) / $pitch + 1e-6) * $pitch}] $y R0
+  }
 }

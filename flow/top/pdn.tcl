@@ -24,7 +24,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name bank -macro -cells salu_bank -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
 
-# program table, turned: its M4 rails now run north-south under the M6 straps
+# program table: its M4 rails take the M5 straps that cross them
 define_pdn_grid -name program -macro -cells fakeram7_64x256 -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid program -layers {M4 M6}
+add_pdn_connect -grid program -layers {M4 M5}

@@ -15,14 +15,13 @@ proc ports_matching { patterns } {
   return $names
 }
 
-# the request link enters the lane below the program table
+# the request link enters the lane below the west program macro, and
+# results leave by the lane below the east one
 set program [[ord::get_db] findMaster fakeram7_64x256]
 set lane_y0 [expr {$die - $::env(BAND_HEIGHT)}]
-set lane_y1 [expr {([[$block getCoreArea] yMax] - [$program getWidth]) / double($dbu)}]
+set lane_y1 [expr {([[$block getCoreArea] yMax] - [$program getHeight]) / double($dbu)}]
 set_io_pin_constraint -pin_names [ports_matching {req_*}] -region left:$lane_y0-$lane_y1
-
-# results leave the band's east end
-set_io_pin_constraint -pin_names [ports_matching {res_*}] -region right:$lane_y0-[expr {$die - 2}]
+set_io_pin_constraint -pin_names [ports_matching {res_*}] -region right:$lane_y0-$lane_y1
 
 # clocks and resets at the band's center, where the clock tree is rooted
 set_io_pin_constraint -pin_names [ports_matching {clk axi_clk rst_n axi_rst_n}] \
@@ -31,5 +30,6 @@ set_io_pin_constraint -pin_names [ports_matching {clk axi_clk rst_n axi_rst_n}] 
 # test ports west of them, the control port east
 set_io_pin_constraint -pin_names [ports_matching {scan_* test_mode}] \
   -region top:[expr {$center - 58}]-[expr {$center - 8}]
+set program_west_edge [expr {$die - [$program getWidth] / double($dbu) - 6}]
 set_io_pin_constraint -pin_names [ports_matching {s_axi_*}] \
-  -region top:[expr {$center + 8}]-[expr {$die - 10}]
+  -region top:[expr {$center + 8}]-$program_west_edge

@@ -20,10 +20,10 @@ set target(pin_sides) {
   north {s_axi_* clk axi_clk rst_n axi_rst_n scan_* test_mode}
 }
 
-# banks with their pin edges north, program table turned with its pins south
+# banks with their pin edges north, program table macros facing each other
 set target(macros) {
   salu_bank {count 4 orient {R0 MY} pins north}
-  fakeram7_64x256 {count 2 orient {R90 MXR90} pins south}
+  fakeram7_64x256 {count 2 orient {MY R0}}
 }
 set target(macro_channel_min) 4
 set target(partition) salu_bank
@@ -39,3 +39,6 @@ for {set bank 0} {$bank < 4} {incr bank} {
     lappend target(partition_scan) [expr {8 * $bank + $chain}] "u_bank$bank/scan_in\[$chain\]"
   }
 }
+
+# signal wires over a bank only on the layer above the banks' own
+set target(partition_wire_layers) {M7}
