@@ -19,3 +19,9 @@ detailed route,salu_bank,bank-route-1 trial B,,,,717,1620,9683,"no macro pin hoo
 final,salu_bank,bank-route-1 trial C,30.7,0,-25.3,717,0,9683,"sign-off setup at SS; hold fails in shift mode on 4 paths from scan_in to the first scan flop"
 final,salu_bank,bank-route-1,26.6,0,9.2,692,0,9673,"extracted, hold at FF, 64.6% utilization; sign-off slack, electrical and clocks pass: setup +34.4 ps, hold +9.1 ps, skew 27.5 ps, port skew 11.2 ps, clock slew 37.2 ps at TT"
 sign-off,salu_bank,bank-route-1,34.4,0,9.1,692,0,9673,"whole run: 25 checks pass; ir fails at 0.94% on VDD (limit 0.75%), gatesim fails on the synthesized netlist too, record not kept"
+final,salu_bank,bank-route-2 trial A,,,,995,0,,"M5 straps every 2.16 um, half the M6 pitch; sign-off ir 0.44% on VDD and 0.37% on VSS"
+final,salu_bank,bank-route-2 trial B,34.4,0,5.1,824,0,,"trial A with every flop LVT and a 10 ps hold margin; 3,467 hold buffers; sign-off hold at FF on scan links between arrays; slew fails at 346 ps on a scan-enable net (limit 320)"
+final,salu_bank,bank-route-2 trial C,39.5,0,7.6,904,0,9784,"trial B with a BUFx6f scan-enable tree and a 15 ps hold margin; 4,746 hold buffers, 65.3% utilization; slack, electrical and clocks pass"
+final,salu_bank,bank-route-2 trial D,24.1,0,16.5,893,0,9885,"trial C with a 20 ps hold margin; 5,911 hold buffers, 66.0% utilization"
+clock tree,salu_bank,bank-route-2,24.2,0,17.0,,,,"hold at FF, margin 17 ps; 4,322 scan flops, 36 clock gates and 303 tree buffers all LVT; 4,588 hold buffers"
+sign-off,salu_bank,bank-route-2,31.6,0,12.6,944,0,9841,"whole run: 26 checks pass; ir 0.37% on VDD and VSS (limit 0.75%); 5,522 hold buffers, 65.7% utilization, 14.8% SLVT; gatesim fails on the top's lock-table assertion, record not kept"

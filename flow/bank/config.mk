@@ -12,6 +12,12 @@ export SDC_FILE ?= $(PROJECT_ROOT)/constraints/salu_bank_func.sdc
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 
+# Flops, latches and clock gates stay LVT in every repair. The platform sets
+# its own list after this file, so the whole list is given here with override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_R DHL*_ASAP7_75t_SL \
+  DLL*_ASAP7_75t_R DLL*_ASAP7_75t_SL
+
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export CORNERS = slow fast
@@ -53,7 +59,10 @@ export SCAN_CHAIN_CLOCKS = clk clk clk clk clk clk clk clk
 export SCAN_CHAIN_LIMIT = 2000
 export SCAN_EXCLUDE =
 export SCAN_ENABLE_FANOUT = 48
-export SCAN_ENABLE_BUFFER = BUFx4f_ASAP7_75t_L
+# A BUFx4f driving a group spread over half the bank came out at 346 ps at
+# the slow corner in sign-off, against a limit of 320 ps, while the router's
+# timer read 171 ps and left the net alone.
+export SCAN_ENABLE_BUFFER = BUFx6f_ASAP7_75t_L
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_enable_tree.tcl
 
