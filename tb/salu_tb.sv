@@ -132,8 +132,21 @@ module salu_tb;
   logic test_mode;
   logic [SCAN_CHAINS-1:0] scan_in;
   logic [SCAN_CHAINS-1:0] scan_out;
+  logic pin_rst_n;
+  logic pin_axi_rst_n;
+  logic pin_test_mode;
 
-  salu dut (.*);
+  salu dut (.*, .rst_n(pin_rst_n), .axi_rst_n(pin_axi_rst_n), .test_mode(pin_test_mode));
+
+  // the pins are copied here because Verilator schedules no design logic on a write made inside a
+  // class method, where the sequences set them. The synchronizer bypass then saw a reset change
+  // only at a later event.
+  initial forever begin
+    pin_rst_n = rst_n;
+    pin_axi_rst_n = axi_rst_n;
+    pin_test_mode = test_mode;
+    @(rst_n, axi_rst_n, test_mode);
+  end
 
   // run state
   string test_name;
@@ -2267,9 +2280,8 @@ module salu_tb;
       end
       sender_delay = 0;
 
-      // test_mode bypasses the synchronizer's two flops, so the start-up credits come two cycles
-      // sooner than in functional mode. Verilator settles the bypass multiplexer only at the clock
-      // edge after rst_n changes, which costs it one of the two cycles, so either shift is taken.
+      // test_mode bypasses the synchronizer's two flops, so the start-up credits come exactly two
+      // cycles sooner than in functional mode
       note("core reset with test_mode set");
       functional = int'(startup_first - release_edge);
       test_mode = 1'b1;
@@ -2277,7 +2289,7 @@ module salu_tb;
       test_mode = 1'b0;
       bypassed = int'(startup_first - release_edge);
       note($sformatf("first start-up credit %0d cycles after rst_n rose, %0d with test_mode set", functional, bypassed));
-      if (functional - bypassed < 1 || functional - bypassed > 2) begin
+      if (functional - bypassed != 2) begin
         fail($sformatf("test_mode moved the first credit by %0d cycles, not by the synchronizer's 2",
                        functional - bypassed));
       end
