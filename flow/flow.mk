@@ -4,7 +4,7 @@ ifeq ($(origin PNR_EXE),undefined)
 include $(FLOW_ROOT)/tools/tools.mk
 endif
 
-NUM_CORES ?= 6
+NUM_CORES ?= 8
 FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 # A stage is redone when the content of its inputs changes, not their dates.
@@ -62,8 +62,8 @@ define floorplan_check
 	  openroad -no_splash -exit scripts/check_floorplan.tcl
 endef
 
-FLOW_HOOKS = $(addprefix $(FLOW_ROOT)/flow/common/,reserve.tcl scan_swap.tcl scan_stitch.tcl \
-  scan_enable_tree.tcl tapcell.tcl write_placed_def.tcl)
+FLOW_HOOKS = $(addprefix $(FLOW_ROOT)/flow/common/,reserve.tcl sequential_lvt.tcl scan_swap.tcl \
+  scan_stitch.tcl scan_enable_tree.tcl tapcell.tcl write_placed_def.tcl)
 
 PLATFORM_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

@@ -12,6 +12,12 @@ export SDC_FILE ?= $(PROJECT_ROOT)/constraints/salu_func.sdc
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 
+# Flops, latches and clock gates stay LVT in every repair. The platform sets
+# its own list after this file, so the whole list is given here with override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_R DHL*_ASAP7_75t_SL \
+  DLL*_ASAP7_75t_R DLL*_ASAP7_75t_SL
+
 BANK_VIEWS = $(PROJECT_ROOT)/build/salu_bank/views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(BANK_VIEWS)/salu_bank.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(BANK_VIEWS)/salu_bank_slow.lib

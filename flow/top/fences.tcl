@@ -236,24 +236,26 @@ reserve_box [list $west_edge [expr {[$core yMin] / double($dbu)}] $east_edge $no
 utl::info FLW 942 [format "placement blockage and no rows over the north-south channel, x %.3f to %.3f, up to y %.3f" \
   $west_edge $east_edge $north_edge]
 
-# Below the band, the north-south channel and its crossing with the channel
-# between the rows are closed on M2 to M6, as the banks are. Wires between
-# the band and the lower channel then come down on M7 straight over the
-# registers they serve, and wires between the two halves of that channel
-# cross in the band, which has room for them; placement and repair lead
-# their estimates the same way. Open, the crossing took the return select's
-# 256 wires from bank 2 to the band's east end (140% of its tracks), and
-# the channel above it funnelled wires into the crossing's corners.
+# Where the north-south channel crosses the channel between the rows, the
+# horizontal layers are closed. Wires between the two halves of that
+# channel then rise over the banks on M7 and cross in the band, which has
+# room for them, and placement and repair lead their estimates the same
+# way. Open, the crossing took 381 such nets, and 9,024 tracks of the
+# channel went over capacity around it. Closing the whole north-south
+# channel below the band as well crowded the corners of banks 2 and 3
+# further (6,795 tracks over at global route against 448).
+set rows_north 0
 set rows_south 1e9
 dict for {name outline} $outlines {
   lassign $outline x0 y0 x1 y1
+  set rows_north [expr {max($rows_north, $y0)}]
   set rows_south [expr {min($rows_south, $y1)}]
 }
 set tech [[ord::get_db] getTech]
-foreach layer_name {M2 M3 M4 M5 M6} {
+foreach layer_name {M2 M4 M6} {
   odb::dbObstruction_create $block [$tech findLayer $layer_name] \
     [expr {round($west_edge * $dbu)}] [expr {round($rows_south * $dbu)}] \
-    [expr {round($east_edge * $dbu)}] [expr {round($north_edge * $dbu)}]
+    [expr {round($east_edge * $dbu)}] [expr {round($rows_north * $dbu)}]
 }
-utl::info FLW 943 [format "M2 to M6 closed over the north-south channel, x %.3f to %.3f, y %.3f to %.3f" \
-  $west_edge $east_edge $rows_south $north_edge]
+utl::info FLW 943 [format "horizontal layers closed where the channels cross, x %.3f to %.3f, y %.3f to %.3f" \
+  $west_edge $east_edge $rows_south $rows_north]

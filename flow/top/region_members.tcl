@@ -5,11 +5,12 @@
 # loads, belongs beside the fence.
 #
 # After global placement ("follow") the first kind joins its group and is
-# moved to its loads, and the second is moved to the nearest free row
-# straight across from its driver, so that each net crosses the fence once
-# and at right angles. After repair ("nearest") either kind joins only where
-# its region is nearer than any free row, and nothing is moved, since the
-# repair put it where its timing wants it.
+# moved to its loads. After repair ("nearest") it joins only where its
+# region is nearer than any free row, and is not moved, since the repair put
+# it where its timing wants it. The second kind is moved to the nearest free
+# row straight across from its driver in both, so that each net leaves the
+# fence once and at right angles. Joined to the lower channel's group
+# instead, such repeaters drew bank 2's return paths along the channel.
 
 proc region_group_of { inst } {
   set group [$inst getGroup]
@@ -167,7 +168,7 @@ proc join_region_groups { mode } {
         continue
       }
       set changed 1
-      if { $mode eq "follow" && $side eq "driver" } {
+      if { $side eq "driver" } {
         lappend exits [list $inst $driver]
         continue
       }
@@ -176,14 +177,14 @@ proc join_region_groups { mode } {
     }
     set repeaters $waiting
   }
-  if { $mode eq "nearest" } {
-    utl::info FLW 951 "[llength $joined] repeaters joined the groups of the nearest fenced regions"
-    return
-  }
-
   # Joined ones are moved in the order they joined, so that a repeater
   # that drives another follows it to its final place.
-  foreach entry $joined {
+  if { $mode ne "follow" } {
+    set joined_moves {}
+  } else {
+    set joined_moves $joined
+  }
+  foreach entry $joined_moves {
     lassign $entry inst loads
     set sum_x 0
     set sum_y 0
