@@ -162,3 +162,14 @@ layout-check-fault:
 	  CHECK_VARS=$(LAYOUT_TOP_VARS) CHECK_TARGETS=flow/top/targets.tcl \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl ) > $(CHECK_FAULTS)/top_wires.log 2>&1
 	grep "^FAIL  wires over partitions: 1 shapes" $(CHECK_FAULTS)/top_wires.log
+
+# The top's supply is fed at the chip's bumps over it: 7 x 7 on a 43.2 um
+# pitch with 16 um pads, VDD and VSS in a checkerboard. The feed points for
+# sign-off are generated from the routed top's M9 straps and committed.
+BUMP_PITCH ?= 43.2
+BUMP_PAD ?= 16
+.PHONY: bump-plan
+bump-plan: top-final
+	python3 scripts/bump_plan.py --def build/salu/final.def --die $$(awk '/^export DIE_SIZE/ {print $$4}' flow/top/config.mk) \
+	  --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) > build/salu.bumps.toml
+	cmp -s build/salu.bumps.toml signoff/salu.bumps.toml || cp build/salu.bumps.toml signoff/salu.bumps.toml
