@@ -2,34 +2,45 @@
 
 include tools/tools.mk
 include tb/bench.mk
+include tb/gate.mk
 include flow/flow.mk
+include scripts/checks.mk
 include model/model.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 LEVELS := salu_bank salu
 
-.PHONY: help synth floorplan place check-floorplan early function equivalence ci signoff lock
+.PHONY: help synth floorplan place layout check-floorplan early function equivalence ci signoff lock \
+  layout-signoff handoff own-checks
 
 help:
 	@echo "make bench            testbench runs on the RTL"
 	@echo "make bench-4state     four-state run: no control output unknown after reset"
 	@echo "make model            protocol models (outside CI)"
-	@echo "make synth            synthesis of the bank and the top"
-	@echo "make floorplan        floorplan of the bank, then of the top on the placed bank's views"
-	@echo "make place            floorplan and placement of the bank, its views, then the top"
+	@echo "make synth            synthesis of the bank, its layout and views, then the top"
+	@echo "make floorplan        floorplan of the bank, then of the top"
+	@echo "make place            placement of the bank and the top, with pictures"
+	@echo "make layout           both levels through routing to GDS"
 	@echo "make check-floorplan  placed design against the floorplan and scan targets"
 	@echo "make early            sign-off's early checks on each placed level"
-	@echo "make function         sign-off's lock, design, bench and mutant checks on each level"
-	@echo "make equivalence      the last netlist of each level against the RTL"
+	@echo "make function         sign-off's lock, design, bench, coverage and mutant checks on each level"
+	@echo "make layout-signoff   sign-off's routing and slack checks on each routed level"
+	@echo "make equivalence      the routed netlist of each level against the RTL"
+	@echo "make gate             scan shift, four-state and latency runs on the layout netlists"
+	@echo "make own-checks       flat timing, port budgets, threshold-voltage mix, layout checks"
+	@echo "make signoff          whole sign-off runs of the bank and the top, then the own checks"
+	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC for integration"
 	@echo "make ci               what CI runs, with a pass and fail count"
 
 synth: build/salu_bank/synth.v build/salu/synth.v
 
 floorplan: bank-floorplan top-floorplan
 
-place: bank-place bank-views top-place bank-image top-image
+place: bank-place top-place bank-image top-image
+
+layout: bank-final top-final bank-final-image top-final-image
 
 check-floorplan: bank-check top-check floorplan-check-case floorplan-check-faults
 
@@ -66,12 +77,55 @@ early-salu_bank: bank-place
 early-salu: top-place
 	$(SIGNOFF) run signoff/salu.toml -j $(SIGNOFF_CORES) --early $(TOP_RESULTS)/3_place.def --out build/signoff/early-salu
 
-# the placed netlists carry scan, so they are compared in functional mode
-equivalence: bank-place top-place
-	$(MAKE) --no-print-directory equivalence-salu_bank NETLIST=$(BANK_RESULTS)/3_place.v
-	$(MAKE) --no-print-directory equivalence-salu NETLIST=$(TOP_RESULTS)/3_place.v
+# Each routed level fails on a router violation or a negative slack that
+# signoff/pending does not list: sign-off then says FAIL, and OPEN or
+# PARTIAL otherwise.
+LAYOUT_CHECKS ?= routing,slack
+layout-signoff: layout-signoff-salu_bank layout-signoff-salu
+layout-signoff-salu_bank: bank-final
+	$(SIGNOFF) run signoff/salu_bank.toml -j $(SIGNOFF_CORES) --only $(LAYOUT_CHECKS) --out build/signoff/layout-salu_bank
+layout-signoff-salu: top-final
+	$(SIGNOFF) run signoff/salu.toml -j $(SIGNOFF_CORES) --only $(LAYOUT_CHECKS) --out build/signoff/layout-salu
 
-CI_STEPS ?= lock bench function synth place check-floorplan early equivalence
+# the routed netlists carry scan and the tree, so they are compared in
+# functional mode
+equivalence: bank-final top-final
+	$(MAKE) --no-print-directory equivalence-salu_bank NETLIST=build/salu_bank/final.v
+	$(MAKE) --no-print-directory equivalence-salu NETLIST=build/salu/final.v
+
+# Whole sign-off runs, the bank's first, since the top's levels check reads
+# it from its default folder. The own checks read both runs' netlists and
+# parasitics.
+signoff: signoff-salu_bank signoff-salu own-checks
+signoff-salu_bank: bank-final
+	$(SIGNOFF) run signoff/salu_bank.toml -j $(SIGNOFF_CORES) --out build/signoff/salu_bank
+signoff-salu: top-final signoff-salu_bank
+	$(SIGNOFF) run signoff/salu.toml -j $(SIGNOFF_CORES) --out build/signoff/salu
+
+own-checks: flat-timing port-budgets vt-share layout-check gate checks-faults
+
+# Hand-off views for chip integration, from the routed levels and the
+# parasitics that the whole sign-off runs extracted at each corner
+HANDOFF = build/handoff
+CORNER_PROCESSES = SS TT FF
+handoff: bank-final bank-views top-final top-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/salu_bank $(HANDOFF)/salu
+	for level in salu_bank salu; do \
+	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.def $(HANDOFF)/$$level/ || exit 1; \
+	  for process in $(CORNER_PROCESSES); do \
+	    cp build/signoff/$$level/parasitics/$$process.spef $(HANDOFF)/$$level/$${level}_$$process.spef || exit 1; \
+	  done; \
+	done
+	cp $(BANK_VIEWS)/salu_bank.lef $(BANK_VIEWS)/salu_bank_*.lib $(HANDOFF)/salu_bank/
+	cp $(TOP_VIEWS)/salu.lef $(TOP_VIEWS)/salu_*.lib $(HANDOFF)/salu/
+	cp constraints/salu_bank_*.sdc $(HANDOFF)/salu_bank/
+	cp constraints/salu_func.sdc constraints/salu_shift.sdc constraints/salu_common.sdc \
+	  constraints/salu_drivers.sdc $(HANDOFF)/salu/
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	cat $(HANDOFF)/SHA256SUMS
+
+CI_STEPS ?= lock bench function synth place check-floorplan early layout layout-signoff equivalence gate
 
 ci:
 	@mkdir -p build/ci; passed=0; failed=0; \

@@ -161,7 +161,7 @@ $(BANK_VIEWS)/salu_bank.lef: $(FLOW_ROOT)/build/salu_bank/final.gds $(FLOW_ROOT)
 	  cd $(FLOW_ROOT) && VIEW_CORNER=$$corner VIEW_DB=$(BANK_RESULTS)/6_final.odb \
 	    VIEW_SPEF=$(BANK_RESULTS)/6_final.spef \
 	    VIEW_SDC=$(BANK_FLOW_SDC) VIEW_DIR=$(BANK_VIEWS) VIEW_DESIGN=salu_bank \
-	    VIEW_MACRO_LIB=$(FLOW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib \
+	    VIEW_MACRO_LIBS=$(FLOW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib \
 	    $(shell command -v $(PNR_EXE)) -no_splash -exit flow/common/write_views.tcl \
 	    > $(BANK_VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
@@ -236,6 +236,24 @@ $(FLOW_ROOT)/build/salu/final.gds: $(TOP_RESULTS)/5_route.odb $(call stamp,top-f
 	cp $(TOP_RESULTS)/6_final.def $(FLOW_ROOT)/build/salu/final.def
 	cp $(TOP_RESULTS)/6_final.v $(FLOW_ROOT)/build/salu/final.v
 	cp $(TOP_RESULTS)/6_final.gds $@
+
+# Timing views and abstract of the routed top for the chip, one corner a
+# session, on the parasitics that sign-off extracted at that corner
+TOP_VIEWS = $(FLOW_ROOT)/build/salu/views
+TOP_SIGNOFF_DIR ?= $(FLOW_ROOT)/build/signoff/salu
+.PHONY: top-views
+top-views: $(TOP_VIEWS)/salu.lef
+
+$(TOP_VIEWS)/salu.lef: $(FLOW_ROOT)/build/salu/final.gds $(FLOW_ROOT)/flow/common/write_views.tcl
+	mkdir -p $(TOP_VIEWS)
+	for corner in slow typical fast; do \
+	  cd $(FLOW_ROOT) && VIEW_CORNER=$$corner VIEW_DB=$(TOP_RESULTS)/6_final.odb \
+	    VIEW_SPEF=$(TOP_SIGNOFF_DIR)/parasitics/%p.spef \
+	    VIEW_SDC=$(TOP_FLOW_SDC) VIEW_DIR=$(TOP_VIEWS) VIEW_DESIGN=salu \
+	    VIEW_MACRO_LIBS="$(FLOW_PLATFORM)/lib/NLDM/fakeram7_64x256.lib $(BANK_VIEWS)/salu_bank_%c.lib" \
+	    $(shell command -v $(PNR_EXE)) -no_splash -exit flow/common/write_views.tcl \
+	    > $(TOP_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
 
 top-final-image: top-final
 	$(call layout_image,$(FLOW_ROOT)/build/salu/final.def,$(TOP_LEFS),$(FLOW_ROOT)/build/salu/final.png)

@@ -6,7 +6,11 @@ foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${process}_nldm_2*.lib*]] {
     read_liberty $lib
   }
 }
-read_liberty $::env(VIEW_MACRO_LIB)
+# in file names %c stands for the corner's name and %p for its process
+set names [list %c $corner %p $process]
+foreach lib $::env(VIEW_MACRO_LIBS) {
+  read_liberty [string map $names $lib]
+}
 read_db $::env(VIEW_DB)
 
 # the top drives the bank's inputs itself, and a driving cell here would be
@@ -15,7 +19,7 @@ proc set_driving_cell { args } {}
 
 # a routed bank is timed on its extracted wires and its clock tree
 if { [info exists ::env(VIEW_SPEF)] } {
-  read_spef $::env(VIEW_SPEF)
+  read_spef [string map $names $::env(VIEW_SPEF)]
   set ::clock_tree_built 1
   read_sdc $::env(VIEW_SDC)
   set_propagated_clock [all_clocks]
