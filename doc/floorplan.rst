@@ -2,14 +2,15 @@ Bequia-SALU floorplan and placement
 ===================================
 
 Both levels are laid out by OpenROAD-flow-scripts with the project's own
-hooks, up to detailed placement. The bank ``salu_bank`` is placed first.
-Its placed database then gives the LEF abstract and the Liberty views with
-which the top ``salu`` is floorplanned and placed. Every size below is a
-variable of a level's flow configuration (``flow/bank/config.mk``,
-``flow/top/config.mk``), and the hooks find macros, ports and flops by
-query, so that a new outline or a new sizing parameter needs no other
-change. The plan behind the layout is in Bequia-SALU specification, section
-Floorplan.
+hooks, from the floorplan through the clock trees and routing to GDS. The
+bank ``salu_bank`` is laid out first. Its routed database, with its
+extracted wires, then gives the LEF abstract and the Liberty views with
+which the top ``salu`` is synthesized, floorplanned and laid out. Every size
+below is a variable of a level's flow configuration (``flow/bank/config.mk``,
+``flow/top/config.mk``) or of its closing settings (``closing.mk`` beside
+them), and the hooks find macros, ports and flops by query, so that a new
+outline or a new sizing parameter needs no other change. The plan behind the
+layout is in Bequia-SALU specification, section Floorplan.
 
 Running the flow
 ----------------
@@ -17,7 +18,9 @@ Running the flow
 ``flow/flow.mk`` is a make include with one set of targets for each level.
 It copies the synthesized netlist into the level's work folder under
 ``build/<level>/flow`` and runs the stock flow there, one stage at a time,
-with every stage's database kept in ``results/asap7/<level>/base``.
+with every stage's database kept in ``results/asap7/<level>/base``. The
+floorplan and placement read the level's ``config.mk``, and the later stages
+its ``closing.mk``.
 
 .. list-table::
    :header-rows: 1
@@ -30,22 +33,35 @@ with every stage's database kept in ``results/asap7/<level>/base``.
    * - ``bank-place``, ``top-place``
      - ``3_1`` to ``3_5`` databases and ``3_place.def``; at the top this
        includes setup repair
+   * - ``bank-cts``, ``top-cts``
+     - ``4_cts.odb``: clock trees and the timing repair after them
+   * - ``bank-grt``, ``top-grt``
+     - ``5_1_grt.odb``: global route, with its congestion report
+   * - ``bank-route``, ``top-route``
+     - ``5_route.odb``: detailed route and fill
+   * - ``bank-final``, ``top-final``
+     - ``build/<level>/final.def``, ``final.v`` and ``final.gds``; the top's
+       GDS holds the banks' layout
    * - ``bank-views``
-     - ``build/salu_bank/views``: abstract LEF, Liberty at slow, typical and fast
+     - ``build/salu_bank/views``: abstract LEF, Liberty at slow, typical and
+       fast, from the routed bank on its extracted wires, one corner a session
    * - ``bank-report``, ``top-report``
      - placed timing at SS with the constraints' derates and uncertainty
-   * - ``bank-trial-route``, ``top-route``
+   * - ``bank-trial-route``, ``top-trial-route``
      - a trial global route of the placed level, with its congestion
    * - ``bank-check``, ``top-check``
      - the floorplan check (below) on ``3_place.def``
-   * - ``bank-image``, ``top-image``
-     - ``build/<level>/placed.png``
+   * - ``bank-image``, ``top-image``, ``bank-final-image``, ``top-final-image``
+     - ``build/<level>/placed.png`` and ``final.png``
    * - ``floorplan-check-case``
      - the floorplan check on ``tests/cases/floorplan_pin_side``, which it must reject
 
-A changed netlist, flow configuration or hook rebuilds the level from its
-floorplan. The top's netlist depends on the bank's abstract, so a new bank
-placement rebuilds the top.
+A stage is redone when the checksum of its inputs changes, not their dates.
+A changed netlist, flow configuration or floorplan and placement hook
+rebuilds the level from its floorplan, changed closing settings or clock
+hooks rebuild it from the clock tree, and a changed routing hook from the
+stage that reads it. The top is synthesized against the routed bank's
+slow view, so a new routed bank rebuilds the top.
 
 Bank outline
 ------------
@@ -57,7 +73,8 @@ utilization is the area of cells, taps and macros over the core less the
 height is set from the placed area: the core less the reserved area is the
 placed area divided by 0.62, and the reserved area is added back.
 
-At ``ARRAYS_PER_BANK`` = 5 the first placement, on a 124 um outline, used
+At ``ARRAYS_PER_BANK`` = 5 the first placement (row floorplan-1 of the run
+table), on a 124 um outline, used
 9,288 um\ :sup:`2` (5,618 of them macros, 3,559 movable cells, the rest
 taps), 55.9% of its 16,613 um\ :sup:`2`.
 
@@ -84,10 +101,12 @@ taps), 55.9% of its 16,613 um\ :sup:`2`.
      -
      - 112.86
 
-The placed bank now uses 9,279 um\ :sup:`2` of the 14,988 um\ :sup:`2`
-available, 61.9%. The outline is a whole number of rows (418), margins
-included. The clock tree and the hold buffers will add cells, which the
-5-point tolerance of the check must absorb.
+In Floorplan run 2 the placed bank used 9,279 um\ :sup:`2` of the 14,988
+um\ :sup:`2` available, 61.9%. The outline is a whole number of rows (418),
+margins included. The clock tree and the hold buffers add cells, which the
+5-point tolerance of the check absorbs. In the run record Bank grid, flop
+threshold voltage and hold margin, run 2, the placed bank reads 61.8% and
+its final DEF 65.7%.
 
 Register files
 --------------
@@ -209,11 +228,21 @@ Bank power grid
    * - M1, M2
      - rails on every row, 18 nm wide
    * - M5
-     - straps 0.12 um wide, 0.072 um apart, every 4.32 um; they cross every
-       register file at least once and connect to its M4 rails
+     - straps 0.12 um wide, 0.072 um apart, every 2.16 um; three or four
+       straps of each rail cross every register file and connect to its M4
+       rails
    * - M6
      - straps 0.288 um wide, 0.096 um apart, every 4.32 um; these are the
        bank's supply pins
+
+The M5 pitch is half the M6 pitch. The register files draw nearly all their
+current through the M5 straps that cross their M4 rails, and the logic in
+their pin channels reaches M5 only along the thin M1 and M2 rails. At the
+M6 pitch the static drop was 0.94% on VDD, at a clock buffer in a pin
+channel 2.5 um from the channel's only strap pair (Bank clock tree and
+routing, run 1). At half the pitch it is 0.37% on both rails, against the
+bank's share of 0.75% (Bank grid, flop threshold voltage and hold margin,
+run 2).
 
 Taps are placed every 25 um along each row, under the 30 um limit of the
 kit, and at both ends of every row segment, channels included.
@@ -240,8 +269,26 @@ bank's chains are 0 to 7, the top's own are 32 to 39, the last one on
 After the full global placement, the buffers and inverters that the
 placer's repair has put on ``scan_en`` are removed, and its loads are
 grouped by location into groups of at most 48 (``SCAN_ENABLE_FANOUT``),
-each behind a BUFx4f at its centre, level after level until the port drives
-48 or fewer.
+each behind a ``SCAN_ENABLE_BUFFER`` at its centre, level after level until
+the port drives 48 or fewer. The buffer is a BUFx6f in the bank and a BUFx4f
+at the top. A BUFx4f driving 43 loads spread over half the bank gave 346 ps
+of slew at SS in sign-off, against the limit of 320 ps, while the router's
+timer read 171 ps and left the net alone (run 2 of the bank, trial B).
+
+Threshold voltage of sequential cells
+-------------------------------------
+
+Flops, latches, clock gates and clock buffers are LVT at both levels. The
+stock floorplan step runs a setup repair with Vt swaps on the synthesized
+netlist before any step reads the don't-use list, and in the bank it moved
+3,660 sequential cells to RVT and SLVT (run 2 of the bank). The floorplan
+hook of each level sources ``flow/common/sequential_lvt.tcl``, which sets
+every flop, latch and clock gate back to its LVT master ahead of the scan
+swap. ``DONT_USE_CELLS`` is set in both configurations with ``override``,
+since the platform sets its own list after the design's. It keeps the
+platform's four patterns, among them ``SDF*`` and ``ICG*``, so that no repair
+resizes a scan flop or a clock gate, and adds the RVT and SLVT flops and
+latches, so that the later repairs keep them LVT.
 
 Top floorplan
 -------------
@@ -251,8 +298,8 @@ sites) inside it, so that the banks' outer edges at 4 um lie inside the
 core. Across the die, two banks, one channel and two 4 um margins give 2 x
 148 + 12 + 2 x 4 = 316 um. Up the die, the 4 um margin, two banks and one
 channel reach 4 + 2 x 112.86 + 12 = 241.72 um, and the band takes the
-remaining 74.28 um (``BAND_HEIGHT``). The shorter banks give the band 22.28
-um more than the first cut.
+remaining 74.28 um (``BAND_HEIGHT``). The core's last whole row ends at y
+312.12.
 
 Each bank is moved by less than one M5 track from its planned origin,
 toward the vertical center line, so that its M5 pins, mirrored or not, lie
@@ -284,73 +331,108 @@ the channel between the rows 12 um (y 116.86 to 128.86).
      - R0
      - north
    * - program table macro 0
-     - (3.792, 278.87)
-     - MXR90
-     - south
+     - (3.792, 265.296)
+     - MY
+     - east
    * - program table macro 1
-     - (50.592, 278.87)
-     - MXR90
-     - south
+     - (278.880, 265.296)
+     - R0
+     - west
 
-The two program-table macros lie side by side in the west of the band,
-flush with its north edge. Turned a quarter, they are 33.25 um tall and
-their pins face south to the slot decoder. The 37.15 um of rows between
-them and bank 0's pin edge is the lane of the request bus. The ``req_*``
-ports stand on the west edge within the lane, on M4 and M6 on every second
-track, which gives 679 places for 305 ports. Results leave on the east edge
-within the band. Clocks and resets enter the north edge at its center, the
-test ports west of them and the control port east of them.
+The two program-table macros (33.25 x 46.8 um) stand upright at the two ends
+of the band, flush with its north edge (``flow/top/macros.tcl``). Each is
+placed on the M5 pitch across and the M4 pitch up, as close as these allow
+to the core's west or east edge and to its last row. A macro's signal pins
+lie on M4 along its west edge. The west macro is mirrored, so that its pins
+face east, and the east macro is upright, so that the two pin edges face
+each other across the slot decoder, 241.84 um apart, and the pins leave on
+M4 tracks.
+
+The rows below the macros, from bank 0's and bank 1's pin edges at y 241.72
+to y 265.32, form two lanes 23.6 um tall. The request bus and its buffers
+use the lane below the west macro, and the result bus the lane below the
+east one (``flow/top/pins.tcl``). The ``req_*`` ports stand on the west edge
+within the lane, and the ``res_*`` ports on the east edge within it, on M4
+and M6 on every second track. That gives 429 places on each edge (245 on
+M4, 184 on M6) for 305 request ports and 290 result ports. The north edge takes
+its ports on M5 and M7.
+
+.. list-table:: North edge of the top
+   :header-rows: 1
+   :widths: 25 75
+
+   * - x (um)
+     - Ports
+   * - 100 to 150
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - 152 to 164
+     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, at the band's center
+       where the clock tree is rooted
+   * - 166 to 276.75
+     - ``s_axi_*``, ending 2.13 um short of the east macro
+
+Turned a quarter, as first planned, the macros' M4 pins became strips 0.024
+um wide at a 0.048 um pitch that could leave M4 only upward, between the M5
+tracks. The router found no access point for 902 of them, and global
+routing stopped. Side by side in the band's west part, one macro's wires or
+the decoder's crowded the rows under the other, with 1,046 tracks over
+capacity there, and 17,467 with the decoder placed between the macros.
+These figures are from Top clock tree and routing, run 1 (trials A, C
+and D).
 
 Over the keep-out (x 206.2 to 236.2, y 64 to 94) the top adds a placement
 blockage and an M7 obstruction. Bank 3 covers M1 to M6 there with its
 reserved area, which, with the bank 32 nm west of its planned origin, still
 extends 1.968 um beyond the keep-out on every side.
 
-Top placement regions
----------------------
+Channels between the banks
+--------------------------
 
 The pin edges of banks 2 and 3 face the channel between the rows, and the
-top's registers for them stand in it. Each of the two halves of that
-channel, over the full width of its bank, is an exclusive region
-(``flow/top/fences.tcl``), so that its bank's group is placed only there
-and no other cell of the top is. A bank's group is found by connectivity in
-the floorplan step:
+top's edge registers for them stand in it. During placement each of the two
+halves of that channel, over the full width of its bank, is an exclusive
+region (``flow/top/fences.tcl``), so that its bank's group is placed only
+there and no other cell of the top is. A bank's group is found by
+connectivity in the floorplan step:
 
 * the registers that drive the bank's signal inputs or take its outputs,
   through buffers and inverters at most (issue, commit, return capture and
   reset stage registers), leaving out the nets of ports;
-* the registers fed through logic from these and from no other bank's pin
-  registers (the first stage of the return select);
 * the clock gates whose loads are all in the group;
 * the logic between these registers and the bank's pins, whose loads are
   all in the group or on the bank.
 
-.. list-table:: Channel regions
+.. list-table:: Channel regions (um)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
      - ``channel_u_bank2``
      - ``channel_u_bank3``
-   * - region (um)
+   * - region
      - x 4 to 152, y 116.86 to 128.86
      - x 164 to 312, y 116.86 to 128.86
-   * - cells at the floorplan, registers and clock gates
-     - 2,729, 1,274
-     - 2,729, 1,274
-   * - cells after placement, area
-     - 3,793, 688 um\ :sup:`2`
-     - 3,738, 698 um\ :sup:`2`
 
-The rows of a region lie 1 um inside the banks' edges, 148 x 10 um, so the
-groups fill about 47% of them. The crossbar ahead of the issue registers
-and the decode of the return select belong to no group. Their inputs come
-from the band and serve all four banks, and the placer puts them at the
-band's south edge.
+The rows of a region lie 1 um inside the banks' edges, 148 x 10 um. The
+first stage of the return select belongs to no group and is placed in the
+band, because from the channel its wires to the band's east end ran along
+the channel before they rose. The crossbar ahead of the issue registers and
+the decode of the return select belong to no group either. Their inputs
+come from the band and serve all four banks, and the placer puts them in
+the band.
 
 The north-south channel (x 152 to 164) has no rows and a placement blockage
 from the core's south edge up to the band, so that it stays free for the
-clock trunk and for wires.
+clock trunk and for wires. Where it crosses the channel between the rows
+(x 152 to 164, y 116.86 to 128.86), M2, M4 and M6 are closed. Wires between
+the two halves of the lower channel then rise over the banks on M7 and
+cross in the band, which has room for them, and placement and repair lead
+their estimates the same way. With the crossing open, 381 nets crossed
+there and 9,024 tracks of the channel went over capacity. Closing M2 to M6
+over the whole north-south channel up to the band was tried as well and
+dropped, because the router left about 15,000 violations on M7 along the
+channel's edges. Both figures are from Top clock tree and routing, run 1
+(trials B and G).
 
 Buffers that placement and repair add belong to no group, and legalization
 would push those inside a region out of it to whichever side of a bank is
@@ -358,11 +440,20 @@ nearer, so that a net could cross a fence several times.
 ``flow/top/region_members.tcl`` therefore assigns every repeater that the
 floorplan did not fence by its loads and its driver. A repeater whose loads
 are all in one group joins it. After global placement it is moved to its
-loads, and one that a group drives into the rest of the design is moved to
-the nearest free row straight across from its driver, so that each net
-crosses the fence once and at right angles. Before each later legalization
-either kind joins its group only where the region is nearer than any free
-row, and stays where the repair put it.
+loads. One that a group drives into the rest of the design is moved to the
+nearest free row straight across from its driver, after global placement
+and after each repair, so that each net leaves the fence once and at right
+angles. Before each later legalization a repeater of the first kind joins
+its group only where the region is nearer than any free row, and stays
+where the repair put it.
+
+The fences hold only through placement. Before the clock tree is built,
+``flow/top/clock_prepare.tcl`` removes the groups and regions, so that the
+tree and the repairs can put their buffers beside the registers they drive.
+As exclusive regions they kept every clock buffer out of the channel, and
+the registers there were driven from the band, 115 um away, with 328 ps of
+slew and 439 ps of skew (Top clock tree and routing, run 1). Legalization
+moves the former members only a little from there on.
 
 Placement repair at the top
 ---------------------------
@@ -375,6 +466,90 @@ logic rebuilds or gate copies so that every cell it adds is a buffer, then
 the region hook, a second legalization and the DEF. The placed timing of
 the top is read after this repair.
 
+Clock trees
+-----------
+
+Each level builds one register tree for ``clk`` from the clock port, of
+BUFx12f and BUFx6f, with a skew bound of 20 ps (``CTS_MAX_SKEW``). Clock
+wires are priced on M5 (``CLOCK_WIRE_LAYER``), at 19 ohm/um instead of the
+platform's 51 ohm/um. The skew and slew bounds reach the tree builder
+through ``tools/layout.mk``.
+
+Macro clock pins are no sinks of the register tree. Before the tree is
+built, ``flow/common/cts_prepare.tcl`` takes every pin named in
+``MACRO_CLOCK_GROUPS`` off the clock net. Once the register tree stands,
+``flow/common/macro_clock.tcl`` gives each group (master, pins, lead) a tree
+of its own, with a skew bound of 15 ps and a slew bound of 70 ps, under one
+BUFx12f. That buffer is then connected to the net of the register tree,
+among those that the port reaches through buffers alone, at which the
+group's pins arrive earlier than the registers' mean arrival at the fast
+corner by the group's lead. A net farther from the buffer pays a small cost
+for the longer wire. The register tree is left as it was built.
+
+.. list-table:: Macro clock groups
+   :header-rows: 1
+   :widths: 12 22 14 52
+
+   * - Level
+     - Master
+     - Pins
+     - Lead
+   * - bank
+     - ``fakeregfile_128x64``
+     - ``rclk``, ``wclk``
+     - 25 ps, for the hold of about 50 ps at every memory input
+   * - top
+     - ``fakeram7_64x256``
+     - ``clk``
+     - 25 ps, for the same reason
+   * - top
+     - ``salu_bank``
+     - ``clk``
+     - the bank's insertion delay at the fast corner, read from its fast
+       view when the tree is built (about 95 ps)
+
+With each bank's clock pin ahead of the top's registers by the bank's own
+insertion delay, the registers on both sides of a bank's edge are balanced.
+All four banks hang on one tree, so they differ from each other only by
+that tree's skew.
+
+At the top, ``flow/top/clock_prepare.tcl`` also takes the channel fences
+down before the tree (see Channels between the banks). After the trees,
+``flow/common/cts_repair.tcl`` reads the constraints again, with the port
+budgets counted from the tree's mean arrival, and repairs setup with a
+margin of 10 ps and hold with a margin of 17 ps in the bank and 10 ps at the
+top. The bank's hold margin leaves room for the 5% OCV of sign-off, which
+the flow leaves out and which reads about 7 ps less on scan links between
+arrays, and for flat timing, which reads another 4 to 6 ps less. With it
+the bank's worst hold at FF in sign-off is +12.6 ps (run 2 of the bank).
+The functional constraints take the scan ports out of timing, but their
+hold does not depend on the period, so it is timed and repaired here too.
+
+Routing
+-------
+
+The bank routes signals on M2 to M6 and the top on M2 to M7. Before
+detailed routing, ``flow/common/macro_pin_access.tcl`` closes the cut layer
+above every signal pin of every macro, so that wires leave a pin on its own
+layer first. A via dropped onto a macro's edge pin lands its metal inside
+the macro, one pitch from its supply rails, wherever a track of the layer
+above runs over the pin. Without the hook 1,257 violations stayed on M4 at
+the register files' pin edges (Bank clock tree and routing, run 1, trial B).
+
+The top's global route is allowed to end with congestion, which the
+detailed router is left to resolve. It does not: the top's detailed route
+ends with violations within about 20 um of bank 2's north-east corner,
+where that bank's clock, commit, condition, scan and issue-control pins
+meet the foot of the north-south channel (Top clock tree and routing,
+run 1). A lower global-route adjustment of the channel's horizontal
+layers, tried there, left more violations. With violations left, the
+extractor refuses the layout, so the top's final report times on
+global-route estimates and sign-off extracts the routed top itself.
+
+In the final stage ``flow/top/upper_layers.tcl`` gives M8 and M9 the
+resistance of the kit's extraction rules, which the platform leaves at
+zero, for the drop analysis, and the banks' GDS is merged into the top's.
+
 Top power grid
 --------------
 
@@ -386,30 +561,61 @@ Top power grid
      - Shapes
    * - M1, M2
      - rails on the top's rows
-   * - M5, M6
-     - as in the bank, over the top's own rows; the banks' abstracts keep
-       them off the banks
+   * - M5
+     - straps 0.12 um wide, 0.072 um apart, every 4.32 um, over the top's
+       own rows; the banks' abstracts keep them off the banks
+   * - M6
+     - as in the bank, over the top's own rows
    * - M7
      - straps 0.544 um wide, 0.544 um apart, every 10.8 um, over everything
        but the keep-out; vias to the banks' M6 pins and to the top's M6
        straps at a cut pitch of 0.078 um
    * - M8
-     - straps 1.6 um wide every 21.6 um
+     - straps 1.6 um wide, 1.6 um apart, every 21.6 um
    * - M9
-     - straps 1.6 um wide every 21.6 um, joined to M8 at a cut pitch of
-       0.114 um; these are the unit's supply pins
+     - straps 1.6 um wide, 1.6 um apart, every 21.6 um, joined to M8 at a
+       cut pitch of 0.114 um; these are the unit's supply pins
 
-The turned program-table macros carry their M4 rails north-south, so they
-join the M6 straps above them through stacked vias.
+The program-table macros carry their M4 rails east-west, and the M5 straps
+that cross them are joined to them.
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add, as 0.75% in the bank and 2.25% in the top. Sign-off holds
+each level to its share (``ir_drop_pct`` in each level's limits).
+
+Bump plan
+~~~~~~~~~
+
+The top's supply is fed at the chip's bumps over the unit: 7 x 7 bumps on a
+43.2 um pitch with 16 um pads, VDD and VSS in a checkerboard, centred on the
+die. Seven pitches take 302.4 um of the 316 um die, so the bump centres lie
+at 28.4 + 43.2 *k* um (*k* = 0 to 6) in both directions, and the bump at the
+south-west corner is VDD. That gives 25 VDD bumps and 24 VSS bumps.
+
+The M8 and M9 straps repeat every 21.6 um, half the bump pitch, so that one
+VSS and one VDD strap of M9 lie at the same place under every column of
+pads. Under the pads at x 28.4 um, which span x 20.4 to 36.4, the VSS strap
+stands at x 29.38 and the VDD strap at x 32.58.
+
+``scripts/bump_plan.py`` generates sign-off's feed points from the routed
+top's DEF. For every pad it takes the M9 straps of the pad's net within the
+pad and puts three feed points on each, at the pad's center and 6 um north
+and south of it, 75 on VDD and 72 on VSS. It fails when a pad has no strap
+of its net under it. ``make bump-plan`` (in ``scripts/checks.mk``) runs it
+on ``build/salu/final.def`` and writes ``signoff/salu.bumps.toml`` when the
+points change. The top's sign-off configuration includes that file.
 
 Floorplan check
 ---------------
 
-``scripts/check_floorplan.tcl`` runs in OpenROAD on a placed DEF, with the
-settings the flow recorded for that level (``vars.tcl`` in the flow's
-objects folder) and the level's targets (``flow/bank/targets.tcl``,
-``flow/top/targets.tcl``). It prints one line for each check and exits
-with 1 when any check fails or cannot run.
+``scripts/check_floorplan.tcl`` runs in OpenROAD on a placed or routed
+DEF, with the settings the flow recorded for that level (``vars.tcl`` in the
+flow's objects folder) and the level's targets (``flow/bank/targets.tcl``,
+``flow/top/targets.tcl``). ``bank-check`` and ``top-check`` run it on the
+placed DEFs, and ``layout-check`` (in ``scripts/checks.mk``) on the final
+DEFs of both levels. A placed layout is held to its blockages and a routed
+one to its wires. The check prints one line for each check and exits with 1
+when any check fails or cannot run.
 
 .. list-table::
    :header-rows: 1
@@ -422,7 +628,8 @@ with 1 when any check fails or cannot run.
    * - keep-out
      - a hard placement blockage and routing obstructions, or a block's
        obstructions, cover it on every layer up to M6 (bank) or M7 (top);
-       no instance and no supply wire lies in it
+       no instance and no supply wire lies in it; on a routed layout, no
+       wire on those layers
    * - utilization (bank)
      - within 5 points of 62%, by the definition above; the top reports its
        own without a target
@@ -435,9 +642,16 @@ with 1 when any check fails or cannot run.
    * - routing layers
      - the flow's ``MAX_ROUTING_LAYER`` and every signal wire no higher than
        M6 (bank) or M7 (top)
+   * - wires over partitions (routed top)
+     - over a bank only M7, but for the stubs that reach its pins
    * - macros
-     - the expected count, orientations and pin side, inside the core, and
-       4 um free in front of the pin edge
+     - the expected count and orientations (program table MY or R0), inside
+       the core, the pin side where the targets name one, and 4 um free in
+       front of the pin edge
+   * - macro placement
+     - inside the die, on the manufacturing grid, fixed and not overlapping
+   * - supply connections
+     - every supply pin of every instance on a supply net
    * - channels between macros
      - closed, or at least 4 um wide
    * - channels between partitions (top)
@@ -457,14 +671,18 @@ check rejects it with exactly that failure.
 Results
 -------
 
-Both levels were run from the netlists of the run record Trial synthesis of
-both levels at ``ARRAYS_PER_BANK`` = 5 (the bank's 20,892 cells, the top's
-36,256), with the bank's placed views under the top. Timing is at SS with
-ideal clocks, 5% OCV, 10% on the register-file and program-table models and
-22 ps of setup and 8 ps of hold uncertainty, from ``bank-report`` and
-``top-report``. Overflow is from the trial global route of ``bank-trial-route``
-and ``top-route`` (adjustment 0.25). The figures are those of the run
-record Floorplan run 2.
+The figures below are the placed ones of the run record Floorplan run 2,
+taken before the program-table macros moved to the band's ends, before the
+channel groups lost the return select and before the flops were set back to
+LVT. Both levels
+were run from the netlists of the run record Trial synthesis of both levels
+at ``ARRAYS_PER_BANK`` = 5 (the bank's 20,892 cells, the top's 36,256), with
+the bank's placed views under the top. Timing is at SS with ideal clocks, 5%
+OCV, 10% on the register-file and program-table models and 22 ps of setup
+and 8 ps of hold uncertainty, from ``bank-report`` and ``top-report``.
+Overflow is from the trial global route of each placed level (adjustment
+0.25). The routed bank's figures are in the run record Bank grid, flop
+threshold voltage and hold margin, run 2.
 
 .. list-table::
    :header-rows: 1
@@ -503,45 +721,39 @@ record Floorplan run 2.
 
 .. figure:: figures/bank_placed.png
 
-   The bank after detailed placement (``bank-place``, ``bank-image``): five
-   arrays of register files along the south edge, the reserved area, and
-   the pins on the north edge.
+   The bank after detailed placement in Floorplan run 2 (``bank-place``,
+   ``bank-image``): five arrays of register files along the south edge, the
+   reserved area, and the pins on the north edge.
 
 .. figure:: figures/top_placed.png
 
-   The top after detailed placement and setup repair (``top-place``,
-   ``top-image``): the four banks, the program table in the band's west
-   part, the top's cells in the band and in the two channel regions, and
-   the empty north-south channel.
+   The top after detailed placement and setup repair in Floorplan run 2
+   (``top-place``, ``top-image``): the four banks, the program table of that
+   run, turned and side by side in the band's west part, the top's cells in
+   the band and in the two channel regions, and the empty north-south
+   channel.
 
 Open problems
 -------------
 
-The top misses by 3.2 ps on two bits of the program table's address. The
-scheduler is placed in the band's east half, about 180 um from the macros,
-so the grant cycle spends 154 ps of its period on that wire. Placements of
-the top differ by about 30 ps with small changes of the hooks.
+In Floorplan run 2 the top's tightest path was the grant cycle, which
+missed by 3.2 ps on two bits of the program table's address, with the
+scheduler about 180 um from the macros, and placements of the top differed
+by about 30 ps with small changes of the hooks. That placement predates the
+present positions of the macros.
 
-The trial global routes leave 869 tracks over capacity at the top, most of
-them in the request lane under the program-table macros (471, of which 377
-in the lane's east 17 um under macro 1), then east of the macros (246) and
-over them (151). About a third of the overflowing edges in the lane carry
-request nets. The bank's route went from 7 to 364 tracks over capacity
-with the bit-slice pin order, over its reserved area, where 19.8 um of rows
-carry the buses between the arrays west and east of it.
+The bank's global route ends 944 tracks over the adjusted capacity (run 2
+of the bank). Its tightest gcell lies above the reserved area, where 19.8 um
+of rows carry the buses between the arrays west and east of it. No gcell
+edge is over its full track count, and detailed routing ends clean.
 
-The clock tree step of the flow legalizes its buffers before any hook runs,
-so clock buffers in the channel regions would be pushed out of them. The
-region hook has to run there before the tree is legalized.
+The floorplan's setup repair still swaps the Vt of logic cells under
+wire-load estimates and places cells of the barred ``*xp*`` sizes, which
+later repairs only partly take out. Only the sequential cells are set back.
 
-Four pins at the top remain over their slew limit: the last scan input of
-banks 2 and 3, and two buffers in bank 2's channel region driven from the
-band.
+Sign-off's slew and the router's timer differ by a factor of two on the
+bank's long scan-enable net (run 2 of the bank). Other long nets were not
+compared.
 
-The floorplan check does not yet hold the channel regions, their members
-or the closed north-south channel to the plan.
-
-Neither level has a clock tree, routing or sign-off run yet. The bank's
-views are written from the placed database with ideal clocks, so the top's
-timing against them is an estimate, and the top's netlist was synthesized
-against an earlier bank view.
+The floorplan check does not hold the channel groups, the north-south
+channel's blockage or the closed crossing of the channels to the plan.

@@ -715,12 +715,13 @@ two banks and one channel reach 4 + 2 x 112.86 + 12 = 241.72 um. The outline
 stays 316 x 316 um, and the band takes the remaining 316 - 241.72 = 74.28
 um.
 
-The two program-table macros (33.25 x 46.8 um) are turned to lie 33.25 um
-tall, side by side in the band's west part and flush with the core's north
-edge, with both read ports facing south to the slot decoder. The 37.15 um of
-rows between them and bank 0's pin edge (y 241.72 to 278.87) form the lane
-that carries the request bus and its buffers. East of the macros the band
-holds the top's registers and buses.
+The two program-table macros (33.25 x 46.8 um) stand upright at the two
+ends of the band, flush with the core's north edge. The west one is mirrored
+(MY) and the east one is placed R0, so that their pin edges face each other
+across the slot decoder. The 23.6 um below each macro (y 241.72 to 265.32)
+form a lane, the west one for the request bus and its buffers and
+the east one for the result bus. Between the macros the band holds the
+top's registers and buses.
 
 .. list-table:: Partition positions (um, lower-left origin)
    :header-rows: 1
@@ -884,3 +885,12 @@ edge (Lock table and scheduler), the control grant (Grant slots), the clear
 in which one of these rules is broken, gives a counterexample, and each
 counterexample is a case of the testbench. The models' sizes, what they
 leave out and the faulty variants are described in the same document.
+
+RTL freeze
+----------
+
+The RTL (``rtl/``, ``salu_pkg`` included) is frozen at commit 2701918,
+"Assertions wait for the first internal reset; control test holds the
+responses". From that commit on, a change to the RTL needs a reason from a
+report, a review or a failing test, and the reason is recorded in the
+change's commit message.

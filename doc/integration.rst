@@ -1,0 +1,250 @@
+Bequia-SALU integration notes
+=============================
+
+The unit ``salu`` is a hard block of 316 x 316 um in ASAP7, placed once in
+every match-action stage of every pipe. It holds four copies of the
+hardened partition ``salu_bank``, routes its signals on M1 to M7 and uses M8
+and M9 for its power grid only. Its ports, registers and protocols are
+specified in Bequia-SALU interface and Bequia-SALU specification. These
+notes give what the chip needs to place it, connect it and time it.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the routed levels where they are out of date and
+copies their views into ``build/handoff``, with a ``SHA256SUMS`` of every
+file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Content
+   * - ``salu/final.gds``
+     - layout of the unit, the banks' layout merged in
+   * - ``salu/final.def``
+     - routed top: outline, pin positions, banks and macros, wires
+   * - ``salu/final.v``
+     - netlist of the top, with ``u_bank0`` to ``u_bank3`` as instances of
+       ``salu_bank``
+   * - ``salu/salu.spef``
+     - extracted parasitics of the top
+   * - ``salu/salu.sdc``
+     - functional constraints as the flow wrote them after routing
+   * - ``salu/salu_func.sdc``, ``salu_shift.sdc``, ``salu_common.sdc``,
+       ``salu_drivers.sdc``
+     - the unit's constraints by mode
+   * - ``salu_bank/final.gds``, ``final.def``, ``final.v``
+     - layout, routed layout and netlist of the bank
+   * - ``salu_bank/salu_bank.lef``
+     - abstract of the bank
+   * - ``salu_bank/salu_bank_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models of the routed bank at SS, TT and FF
+   * - ``salu_bank/salu_bank.spef``, ``salu_bank.sdc``
+     - extracted parasitics and constraints of the bank
+
+No abstract or timing model of ``salu`` itself is written, so the chip
+reads the unit's outline and pins from ``final.def`` and times it from the
+netlists. Flat timing needs the bank's netlist once and its parasitics under
+each of ``u_bank0`` to ``u_bank3``. The register files and the program
+table come from the kit's LEF and Liberty (``fakeregfile_128x64``,
+``fakeram7_64x256``), which are not copied. Their Liberty views are typical
+only and are derated by 10%, so every figure through them is an estimate.
+The unit's constraints derate only the program table, and flat timing must
+add the same derate for the register files. The mode files source
+``/opt/signoff/sdc.tcl`` of the installed sign-off command for their port
+budgets. ``salu.sdc`` and ``salu_bank.sdc`` need no such file, because the
+flow wrote each port delay against a register clock pin at the mean
+arrival.
+
+Outline and pins
+----------------
+
+The outline is 316 x 316 um with its origin at the lower-left corner, and
+the core lies 3.78 um inside it. The exact position of every pin is in
+``final.def``. Pins stand at least two tracks apart, and the south edge has
+none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 24 22
+
+   * - Edge
+     - Ports
+     - Span (um)
+     - Layers
+   * - west
+     - request link, ``req_*`` (305 pins)
+     - y 241.72 to 265.32
+     - M4, M6
+   * - east
+     - result link, ``res_*`` (290 pins)
+     - y 241.72 to 265.32
+     - M4, M6
+   * - north
+     - ``scan_en``, ``test_mode``, ``scan_in[39:0]``, ``scan_out[39:0]``
+     - x 100 to 150
+     - M5, M7
+   * - north
+     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``
+     - x 152 to 164
+     - M5, M7
+   * - north
+     - control port, ``s_axi_*`` (114 pins)
+     - x 166 to 276.75
+     - M5, M7
+
+The request pins face the match logic that abuts the west edge, and the
+result pins face the channel to the next stage on the east edge.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are the unit's M9 straps, 1.6 um wide and 1.6 um apart,
+one pair every 21.6 um across the core. They are fed from the chip's bumps
+over the unit, 7 x 7 bumps on a 43.2 um pitch with 16 um pads, centred on
+the die, at 28.4 + 43.2 *k* um (*k* = 0 to 6) in x and y. VDD and VSS
+alternate in a checkerboard, VDD at the south-west corner, so the unit takes
+25 VDD and 24 VSS bumps. One strap of each rail lies under every pad.
+``make bump-plan`` writes the feed points that sign-off uses under each pad
+from the routed top (``signoff/salu.bumps.toml``).
+
+The static drop below the bumps is limited to 3% per rail, 0.75% in the bank
+and 2.25% in the top. In the run record Bank grid, flop threshold voltage
+and hold margin, run 2, the bank reads 0.37% on both rails and 206.6 mW at
+TT, both estimates that rest on the macros' estimated power.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk``
+     - 740.7 ps, 10 ns in shift
+     - the core clock
+   * - ``axi_clk``
+     - 1481.4 ps, 10 ns in shift
+     - divided by two from the source of ``clk`` outside the unit, rising
+       with every other rising edge of ``clk``
+
+Both clocks are defined at their ports, rising together at 0, and are timed
+as one synchronous pair (``constraints/salu_func.sdc``). Paths between them
+have no synchronizer, so the chip must deliver both with their rising edges
+aligned, and any skew between the two at the unit's ports comes out of
+those paths. The uncertainty is 22 ps for setup and 8 ps for hold, with 5%
+OCV.
+
+Resets
+------
+
+``rst_n`` resets the core logic on ``clk`` and ``axi_rst_n`` the control
+port on ``axi_clk``. Both are active low and may be asserted and released
+asynchronously at the ports. Each passes through a two-flop synchronizer,
+and the wire from each port to its first flop is bounded to one period of
+its clock, with no hold check. ``test_mode`` bypasses the synchronizers.
+The chip must meet the following rules, given in full where cited.
+
+* ``rst_n`` is held low for at least 8 ``clk`` cycles and ``axi_rst_n``
+  for at least 8 ``axi_clk`` cycles (Bequia-SALU specification, section
+  Resets).
+* The sender's credit count is cleared while ``rst_n`` is low and leaves
+  reset within 32 ``clk`` cycles of its rise. The first credit pulse comes
+  64 to 72 cycles after ``rst_n`` rises (Bequia-SALU specification, section
+  Request buffer and credits, and Bequia-SALU interface, section Request
+  link).
+* Software reads ``STATUS`` until bit 2 is 0 before its first command
+  (Bequia-SALU specification, section Core reset alone).
+* An AXI transfer in progress when ``axi_rst_n`` is asserted is lost, and
+  the master must be reset with it (Bequia-SALU specification, section
+  Control reset alone).
+
+Port budgets
+------------
+
+The delays below are the chip's share of each path, outside the unit.
+Every delay counts from the clock's mean arrival at the unit's registers,
+not from the clock port, so logic on the other side of a port has that time
+from a clock edge that reaches it together with the unit's registers.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+   :widths: 45 15 20 20
+
+   * - Ports
+     - Clock
+     - Input delay (ps)
+     - Output delay (ps)
+   * - ``req_valid``, ``req_index``, ``req_program``, ``req_operand``,
+       ``req_tag``
+     - ``clk``
+     - 300
+     -
+   * - ``req_credit``
+     - ``clk``
+     -
+     - 300
+   * - ``res_valid``, ``res_value``, ``res_tag``, ``res_commit``
+     - ``clk``
+     -
+     - 330
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 740
+     - 740
+   * - ``scan_in``, ``scan_out``
+     -
+     - not timed
+     - not timed
+
+The minimum delay is 0 on every port. Inputs are driven by a
+BUFx4_ASAP7_75t_L and every output carries 10 fF. In shift mode every port
+takes 3 ns, 30% of the shift period, against ``clk``, or against
+``axi_clk`` for the control port and the last scan chain.
+
+Scan
+----
+
+Scan shift runs at 10 ns (100 MHz) with ``scan_en`` and ``test_mode`` at 1.
+``scan_en`` is also the test enable of every clock gate. Chain *i* runs from
+``scan_in[i]`` to ``scan_out[i]`` and stays within one clock. Every flop
+passes its inverted output to the next one, so a chain inverts the shifted
+data once per flop, and the patterns must take each chain's length from the
+netlist. The four reset synchronizer flops are on no chain.
+
+.. list-table:: Scan chains, lengths of Floorplan run 2
+   :header-rows: 1
+   :widths: 30 35 15 20
+
+   * - Chains
+     - Owner
+     - Clock
+     - Flops
+   * - 8 *b* + *c*, 0 to 31
+     - chain *c* of bank *b*
+     - ``clk``
+     - 540 or 541
+   * - 32 to 38
+     - the top
+     - ``clk``
+     - 1,904 or 1,905
+   * - 39
+     - the top
+     - ``axi_clk``
+     - 696
+
+Monitor keep-out
+----------------
+
+The unit leaves the pipe's thermal and process monitor a 30 x 30 um
+keep-out, x 206.2 to 236.2 and y 64 to 94 in the unit's frame
+(``MONITOR_KEEPOUT`` of the top), centred at 70% of the width and 25% of the
+height. It holds no cell of the unit and no wire of it on M1 to M7. Bank 3
+keeps a reserved area of 34 x 34 um around it (x 204.17 to 238.17, y 62 to
+96) free of cells and of M1 to M6, and the top closes M7 over the keep-out.
+The unit's M8 and M9 supply straps pass over it.
