@@ -4,6 +4,9 @@ source $::env(PROJECT_ROOT)/flow/top/region_members.tcl
 # the die, and the slew repair before legalization leaves long wires on
 # weak or displaced buffers. New buffers join the fenced groups before they
 # are legalized.
+# The detailed placement step reads no don't-use list, and without it the
+# repair moved 90% of the top's flops to RVT.
+set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_remap -skip_gate_cloning -verbose
