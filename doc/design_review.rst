@@ -50,8 +50,10 @@ that measures them. A check that has not run yet is marked so.
      - The result register follows the predicate by one edge, so the ports
        bound the read latency. Both latencies are measured by instance name.
      - test=latency bounds both latencies from the ports for every bank in
-       RTL simulation. The gate-level run on the routed netlists is not run
-       yet, because no level is routed
+       RTL simulation. ``make gate-latency`` measures them by instance name
+       on the routed netlists, from the lock insert to the predicate stage's
+       capture and to the register files' write enable: 7 and 10 cycles in
+       every bank
    * - R4
      - At ``ARRAYS_PER_BANK`` = 2 a program naming array 12 read an undriven
        condition. At 5 a four-bit array field could not name arrays 16 to 19.
@@ -147,14 +149,16 @@ that measures them. A check that has not run yet is marked so.
      - Upright program-table macros left about 920 horizontal tracks over a
        71 um run for 559 to 815 unbuffered wires.
      - moderate
-     - The macros are turned so that both read ports face the slot decoder,
-       and a lane of free rows beside them carries the request bus.
-     - Trial global route of the placed top in Floorplan run 2: 869 tracks
-       over capacity, 0.7% of the die above capacity. By its congestion
-       report, 471 of the tracks lie in the request lane below the
-       program-table macros, most in its east 17 um, 151 over the macros
-       and 246 east of them up to x 180 um, so the lane is not yet shown
-       to be routable. Detailed routing is not run yet
+     - The macros were turned so that both read ports faced the slot
+       decoder, with a lane of free rows beside them for the request bus.
+       Turned, their M4 pins had no access for the router, so they now
+       stand upright at the band's two ends with their pin edges facing
+       each other, and the lanes below them carry the request and result
+       buses. This later placement has had no review of its own.
+     - Top clock tree and routing, run 1: global routing of the band ends
+       with no gcell over capacity; the top's detailed route does not
+       close, with its violations at bank 2's north-east corner, not in
+       the band
    * - R15
      - The macros alone give 1.73 W/mm\ :sup:`2`, which scaled from a
        measured ASAP7 grid takes about 1.4% of a 2% top share before any

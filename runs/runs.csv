@@ -25,3 +25,18 @@ final,salu_bank,bank-route-2 trial C,39.5,0,7.6,904,0,9784,"trial B with a BUFx6
 final,salu_bank,bank-route-2 trial D,24.1,0,16.5,893,0,9885,"trial C with a 20 ps hold margin; 5,911 hold buffers, 66.0% utilization"
 clock tree,salu_bank,bank-route-2,24.2,0,17.0,,,,"hold at FF, margin 17 ps; 4,322 scan flops, 36 clock gates and 303 tree buffers all LVT; 4,588 hold buffers"
 sign-off,salu_bank,bank-route-2,31.6,0,12.6,944,0,9841,"whole run: 26 checks pass; ir 0.37% on VDD and VSS (limit 0.75%); 5,522 hold buffers, 65.7% utilization, 14.8% SLVT; gatesim fails on the top's lock-table assertion, record not kept"
+clock tree,salu,top-route-1 tree trial A,,,,,,,"first tree on the routed bank's views: 4,078 buffers (2,541 with one load), 364,600 um of wire, latency 259 to 505 ps, skew 245 ps; channel fences exclusive"
+clock tree,salu,top-route-1 tree trial B,,,,,,,"channel regions inclusive: 68,847 um of wire, 328 ps of slew and 439 ps of skew at the channel's registers"
+clock tree,salu,top-route-1 tree trial C,,,,,,,"fences taken down before the tree, banks on a subtree of their own: register tree skew 14.5 ps, slew 37 ps"
+global route,salu,top-route-1 trial A,,,,stopped,,,"program table turned a quarter: no access point for 902 of its pins (DRT-0073)"
+global route,salu,top-route-1 trial B,,,,9790,,,"program macros side by side in the west, pin edges east; 9,024 tracks over in the channel between the bank rows"
+global route,salu,top-route-1 trial C,,,,1729,,,"trial B with M2, M4 and M6 closed at the channels' crossing; 1,046 tracks over in the rows under the second macro"
+global route,salu,top-route-1 trial D,,,,19945,,,"trial C with the macros facing each other in the west; 17,467 tracks over in the band"
+detailed route,salu,top-route-1 trial E,26.6,0,,308,14828,,"trial C with the macros at the band's two ends; 11,682 hold buffers at global route; router stopped by hand after 7 rounds"
+global route,salu,top-route-1 trial F,,,,2228,,,"trial E with M2 to M6 closed over the north-south channel"
+detailed route,salu,top-route-1 trial G,,,,82,15043,,"trial F with the return select's first stage in the band; shorts on M7 along the closed channel's edges; stopped by hand"
+detailed route,salu,top-route-1 trial H,23.6,0,,448,4644,,"trial E with the return select's first stage in the band; bank of run 1; router stopped itself after 6 rounds"
+detailed route,salu,top-route-1 trial I,,,,,8735,,"trial H with the channel's horizontal layers at an adjustment of 0.6; bank of run 2; stopped by hand"
+global route,salu,top-route-1 trial J,-2.8,-2.8,,6795,,,"M2 to M7 closed over the north-south channel, exit repeaters across from their drivers"
+detailed route,salu,top-route-1 trial K,25.6,0,11.3,598,6659,80866,"trial H with exit repeaters across from their drivers; 4,094 hold buffers; whole sign-off run on this layout"
+detailed route,salu,top-route-1 trial L,7.2,0,5.3,750,6512,,"trial K with LVT flops kept through placement repair and a BUFx6f scan-enable tree; sign-off setup at SS and hold at FF; routing, LVS, electrical and IR drop fail"

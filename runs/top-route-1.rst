@@ -112,6 +112,11 @@ extractor then refuses the layout (RCX-0577).
      - H with the channel's exit repeaters moved across to the band
      - 598
      - 6,659 after 4 rounds
+   * - L
+     - K with LVT flops kept through placement repair and a BUFx6f
+       scan-enable tree
+     - 750
+     - 6,512 after 4 rounds
 
 Trials A to H ran on the bank of run 1 and I to K on the bank of run 2. K is the committed layout. In E, repair at global route took
 setup from -447.6 ps to +26.6 ps and added 11,682 hold buffers; in K it
@@ -125,6 +130,37 @@ those of H and K lie within 20 um of bank 2's north-east corner:
    [WARNING DRT-9910] 6659 violations are left after 4 rounds; this call does not close the route.
    [ERROR RCX-0577] 297 faults of the layout; no parasitics are kept.
 
+Sign-off
+--------
+
+Whole sign-off runs were made on K and L (``build/signoff/salu``, 8
+threads). On K, structure and crossings failed for entries missing from
+the configuration (the low address bits that the specification ignores,
+and the two reset synchronizers), which a run of those two checks alone
+then passed; slack failed by 12 ps on one path; and 428 scan-enable pins
+and 90.6% RVT flops showed that the top's placement repair read no
+don't-use list and that its scan-enable buffers were too weak. L carries
+those fixes. On L, slack, clocks, power, gate simulation, coverage,
+equivalence, structure and crossings pass, and routing, LVS, electrical
+and IR drop fail:
+
+::
+
+   PASS  slack        36 of 36 items passed, 695 s
+   FAIL  electrical   7 of 13 items passed, 689 s
+           fail slew/func/SS: 356 pins over; worst load_slew43814/A 0.5192 ns (at most 0.32)
+   FAIL  lvs          6 of 7 items passed, 1242 s
+           fail shorts: 20 shorts: net20804 to net50760, net22428 to net25660, ...
+   FAIL  routing      4 of 42 items passed, 1540 s
+   FAIL  ir           0 of 2 items passed, 1832 s
+           fail drop/VDD: 21.938 % (at most 2.25), 154 mV at u_bank2 (82.008, 64.729)
+           fail drop/VSS: 15.522 % (at most 2.25), 109 mV at u_bank0 (82.008, 189.205)
+
+Sign-off's worst setup slack on L is +7.2 ps at SS and its worst hold
+slack +5.3 ps at FF. The scan-enable tree still gives about 0.37 ns at the
+flops' SE pins with 48 loads a BUFx6f, while the flow's timer reads it
+within the limit.
+
 Failed and not done
 -------------------
 
@@ -137,3 +173,7 @@ Failed and not done
   clean comparison.
 * The top's final report times on global-route estimates, since the
   extractor refuses the layout.
+* The top's grid is far too weak for the banks' current: thicker M8 and M9
+  straps, more of them over the banks, and M7 straps at a finer pitch are
+  to be tried.
+* The scan-enable tree needs fewer loads a buffer at the top.

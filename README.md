@@ -11,82 +11,110 @@ scheduler, program table, crossbars, predicate logic and an AXI4-Lite control
 port, and four copies of the hardened partition `salu_bank`, each with five
 arrays of four two-port register-file macros.
 
-<img src="doc/figures/top_placed.png" width="360" alt="salu placed: band with the program table on the north, four banks in two rows">
+<img src="doc/figures/top_routed.png" width="360" alt="salu routed: the band with the program table at its two ends on the north, four banks in two rows">
 
-The top as placed in the second floorplan run (band on the north, banks 0
-and 1 below it, banks 2 and 3 in the south row, the monitor keep-out in
-bank 3).
+The routed top of Top clock tree and routing, run 1 (band on the north with
+the program-table macros at its ends, banks 0 and 1 below it, banks 2 and 3
+in the south row).
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size. The bank is also through its clock tree and routing to a GDS, on
-which sign-off's slack, electrical and clocks checks pass; the top's clock
-tree and routing, and whole sign-off runs, are still to come.
+The bank `salu_bank` is **signed off**: its whole sign-off run says SIGNOFF
+PASS. The top `salu` is **not signed off**. It is routed to a GDS with the
+banks merged in and has had a whole sign-off run, which fails on the items
+in `signoff/pending`: its detailed route does not close at one corner,
+which leaves shorts, and its power grid drops far more than its share. The
+RTL is frozen at commit 2701918.
 
 ## Targets and measured results
 
-Layout figures are from commit 91a5ed8 and testbench and mutant figures
-from commit 3e3a325, each from the run named in the last column (records in
-`runs/`). Placed timing is at SS with ideal clocks, 5% OCV, 10%
-on the typical-only macro views and the specification's uncertainty, so it
-is an estimate until the clock trees and extraction exist.
+Bank figures are from its whole sign-off run at commit e20d4cc
+(`runs/signoff.csv`, `runs/bank-route-2.rst`). Top figures are from its
+whole sign-off run on the layout of commit 80a18c6 (`runs/top-route-1.rst`,
+trial L), read from its log and reports while its DRC, mutant and levels
+checks were still running, so the top has no row in `runs/signoff.csv`
+yet.
+Flat timing, port budgets, the threshold-voltage mix and the layout checks
+are the project's own scripts (`make own-checks`) on those two runs'
+netlists and parasitics, and the gate-level figures are from `make gate` on
+the same routed netlists. Paths through the memories rest on their
+typical-only views, derated by 10%, and power and drop on the memories'
+estimated power, so those figures are estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 740.7 ps at SS | bank +33.1 ps, top -3.2 ps (2 endpoints) placed | floorplan-2 |
-| Placed timing within 5% of the period | WNS >= -37 ps | met at both levels | floorplan-2 |
-| Partition utilization | 62% | 61.9% (bank 148 x 112.86 um) | floorplan-2 |
-| Top outline | square | 316 x 316 um | floorplan-2 |
-| Channels between partitions | 12 um at most | 11.93 um | floorplan-2, `make check-floorplan` |
-| Monitor keep-out | no cells, no M1 to M7 routing | placement and routing blockages in place | `make check-floorplan` |
-| Routing layers | bank M1 to M6, top M1 to M7 | bank routed on M2 to M6 with no router violation; top not routed | bank-route-1 |
-| Bank after routing | sign-off slack at SS and FF | setup +34.4 ps, hold +9.1 ps, skew 27.5 ps, clock slew 37.2 ps | bank-route-1 (commit b0c4749) |
-| Trial global route | no overflow | bank 364 tracks over, top 869 (0.7% of the die) | floorplan-2 |
-| SLVT share | 35% of cells at most | bank 12.0%, top 1.4% (synthesis) | synthesis |
+| Sign-off | SIGNOFF PASS at each level | bank: PASS, 27 checks; top: fails routing, LVS, electrical and IR drop, with its DRC, mutant and levels checks still running when these figures were taken | whole runs |
+| Setup at SS, hold at FF, both modes | no negative slack | bank +31.6 ps, +12.6 ps; top +7.2 ps, +5.3 ps | sign-off slack |
+| Flat timing, top and four banks | no negative slack | setup -1.7 ps at SS on one endpoint; hold +5.3 ps at FF | `make flat-timing` |
+| Bank port budgets, all four placements | inputs 40%, outputs 35% of the period | inputs within budget; outputs of banks 0, 1 and 2 over (271 to 434 ps of 259.2 ps) | `make port-budgets` |
+| Clock tree | skew and port skew within limits | bank skew 35.0 ps, port registers within 12.0 ps, clock slew 37.0 ps; top clocks check passes | sign-off clocks |
+| Routing | no router violation | bank 0; top 6,512 left by the router at bank 2's north-east corner | flow, sign-off routing |
+| Routing layers | bank M1 to M6, top M1 to M7, only M7 over a bank | bank none above M6; top none above M7, but 135 shapes over banks off M7 at that corner | `make layout-check` |
+| Static IR drop | bank 0.75%, top 2.25% of the supply | bank 0.37%; top 21.9% (VDD) and 15.5% (VSS) | sign-off ir |
+| Partition utilization | 62% | 61.8% placed, 65.7% routed (bank 148 x 112.86 um) | bank-route-2 |
+| Top outline | square | 316 x 316 um | floorplan |
+| Channels between partitions | 12 um at most | 12.000 um | `make layout-check` |
+| Monitor keep-out | no cells, no M1 to M7 wiring | none at either level | `make layout-check` |
+| SLVT share | 35% of cells at most | bank 14.8%, top 9.0% (final netlists) | `make vt-share` |
+| Flops and clock buffers | LVT | all LVT at both levels | `make vt-share` |
 | Throughput | one transaction a cycle | 1,000 results per 1,000 cycles | bench, test=workload |
-| Read data to predicate | within 8 cycles | 7 cycles | bench, test=latency |
-| Committed write lands | within 16 cycles | 14 cycles, bounded from the ports (10 by the stage table) | bench, test=latency |
-| Lock check and insert | one cycle | registered blocked bits; grant path -3.2 ps placed | floorplan-2 |
-| Static IR drop | 3% per rail (bank 0.75%, top 2.25%) | bank 0.94% on VDD, 0.86% on VSS (missed); top not measured | bank-route-1 |
-| Sign-off, both levels | SIGNOFF PASS | not run whole; lock, design, bench and mutants pass (bank 27 of 30 mutants caught, top 30 of 30) | `make function` |
-| Equivalence | placed netlist equal to the RTL | proved at both levels, scan held off | `make equivalence` |
+| Read data to predicate | within 8 cycles | 7 cycles at the ports; 7 in every bank by instance name | bench; `make gate-latency` |
+| Committed write lands | within 16 cycles | 14 bounded at the ports; 10 in every bank by instance name | bench; `make gate-latency` |
+| Scan | at most 2,000 flops a chain | 40 chains, longest 1,905 flops; every chain shifts on the routed netlists | `make gate-scan-bank`, `gate-scan-top` |
+| Four-state start | no control output unknown after reset | none, on the routed netlists | `make gate-four-state` |
+| Coverage | 90% of lines and branches | top 99.4% and 98.6%, bank 100% and 100% | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | bank 90% and 100%, top 100% and 100% | sign-off mutants |
+| Equivalence | routed netlist equal to the RTL | proved at both levels, with scan_en and test_mode at 0 | `make equivalence` |
 
-Sizes at first synthesis: the bank has 20,892 cells and the top 36,256 with
-the banks as black boxes, 119,820 cells and 82 macros in all. The plan's
-estimate of 58,000 cells a bank is about three times what the function
-synthesizes to, so `ARRAYS_PER_BANK` is 5, the nearest value in its range
-(`runs/sizing.rst`).
+Sizes: the bank has 20,872 cells at synthesis and 31,288 routed; the top
+36,425 at synthesis and 74,903 routed, with the banks as blocks; 82 macros
+in all. The plan's estimate of 58,000 cells a bank is about three times what
+the function synthesizes to, so `ARRAYS_PER_BANK` is 5, the nearest value in
+its range (`runs/sizing.rst`). The outlines are set from the placed area at
+the frozen RTL: the bank at 61.8% (16,703 um² of die), the top 316 x 316 um
+(99,856 um²).
 
 ## Open items
 
-- The top's clock tree and routing; the top is still placed on the placed
-  bank's views, not the routed ones. The bank's global route ends 692 tracks
-  over the adjusted capacity above its reserved area, though detailed
-  routing ends clean.
-- A whole sign-off run of the routed bank passes 25 checks (routing, DRC,
-  LVS, equivalence and power among them) and fails three: the static drop
-  is 0.94% on VDD and 0.86% on VSS against the bank's 0.75%, all in the
-  register files' pin channels; gate simulation stops on a lock-table
-  assertion of the top's RTL that is evaluated from a random start state
-  before reset has acted; and its figures were not recorded. The top has
-  had no whole run. Flat timing across both levels and the bank port
-  budgets in all four placements are not measured yet.
-- The gate-level latency run on routed netlists, the scan shift simulation
-  through every chain, and line and branch coverage.
-- The top's placed timing misses by 3.2 ps on the grant path into the
-  program-table address.
+The rows of `signoff/pending` and their causes, from the top's whole run:
+
+- Detailed routing of the top does not close. The router stops with about
+  6,500 violations, all within about 20 um of bank 2's north-east corner,
+  where that bank's clock, commit, condition, scan and issue-control pins
+  meet the foot of the north-south channel (Top clock tree and routing,
+  run 1). The shorts there also fail LVS and leave some top wires over the
+  banks below M7 and a few long nets over the slew limit.
+- The top's static drop is far over its 2.25%. The banks' 0.83 W reach
+  their M6 pins through the top's M9, M8 and M7 straps from the bump plan's
+  feed points, and M9 and M8 at 1.6 um every 21.6 um are too thin for that
+  current. Each register file is counted at its Liberty power plus the
+  specification's 2.5 mW (about 9.9 mW), where the requirements state 2.5
+  mW; the specification's limits file sets the 2.5 mW, which sign-off adds
+  to the Liberty figure.
+
+Other weaknesses, not in sign-off's list:
+
+- Flat timing, with the top and four banks extracted, misses setup at SS
+  by 1.7 ps on one endpoint. Its parasitics item also fails on 32 carry
+  outputs of the bank's full adders that the netlist leaves unconnected,
+  which the script takes for nets without wires: a fault of the script.
+- The port-budget check finds the return paths of banks 0, 1 and 2 over
+  their 35% output budget in the flat layout (up to 434 ps of 259.2 ps),
+  though the same paths meet setup there.
+- The floorplan's setup repair at both levels swaps the Vt of logic cells
+  under wire-load estimates and places cells of the barred `*xp*` sizes,
+  which later repairs only partly take out.
 - Three of the bank's mutants survive and no port-level test can reach
   them: a register-file read enable stuck at 1 (the extra read's data is
-  never captured) and one macro's write clock inverted (the write lands half
-  a cycle early, and the lock keeps any read of that entry at least five
-  cycles away).
+  never captured, twice) and one macro's write clock inverted (the write
+  lands half a cycle early, and the lock keeps any read of that entry at
+  least five cycles away).
 - With `test_mode` at 1 the bank bypasses its own reset register while the
   top's reset pipeline does not, so the banks leave reset one edge before
-  the top. The specification does not define traffic in test mode; the
-  behaviour is to be settled there or in the RTL.
-- The top's scan chains hold up to 1,905 flops against the limit of 2,000.
-- Placement's timing repair changes flops to RVT and SLVT (the bank's placed
-  netlist has 3,506 RVT and 154 SLVT scan flops of 4,322), against the
-  plan's LVT flops. The flow's don't-use list must bar them.
+  the top. The specification does not define traffic in test mode.
+- The testbench's control-reset check cannot tell a one-flop-late bypass of
+  the control synchronizer from a correct one; only the core-reset check
+  catches that fault.
+- The equivalence checks hold `scan_en` and `test_mode` at 0, so test-mode
+  behaviour is covered by simulation only.
 
 ## Layout of the repository
 
@@ -94,30 +122,35 @@ synthesizes to, so `ARRAYS_PER_BANK` is 5, the nearest value in its range
 |---|---|
 | `rtl/` | `salu_pkg`, the top's units (`rtl/top`), the bank's (`rtl/bank`), wrappers (`rtl/common`) |
 | `models/` | behavioural models of the two macros and of the clock-gate cell |
-| `tb/` | the testbench `salu_tb` and its reference model |
+| `tb/` | the testbench `salu_tb`, its reference model, and the gate-level runs (`tb/gate`) |
 | `model/` | protocol models of locks, grants, commits and releases |
 | `constraints/` | SDC by level and mode |
-| `flow/` | flow settings and hooks by level: floorplan, pins, power grid, scan, placement |
-| `scripts/` | the floorplan and scan check |
-| `signoff/` | sign-off configurations, the specification's limits, pending items |
-| `doc/` | specification, interface, floorplan, protocol model, design review |
-| `runs/` | run table and run records |
+| `flow/` | flow settings and hooks by level: floorplan, pins, power grid, scan, placement, clock trees, routing |
+| `scripts/` | the project's own checks: floorplan and layout, flat timing, port budgets, threshold-voltage mix, scan chains, bump plan |
+| `signoff/` | sign-off configurations, the specification's limits, the bump plan's feed points, pending items |
+| `doc/` | specification, interface, floorplan, integration notes, protocol model, design review |
+| `runs/` | run table, run records and the sign-off record |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 
 ## Building
 
 The project needs the installed sign-off command `signoff`, OpenROAD with
-OpenROAD-flow-scripts (`FLOW_HOME`), Verilator, and the synthesis, layout,
-simulation and equivalence tools named in `tools/README.rst`. Rumur (Debian
-package `rumur`) runs the protocol models.
+OpenROAD-flow-scripts (`FLOW_HOME`), KLayout, Verilator, and the synthesis,
+layout, simulation and equivalence tools named in `tools/README.rst`.
+Rumur (Debian package `rumur`) runs the protocol models. Layout runs use 8
+threads (`NUM_CORES`); their results are repeatable at that count.
 
     make bench            # testbench on the RTL
     make model            # protocol models, outside CI
-    make synth            # both levels
-    make floorplan        # bank, then the top on the placed bank's views
-    make place            # bank, its views, then the top
+    make synth            # bank, its layout and views, then the top
+    make layout           # both levels to GDS, with pictures
     make check-floorplan  # placed design against floorplan and scan targets
-    make function         # sign-off's lock, design, bench and mutant checks
+    make function         # sign-off's lock, design, bench, coverage and mutant checks
+    make layout-signoff   # sign-off's routing and slack checks on each routed level
+    make equivalence      # routed netlists against the RTL
+    make gate             # scan shift, four-state and latency runs on the routed netlists
+    make signoff          # whole sign-off runs of both levels, then the own checks
+    make handoff          # GDS, LEF, Liberty, netlist, DEF, SPEF and SDC for integration
     make ci               # everything CI runs
 
 The test command is `make ci`, which `.ci/run` calls after installing what
