@@ -141,8 +141,9 @@ then passed; slack failed by 12 ps on one path; and 428 scan-enable pins
 and 90.6% RVT flops showed that the top's placement repair read no
 don't-use list and that its scan-enable buffers were too weak. L carries
 those fixes. On L, slack, clocks, power, gate simulation, coverage,
-equivalence, structure and crossings pass, and routing, LVS, electrical
-and IR drop fail:
+equivalence, structure, crossings, mutants and levels pass (24 in all),
+and routing, DRC, LVS, electrical and IR drop fail (68 minutes at 8
+threads, most of it the deck's DRC):
 
 ::
 
@@ -155,6 +156,8 @@ and IR drop fail:
    FAIL  ir           0 of 2 items passed, 1832 s
            fail drop/VDD: 21.938 % (at most 2.25), 154 mV at u_bank2 (82.008, 64.729)
            fail drop/VSS: 15.522 % (at most 2.25), 109 mV at u_bank0 (82.008, 189.205)
+   FAIL  drc          3 of 9 items passed, 4086 s
+           fail rule/M4.S.2: 6 of 'Min. horizontal spacing between M4 : 40nm' at (151.73, 128.22) in salu, ...
 
 Sign-off's worst setup slack on L is +7.2 ps at SS and its worst hold
 slack +5.3 ps at FF. The scan-enable tree still gives about 0.37 ns at the

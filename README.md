@@ -21,7 +21,8 @@ The bank `salu_bank` is **signed off**: its whole sign-off run says SIGNOFF
 PASS. The top `salu` is **not signed off**. It is routed to a GDS with the
 banks merged in and has had a whole sign-off run, which fails on the items
 in `signoff/pending`: its detailed route does not close at one corner,
-which leaves shorts, and its power grid drops far more than its share. The
+which leaves shorts and DRC faults, its scan-enable tree is over the slew
+limit, and its power grid drops far more than its share. The
 RTL is frozen at commit 2701918.
 
 ## Targets and measured results
@@ -29,9 +30,7 @@ RTL is frozen at commit 2701918.
 Bank figures are from its whole sign-off run at commit e20d4cc
 (`runs/signoff.csv`, `runs/bank-route-2.rst`). Top figures are from its
 whole sign-off run on the layout of commit 80a18c6 (`runs/top-route-1.rst`,
-trial L), read from its log and reports while its DRC, mutant and levels
-checks were still running, so the top has no row in `runs/signoff.csv`
-yet.
+trial L), recorded in `runs/signoff.csv`.
 Flat timing, port budgets, the threshold-voltage mix and the layout checks
 are the project's own scripts (`make own-checks`) on those two runs'
 netlists and parasitics, and the gate-level figures are from `make gate` on
@@ -41,7 +40,7 @@ estimated power, so those figures are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at each level | bank: PASS, 27 checks; top: fails routing, LVS, electrical and IR drop, with its DRC, mutant and levels checks still running when these figures were taken | whole runs |
+| Sign-off | SIGNOFF PASS at each level | bank: PASS, 27 checks; top: 24 pass (levels and mutants among them), fails routing, DRC, LVS, electrical and IR drop | whole runs |
 | Setup at SS, hold at FF, both modes | no negative slack | bank +31.6 ps, +12.6 ps; top +7.2 ps, +5.3 ps | sign-off slack |
 | Flat timing, top and four banks | no negative slack | setup -1.7 ps at SS on one endpoint; hold +5.3 ps at FF | `make flat-timing` |
 | Bank port budgets, all four placements | inputs 40%, outputs 35% of the period | inputs within budget; outputs of banks 0, 1 and 2 over (271 to 434 ps of 259.2 ps) | `make port-budgets` |
@@ -80,8 +79,9 @@ The rows of `signoff/pending` and their causes, from the top's whole run:
   6,500 violations, all within about 20 um of bank 2's north-east corner,
   where that bank's clock, commit, condition, scan and issue-control pins
   meet the foot of the north-south channel (Top clock tree and routing,
-  run 1). The shorts there also fail LVS and leave some top wires over the
-  banks below M7 and a few long nets over the slew limit.
+  run 1). The shorts there also fail LVS and the deck's DRC (21 spacing
+  faults, all at that corner), and leave some top wires over the banks
+  below M7 and a few long nets over the slew limit.
 - The top's static drop is far over its 2.25%. The banks' 0.83 W reach
   their M6 pins through the top's M9, M8 and M7 straps from the bump plan's
   feed points, and M9 and M8 at 1.6 um every 21.6 um are too thin for that
