@@ -24,15 +24,15 @@ salu_bank,bench_txn_per_kcycle,1000
 salu_bank,bench_workload_end_ns,5755
 salu_bank,bench_workload_start_ns,2795
 salu_bank,bench_write_latency_cycles,14
-salu_bank,cell_area_um2,4117.3
+salu_bank,cell_area_um2,4151.9
 salu_bank,core_area_um2,16140.1
 salu_bank,die_area_um2,16703.3
 salu_bank,excepted_endpoints,16
 salu_bank,exceptions,6
-salu_bank,hold_slack_ns,0.012566
+salu_bank,hold_slack_ns,0.013674
 salu_bank,period_ns,0.7407
-salu_bank,power_mw,206.646
-salu_bank,setup_slack_ns,0.031636
+salu_bank,power_mw,206.664
+salu_bank,setup_slack_ns,0.03158
 salu_bank,synth_cells,20872
 salu_bank,timed_endpoints,21210
-salu_bank,wire_length_um,252906
+salu_bank,wire_length_um,260284
