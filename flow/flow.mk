@@ -177,9 +177,10 @@ TOP_LEFS = $(PLATFORM_LEFS) $(FLOW_PLATFORM)/lef/fakeram7_64x256.lef $(BANK_VIEW
 $(eval $(call content_stamp,top-netlist,build/salu/synth.v $(wildcard constraints/salu_*.sdc) \
   $(BANK_VIEWS)/salu_bank.lef $(wildcard $(BANK_VIEWS)/salu_bank_*.lib)))
 $(eval $(call content_stamp,top-place,$(TOP_CONFIG) $(FLOW_HOOKS) \
-  $(filter-out %/targets.tcl %/upper_layers.tcl %/clock_prepare.tcl,$(wildcard $(FLOW_ROOT)/flow/top/*.tcl))))
+  $(filter-out %/targets.tcl %/upper_layers.tcl %/clock_prepare.tcl %/eco.tcl,$(wildcard $(FLOW_ROOT)/flow/top/*.tcl))))
 $(eval $(call content_stamp,top-cts,$(TOP_CLOSING) $(CLOSING_HOOKS) $(FLOW_ROOT)/flow/top/clock_prepare.tcl))
 $(eval $(call content_stamp,top-route,$(ROUTE_HOOKS)))
+$(eval $(call content_stamp,top-eco,$(FLOW_ROOT)/flow/top/eco.tcl))
 $(eval $(call content_stamp,top-final,$(FLOW_ROOT)/flow/top/upper_layers.tcl build/salu_bank/final.gds))
 
 $(TOP_RESULTS)/1_synth.odb: $(call stamp,top-netlist)
@@ -227,8 +228,17 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	$(call stock_flow,$(TOP_WORK),$(TOP_CLOSING),$(TOP_RESULTS),clean_route do-5_1_grt)
 	grep -A10 "Final congestion report" $(TOP_WORK)/logs/asap7/salu/base/5_1_grt.log | tail -11
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamp,top-route)
-	$(call stock_flow,$(TOP_WORK),$(TOP_CLOSING),$(TOP_RESULTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamp,top-route)
+	$(call stock_flow,$(TOP_WORK),$(TOP_CLOSING),$(TOP_RESULTS),do-5_2_route do-5_3_fillcell do-5_route.sdc)
+
+# the ECO stage on the routed database (flow/top/eco.tcl), in place of the
+# stock flow's copy of it
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(call stamp,top-eco)
+	cd $(FLOW_ROOT) && ECO_IN=$< ECO_OUT=$@.new ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/salu/base/5_4_eco_drc.rpt \
+	  $(shell command -v $(PNR_EXE)) -no_splash -threads $(NUM_CORES) -exit flow/top/eco.tcl \
+	  > $(TOP_WORK)/logs/asap7/salu/base/5_4_eco.log 2>&1 || { tail -5 $(TOP_WORK)/logs/asap7/salu/base/5_4_eco.log; exit 1; }
+	grep "FLW-098" $(TOP_WORK)/logs/asap7/salu/base/5_4_eco.log
+	mv $@.new $@
 
 # the DEF, netlist and GDS with the banks' layout merged in
 $(FLOW_ROOT)/build/salu/final.gds: $(TOP_RESULTS)/5_route.odb $(call stamp,top-final)

@@ -31,8 +31,8 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
 # routing
-# Global routing ends with some hundred tracks over capacity at the foot of
-# the north-south channel, and the detailed router is left to resolve them.
+# Global routing may end with some tracks over capacity along the channel
+# between the rows, and the detailed router is left to resolve them.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
   -allow_congestion
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/macro_pin_access.tcl
@@ -40,10 +40,7 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # final: M8 and M9 get resistance for the drop analysis, and the banks'
-# layout is merged into the top's. With router violations left, the
-# extractor refuses the layout (RCX-0577), so the final report times the
-# top on global-route estimates; sign-off extracts the routed top itself.
-override export RCX_RULES =
+# layout is merged into the top's.
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/top/upper_layers.tcl
 export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/salu_bank/final.gds
 export GDS_ALLOW_EMPTY = fake.*

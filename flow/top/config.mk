@@ -58,7 +58,7 @@ export SCAN_FIRST_CHAIN = 32
 export SCAN_CHAIN_CLOCKS = clk clk clk clk clk clk clk axi_clk
 export SCAN_CHAIN_LIMIT = 2000
 export SCAN_EXCLUDE = *u_core_sync.* *u_axi_sync.*
-export SCAN_ENABLE_FANOUT = 48
+export SCAN_ENABLE_FANOUT = 24
 # With BUFx4f, 428 scan-enable pins of the top's flops came out at 0.38 ns
 # in sign-off at the slow corner, against a limit of 0.32 ns.
 export SCAN_ENABLE_BUFFER = BUFx6f_ASAP7_75t_L

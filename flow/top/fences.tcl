@@ -237,13 +237,17 @@ utl::info FLW 942 [format "placement blockage and no rows over the north-south c
   $west_edge $east_edge $north_edge]
 
 # Where the north-south channel crosses the channel between the rows, the
-# horizontal layers are closed. Wires between the two halves of that
-# channel then rise over the banks on M7 and cross in the band, which has
-# room for them, and placement and repair lead their estimates the same
-# way. Open, the crossing took 381 such nets, and 9,024 tracks of the
-# channel went over capacity around it. Closing the whole north-south
-# channel below the band as well crowded the corners of banks 2 and 3
-# further (6,795 tracks over at global route against 448).
+# horizontal layers are closed over the crossing's east half. Wires between
+# the two halves of that channel then rise over the banks on M7 and cross
+# in the band, which has room for them, and placement and repair lead their
+# estimates the same way. Open, the crossing took 381 such nets, and 9,024
+# tracks of the channel went over capacity around it. Closing the whole
+# north-south channel below the band as well crowded the corners of banks 2
+# and 3 further (6,795 tracks over at global route against 448). Closed
+# over its whole width, the crossing left bank 2's return wires no way into
+# the north-south channel but a turn at bank 0's south-east corner, which
+# went to 311% of capacity; with the west half open they enter the channel
+# along its foot.
 set rows_north 0
 set rows_south 1e9
 dict for {name outline} $outlines {
@@ -254,8 +258,8 @@ dict for {name outline} $outlines {
 set tech [[ord::get_db] getTech]
 foreach layer_name {M2 M4 M6} {
   odb::dbObstruction_create $block [$tech findLayer $layer_name] \
-    [expr {round($west_edge * $dbu)}] [expr {round($rows_south * $dbu)}] \
+    [expr {round(($east_edge + $west_edge) / 2 * $dbu)}] [expr {round($rows_south * $dbu)}] \
     [expr {round($east_edge * $dbu)}] [expr {round($rows_north * $dbu)}]
 }
 utl::info FLW 943 [format "horizontal layers closed where the channels cross, x %.3f to %.3f, y %.3f to %.3f" \
-  $west_edge $east_edge $rows_south $rows_north]
+  [expr {($east_edge + $west_edge) / 2}] $east_edge $rows_south $rows_north]
