@@ -109,7 +109,8 @@ CHECK_FAULTS = $(CHECK_DIR)/faults
 .PHONY: checks-faults flat-timing-fault port-budgets-fault vt-share-fault layout-check-fault
 checks-faults: flat-timing-fault port-budgets-fault vt-share-fault layout-check-fault
 
-# the core clock at 400 ps, which no layout of this design meets
+# the core clock at 400 ps, which no layout of this design meets; then
+# the bank's parasitics cut down to their first net
 flat-timing-fault:
 	@mkdir -p $(CHECK_FAULTS)/fast_clock
 	cp constraints/salu_common.sdc constraints/salu_drivers.sdc $(CHECK_FAULTS)/fast_clock/
@@ -118,6 +119,13 @@ flat-timing-fault:
 	! ( $(call flat_session,func,SS,$(CHECK_FAULTS)/fast_clock/salu_func.sdc,$(CHECK_FAULTS)/fast_clock,scripts/flat_timing.tcl) ) \
 	  > $(CHECK_FAULTS)/fast_clock.log 2>&1
 	grep "^FAIL  setup func SS" $(CHECK_FAULTS)/fast_clock.log
+	@mkdir -p $(CHECK_FAULTS)/no_wires
+	awk '/^\*D_NET/ { nets++; inside = 1 } nets <= 1 || !inside { print } /^\*END/ { inside = 0 }' \
+	  $(BANK_SIGNOFF_DIR)/parasitics/SS.spef > $(CHECK_FAULTS)/no_wires/SS.spef
+	test "$$(grep -c '^\*D_NET' $(CHECK_FAULTS)/no_wires/SS.spef)" = 1
+	! ( $(call flat_session,func,SS,constraints/salu_func.sdc,$(CHECK_FAULTS)/no_wires,scripts/flat_timing.tcl,\
+	  FLAT_BANK_SPEF=$(CHECK_FAULTS)/no_wires/SS.spef) ) > $(CHECK_FAULTS)/no_wires.log 2>&1
+	grep "^FAIL  parasitics func SS" $(CHECK_FAULTS)/no_wires.log
 
 # bank constraints that leave the top no time at the bank's pins
 port-budgets-fault:

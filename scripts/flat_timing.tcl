@@ -25,16 +25,24 @@ proc worst_paths { count args } {
 
 # parasitics on every net that has a load
 with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+# An output pin with no net at all (a full adder's unused carry, say) has
+# nothing to annotate and is counted apart; a name that resolves to no pin
+# or port counts as a failure.
 set bare {}
+set unconnected 0
 foreach {line driver} [regexp -all -inline -line {^ (\S+)$} $text] {
-  set net ""
   if { [string first / $driver] >= 0 } {
-    set net [get_nets -quiet -of_objects [get_pins -quiet $driver]]
+    set object [get_pins -quiet $driver]
   } else {
-    set net [get_nets -quiet -of_objects [get_ports -quiet $driver]]
+    set object [get_ports -quiet $driver]
   }
-  if { $net eq "" } {
+  if { $object eq "" } {
     lappend bare $driver
+    continue
+  }
+  set net [get_nets -quiet -of_objects $object]
+  if { $net eq "" } {
+    incr unconnected
     continue
   }
   set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
@@ -43,8 +51,9 @@ foreach {line driver} [regexp -all -inline -line {^ (\S+)$} $text] {
     lappend bare $driver
   }
 }
-verdict [expr {[llength $bare] == 0}] "parasitics $mode $corner" \
-  "[llength $bare] loaded nets without extracted wires [join [lrange $bare 0 3]]"
+set detail [string trim "[llength $bare] loaded nets without extracted wires [join [lrange $bare 0 3]]"]
+append detail [format "; %d output pins with no net" $unconnected]
+verdict [expr {[llength $bare] == 0}] "parasitics $mode $corner" $detail
 
 # setup and hold over the whole unit
 foreach {check side} {setup max hold min} {
