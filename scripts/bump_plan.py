@@ -6,7 +6,7 @@ import sys
 
 
 def straps(def_path, layer):
-    """Vertical supply straps on a layer: net -> list of (x, y0, y1) in um."""
+    """Vertical supply straps on a layer: net -> list of (x, width, y0, y1) in um."""
     found = {}
     units = None
     net = None
@@ -34,7 +34,8 @@ def straps(def_path, layer):
                 x1 = x0 if match.group(4) == "*" else int(match.group(4))
                 y1 = y0 if match.group(5) == "*" else int(match.group(5))
                 if x0 == x1:
-                    found.setdefault(net, []).append((x0 / units, min(y0, y1) / units, max(y0, y1) / units))
+                    found.setdefault(net, []).append((x0 / units, int(match.group(1)) / units,
+                                                      min(y0, y1) / units, max(y0, y1) / units))
     if units is None:
         sys.exit("no DEF units in %s" % def_path)
     return found
@@ -66,8 +67,12 @@ def main():
             under = [strap for strap in net_straps[net] if abs(strap[0] - x) <= args.pad / 2]
             if not under:
                 sys.exit("no %s strap of %s under the bump at (%.2f, %.2f)" % (args.layer, net, x, y))
-            for strap_x, y0, y1 in under:
-                for offset in (-args.pad / 2 + 2, 0, args.pad / 2 - 2):
+            # the pad meets each strap under it along its whole height: a
+            # point every strap width, each standing for a square of it
+            for strap_x, width, y0, y1 in under:
+                steps = int(round((args.pad - width) / width))
+                for step in range(steps + 1):
+                    offset = -args.pad / 2 + width / 2 + step * (args.pad - width) / steps
                     if y0 <= y + offset <= y1:
                         points[net].append((strap_x, round(y + offset, 3)))
 

@@ -171,11 +171,11 @@ layout-check-fault:
 	  openroad -no_splash -exit scripts/check_floorplan.tcl ) > $(CHECK_FAULTS)/top_wires.log 2>&1
 	grep "^FAIL  wires over partitions: 1 shapes" $(CHECK_FAULTS)/top_wires.log
 
-# The top's supply is fed at the chip's bumps over it: 7 x 7 on a 43.2 um
-# pitch with 16 um pads, VDD and VSS in a checkerboard. The feed points for
+# The top's supply is fed at the chip's bumps over it: 8 x 8 on a 36 um
+# pitch with 20 um pads, VDD and VSS in a checkerboard. The feed points for
 # sign-off are generated from the routed top's M9 straps and committed.
-BUMP_PITCH ?= 43.2
-BUMP_PAD ?= 16
+BUMP_PITCH ?= 36
+BUMP_PAD ?= 20
 .PHONY: bump-plan
 bump-plan: top-final
 	python3 scripts/bump_plan.py --def build/salu/final.def --die $$(awk '/^export DIE_SIZE/ {print $$4}' flow/top/config.mk) \
