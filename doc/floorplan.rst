@@ -232,8 +232,8 @@ Bank power grid
        straps of each rail cross every register file and connect to its M4
        rails
    * - M6
-     - straps 0.288 um wide, 0.096 um apart, every 4.32 um; these are the
-       bank's supply pins
+     - straps 0.288 um wide, 0.096 um apart, every 2.16 um; these are the
+       bank's supply pins, 67 shapes a rail
 
 The M5 pitch is half the M6 pitch. The register files draw nearly all their
 current through the M5 straps that cross their M4 rails, and the logic in
@@ -243,6 +243,14 @@ channel 2.5 um from the channel's only strap pair (Bank clock tree and
 routing, run 1). At half the pitch it is 0.37% on both rails, against the
 bank's share of 0.75% (Bank grid, flop threshold voltage and hold margin,
 run 2).
+
+The M6 straps stood every 4.32 um until run 3 of the bank. The top's drop
+analysis draws a bank's current into the top's grid at the middle of each
+of its M6 pin shapes, a share for each shape, so the pieces of M6, V6 and
+M7 next to those middles carried most of the top's drop. At 2.16 um the
+bank has 67 shapes a rail instead of 35, each point carries about half the
+current, and the bank's own drop is 0.57% (Bank supply pins at twice the
+density, run 3).
 
 Taps are placed every 25 um along each row, under the 30 um limit of the
 kit, and at both ends of every row segment, channels included.
@@ -424,15 +432,22 @@ the band.
 The north-south channel (x 152 to 164) has no rows and a placement blockage
 from the core's south edge up to the band, so that it stays free for the
 clock trunk and for wires. Where it crosses the channel between the rows
-(x 152 to 164, y 116.86 to 128.86), M2, M4 and M6 are closed. Wires between
-the two halves of the lower channel then rise over the banks on M7 and
-cross in the band, which has room for them, and placement and repair lead
-their estimates the same way. With the crossing open, 381 nets crossed
-there and 9,024 tracks of the channel went over capacity. Closing M2 to M6
-over the whole north-south channel up to the band was tried as well and
-dropped, because the router left about 15,000 violations on M7 along the
-channel's edges. Both figures are from Top clock tree and routing, run 1
-(trials B and G).
+(x 152 to 164, y 116.86 to 128.86), M2, M4 and M6 are closed over the
+crossing's east half (x 158 to 164). Wires between the two halves of the
+lower channel then rise over the banks on M7 and cross in the band, which
+has room for them, and placement and repair lead their estimates the same
+way. With the crossing open, 381 nets crossed there and 9,024 tracks of the
+channel went over capacity. Closing M2 to M6 over the whole north-south
+channel up to the band was tried as well and dropped, because the router
+left about 15,000 violations on M7 along the channel's edges. Both figures
+are from Top clock tree and routing, run 1 (trials B and G). Closed over
+its whole width, the crossing left bank 2's return wires, which run east
+along the lower channel to the return select in the middle of the band, no
+way into the north-south channel but one gcell at bank 0's south-east
+corner; global routing put 311% of its capacity there, and the router left
+6,512 violations around it (run 1, trial L). With the west half open they
+enter the north-south channel along its foot (Top grid, crossing and ECO
+stage, run 2).
 
 Buffers that placement and repair add belong to no group, and legalization
 would push those inside a region out of it to whichever side of a bank is
@@ -537,14 +552,14 @@ above runs over the pin. Without the hook 1,257 violations stayed on M4 at
 the register files' pin edges (Bank clock tree and routing, run 1, trial B).
 
 The top's global route is allowed to end with congestion, which the
-detailed router is left to resolve. It does not: the top's detailed route
-ends with violations within about 20 um of bank 2's north-east corner,
-where that bank's clock, commit, condition, scan and issue-control pins
-meet the foot of the north-south channel (Top clock tree and routing,
-run 1). A lower global-route adjustment of the channel's horizontal
-layers, tried there, left more violations. With violations left, the
-extractor refuses the layout, so the top's final report times on
-global-route estimates and sign-off extracts the routed top itself.
+detailed router is left to resolve. On the layout of Top grid, crossing and
+ECO stage, run 2, it left one violation: a wire reaching a pin beside the
+crossing's M2 obstruction and touching its edge. The obstructions at the
+crossing only steer the router and stand for nothing on the chip, so the
+ECO stage after routing (``flow/top/eco.tcl``) takes them out of the routed
+database, joins the supply pins of the macro clock trees' root buffers, and
+runs the router's own check over the whole layout, which must find no
+violation; the stage fails otherwise.
 
 In the final stage ``flow/top/upper_layers.tcl`` gives M8 and M9 the
 resistance of the kit's extraction rules, which the platform leaves at
@@ -567,42 +582,50 @@ Top power grid
    * - M6
      - as in the bank, over the top's own rows
    * - M7
-     - straps 0.544 um wide, 0.544 um apart, every 10.8 um, over everything
-       but the keep-out; vias to the banks' M6 pins and to the top's M6
-       straps at a cut pitch of 0.078 um
+     - straps 0.544 um wide, 0.544 um apart, every 5.4 um, over everything
+       but the keep-out and the south row of banks, where they stand every
+       2.7 um in a grid of those banks' own, since no top wire crosses them;
+       vias to the banks' M6 pins and to the top's M6 straps at a cut pitch
+       of 0.078 um
    * - M8
-     - straps 1.6 um wide, 1.6 um apart, every 21.6 um
+     - straps 2.0 um wide, the widest the rules allow, 1.0 um apart, VDD
+       and VSS alternating, a strap of each rail every 6.0 um
    * - M9
-     - straps 1.6 um wide, 1.6 um apart, every 21.6 um, joined to M8 at a
-       cut pitch of 0.114 um; these are the unit's supply pins
+     - as M8, joined to M8 at a cut pitch of 0.114 um; these are the unit's
+       supply pins
 
 The program-table macros carry their M4 rails east-west, and the M5 straps
 that cross them are joined to them.
 
 The static drop limit of 3% per rail is shared between the levels, because
 their drops add, as 0.75% in the bank and 2.25% in the top. Sign-off holds
-each level to its share (``ir_drop_pct`` in each level's limits).
+each level to its share (``ir_drop_pct`` in each level's limits). The banks
+draw 0.83 W of the unit's 0.89 W, 12 W per square millimetre of bank, and
+reach it only through M7 from M8 and M9, so M8 and M9 are as wide as the
+rules allow and M7 as dense as the wires over the north row can spare.
+With 1.6 um straps every 21.6 um on M8 and M9 and M7 every 10.8 um, the
+drop was 21.9% (Top clock tree and routing, run 1); the changes are in
+Top grid, crossing and ECO stage, run 2.
 
 Bump plan
 ~~~~~~~~~
 
-The top's supply is fed at the chip's bumps over the unit: 7 x 7 bumps on a
-43.2 um pitch with 16 um pads, VDD and VSS in a checkerboard, centred on the
-die. Seven pitches take 302.4 um of the 316 um die, so the bump centres lie
-at 28.4 + 43.2 *k* um (*k* = 0 to 6) in both directions, and the bump at the
-south-west corner is VDD. That gives 25 VDD bumps and 24 VSS bumps.
+The top's supply is fed at the chip's bumps over the unit: 8 x 8 bumps on a
+36 um pitch with 20 um pads, VDD and VSS in a checkerboard, centred on the
+die. Eight pitches take 288 um of the 316 um die, so the bump centres lie at
+32 + 36 *k* um (*k* = 0 to 7) in both directions, and the bump at the
+south-west corner is VDD. That gives 32 bumps of each rail. Until run 2 of
+the top the plan was 7 x 7 bumps on a 43.2 um pitch with 16 um pads; the
+finer plan halves the distance that M8 and M9 carry the current.
 
-The M8 and M9 straps repeat every 21.6 um, half the bump pitch, so that one
-VSS and one VDD strap of M9 lie at the same place under every column of
-pads. Under the pads at x 28.4 um, which span x 20.4 to 36.4, the VSS strap
-stands at x 29.38 and the VDD strap at x 32.58.
-
-``scripts/bump_plan.py`` generates sign-off's feed points from the routed
-top's DEF. For every pad it takes the M9 straps of the pad's net within the
-pad and puts three feed points on each, at the pad's center and 6 um north
-and south of it, 75 on VDD and 72 on VSS. It fails when a pad has no strap
-of its net under it. ``make bump-plan`` (in ``scripts/checks.mk``) runs it
-on ``build/salu/final.def`` and writes ``signoff/salu.bumps.toml`` when the
+The M9 straps of each rail stand every 6 um, so three or four straps of
+each rail lie under every pad. ``scripts/bump_plan.py`` generates sign-off's
+feed points from the routed top's DEF: for every pad it takes the M9 straps
+of the pad's net whose centre lies within the pad, and puts a feed point
+every strap width along each, over the pad's height, each standing for a
+square of the strap. It fails when a pad has no strap of its net under it.
+``make bump-plan`` (in ``scripts/checks.mk``) runs it on
+``build/salu/final.def`` and writes ``signoff/salu.bumps.toml`` when the
 points change. The top's sign-off configuration includes that file.
 
 Floorplan check

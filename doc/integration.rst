@@ -101,19 +101,21 @@ result pins face the channel to the next stage on the east edge.
 Supply
 ------
 
-``VDD`` and ``VSS`` are the unit's M9 straps, 1.6 um wide and 1.6 um apart,
-one pair every 21.6 um across the core. They are fed from the chip's bumps
-over the unit, 7 x 7 bumps on a 43.2 um pitch with 16 um pads, centred on
-the die, at 28.4 + 43.2 *k* um (*k* = 0 to 6) in x and y. VDD and VSS
-alternate in a checkerboard, VDD at the south-west corner, so the unit takes
-25 VDD and 24 VSS bumps. One strap of each rail lies under every pad.
-``make bump-plan`` writes the feed points that sign-off uses under each pad
-from the routed top (``signoff/salu.bumps.toml``).
+``VDD`` and ``VSS`` are the unit's M9 straps, 2.0 um wide and 1.0 um apart,
+VDD and VSS alternating, a strap of each rail every 6.0 um across the core.
+The unit needs the chip's bumps over it at a 36 um pitch with 20 um pads:
+8 x 8 bumps centred on the die, at 32 + 36 *k* um (*k* = 0 to 7) in x and
+y, VDD and VSS alternating in a checkerboard with VDD at the south-west
+corner, 32 bumps of each rail. Three or four straps of each rail lie under
+every pad. ``make bump-plan`` writes the feed points that sign-off uses
+under each pad from the routed top (``signoff/salu.bumps.toml``). The banks
+draw 0.83 W of the unit's 0.89 W at TT, so a coarser bump plan raises the
+top's drop at once.
 
 The static drop below the bumps is limited to 3% per rail, 0.75% in the bank
-and 2.25% in the top. In the run record Bank grid, flop threshold voltage
-and hold margin, run 2, the bank reads 0.37% on both rails and 206.6 mW at
-TT, both estimates that rest on the macros' estimated power.
+and 2.25% in the top. In the run record Bank supply pins at twice the
+density, run 3, the bank reads 0.57% and 206.7 mW at TT, both estimates
+that rest on the macros' estimated power.
 
 Clocks
 ------

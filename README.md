@@ -13,41 +13,44 @@ arrays of four two-port register-file macros.
 
 <img src="doc/figures/top_routed.png" width="360" alt="salu routed: the band with the program table at its two ends on the north, four banks in two rows">
 
-The routed top of Top clock tree and routing, run 1 (band on the north with
-the program-table macros at its ends, banks 0 and 1 below it, banks 2 and 3
-in the south row).
+The routed top of Top grid, crossing and ECO stage, run 2, layout R at
+commit d1d5d86 (band on the north with the program-table macros at its
+ends, banks 0 and 1 below it, banks 2 and 3 in the south row).
 
 The bank `salu_bank` is **signed off**: its whole sign-off run says SIGNOFF
 PASS. The top `salu` is **not signed off**. It is routed to a GDS with the
-banks merged in and has had a whole sign-off run, which fails on the items
-in `signoff/pending`: its detailed route does not close at one corner,
-which leaves shorts and DRC faults, its scan-enable tree is over the slew
-limit, and its power grid drops far more than its share. The
-RTL is frozen at commit 2701918.
+banks merged in, with no router violation left, and its whole sign-off run
+on layout R (commit d1d5d86) passes routing, DRC, LVS, IR drop, slack and
+clocks, and fails on the slew of its scan-enable tree and on the recorded
+cell area (`signoff/pending`). The last commit keeps only the tree's level
+next to the flops as built; that layout has not had a whole sign-off run.
+The RTL is frozen at commit 2701918.
 
 ## Targets and measured results
 
-Bank figures are from its whole sign-off run at commit e20d4cc
-(`runs/signoff.csv`, `runs/bank-route-2.rst`). Top figures are from its
-whole sign-off run on the layout of commit 80a18c6 (`runs/top-route-1.rst`,
-trial L), recorded in `runs/signoff.csv`.
-Flat timing, port budgets, the threshold-voltage mix and the layout checks
-are the project's own scripts (`make own-checks`) on those two runs'
-netlists and parasitics, and the gate-level figures are from `make gate` on
-the same routed netlists. Paths through the memories rest on their
+Bank figures are from its whole sign-off run at commit 8144c2f
+(`runs/signoff.csv`, `runs/bank-route-3.rst`), made again on 22 December
+from an empty build folder with the same figures. Top sign-off figures are
+from its whole run on layout R at commit d1d5d86 (`runs/top-route-2.rst`),
+not recorded; `runs/signoff.csv` still holds the run on trial L.
+Flat timing and port budgets are the project's own scripts (`make
+own-checks`), last run on layout P (commit a5c2cc2, `runs/top-route-2.rst`)
+and not yet on R; the threshold-voltage mix, the layout checks and the
+gate-level figures (`make gate`) are from the runs on trial L's netlists
+and were not run again on P or R. Paths through the memories rest on their
 typical-only views, derated by 10%, and power and drop on the memories'
 estimated power, so those figures are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at each level | bank: PASS, 27 checks; top: 24 pass (levels and mutants among them), fails routing, DRC, LVS, electrical and IR drop | whole runs |
-| Setup at SS, hold at FF, both modes | no negative slack | bank +31.6 ps, +12.6 ps; top +7.2 ps, +5.3 ps | sign-off slack |
-| Flat timing, top and four banks | no negative slack | setup -1.7 ps at SS on one endpoint; hold +5.3 ps at FF | `make flat-timing` |
-| Bank port budgets, all four placements | inputs 40%, outputs 35% of the period | inputs within budget; outputs of banks 0, 1 and 2 over (271 to 434 ps of 259.2 ps) | `make port-budgets` |
-| Clock tree | skew and port skew within limits | bank skew 35.0 ps, port registers within 12.0 ps, clock slew 37.0 ps; top clocks check passes | sign-off clocks |
-| Routing | no router violation | bank 0; top 6,512 left by the router at bank 2's north-east corner | flow, sign-off routing |
+| Sign-off | SIGNOFF PASS at each level | bank: PASS, 28 checks; top (layout R): 24 pass, electrical open on scan-enable slew, record fails on cell area | whole runs |
+| Setup at SS, hold at FF, both modes | no negative slack | bank +31.6 ps, +13.7 ps; top (R) +13.2 ps, +1.5 ps | sign-off slack |
+| Flat timing, top and four banks | no negative slack | layout P: setup +16.3 ps at SS, hold +5.3 ps at FF; not run on R | `make flat-timing` |
+| Bank port budgets, all four placements | inputs 40%, outputs 35% of the period | layout P: inputs within budget; outputs of all four banks over (311 to 488 ps of 259.2 ps), though those paths meet setup | `make port-budgets` |
+| Clock tree | skew and port skew within limits | bank skew 30.3 ps, port skew 8.3 ps, clock slew 34.8 ps; top (R) port skew 15.4 ps, clock slew 32.0 ps | sign-off clocks |
+| Routing | no router violation | bank 0; top (R) 1 left by the router, 0 after the ECO stage; sign-off 0 violations, 0 shorts | flow, sign-off routing |
 | Routing layers | bank M1 to M6, top M1 to M7, only M7 over a bank | bank none above M6; top none above M7, but 135 shapes over banks off M7 at that corner | `make layout-check` |
-| Static IR drop | bank 0.75%, top 2.25% of the supply | bank 0.37%; top 21.9% (VDD) and 15.5% (VSS) | sign-off ir |
+| Static IR drop | bank 0.75%, top 2.25% of the supply | bank 0.57%; top (R) 2.06% (VDD) and 1.98% (VSS) | sign-off ir |
 | Partition utilization | 62% | 61.8% placed, 65.7% routed (bank 148 x 112.86 um) | bank-route-2 |
 | Top outline | square | 316 x 316 um | floorplan |
 | Channels between partitions | 12 um at most | 12.000 um | `make layout-check` |
@@ -73,32 +76,28 @@ the frozen RTL: the bank at 61.8% (16,703 um² of die), the top 316 x 316 um
 
 ## Open items
 
-The rows of `signoff/pending` and their causes, from the top's whole run:
+The rows of `signoff/pending` and their causes, from the top's whole run
+on layout R:
 
-- Detailed routing of the top does not close. The router stops with about
-  6,500 violations, all within about 20 um of bank 2's north-east corner,
-  where that bank's clock, commit, condition, scan and issue-control pins
-  meet the foot of the north-south channel (Top clock tree and routing,
-  run 1). The shorts there also fail LVS and the deck's DRC (21 spacing
-  faults, all at that corner), and leave some top wires over the banks
-  below M7 and a few long nets over the slew limit.
-- The top's static drop is far over its 2.25%. The banks' 0.83 W reach
-  their M6 pins through the top's M9, M8 and M7 straps from the bump plan's
-  feed points, and M9 and M8 at 1.6 um every 21.6 um are too thin for that
-  current. Each register file is counted at its Liberty power plus the
-  specification's 2.5 mW (about 9.9 mW), where the requirements state 2.5
-  mW; the specification's limits file sets the 2.5 mW, which sign-off adds
-  to the Liberty figure.
+- Electrical, slew at SS: the repairs after the clock tree had sized the
+  scan-enable tree's BUFx6f down to BUFx2 and BUFx3, and 153 flop pins came
+  out over 0.32 ns on layout P. With the whole tree kept as built (R), the
+  flops' pins meet the limit, but 50 inputs of the tree's second level
+  reach up to 0.87 ns at the ends of nets that span half the die. The last
+  commit keeps only the level next to the flops and leaves the upper
+  levels to the repairs; the flow runs through on it, and its whole
+  sign-off run has not been made.
+- Record: the cell area, 11,450 um² on R against the recorded 11,023 um²;
+  the next whole run made with `--record` renews the record.
 
 Other weaknesses, not in sign-off's list:
 
-- Flat timing, with the top and four banks extracted, misses setup at SS
-  by 1.7 ps on one endpoint. Its parasitics item also fails on 32 carry
-  outputs of the bank's full adders that the netlist leaves unconnected,
-  which the script takes for nets without wires: a fault of the script.
-- The port-budget check finds the return paths of banks 0, 1 and 2 over
-  their 35% output budget in the flat layout (up to 434 ps of 259.2 ps),
-  though the same paths meet setup there.
+- Flat timing and the port budgets were not run on layout R, nor the
+  threshold-voltage mix, layout checks and gate-level runs on P or R.
+- The port-budget check finds the return paths of all four banks over
+  their 35% output budget in the flat layout of P (up to 488 ps of 259.2
+  ps): the capture registers sit far from the bank pins, behind chains of
+  up to six BUFx2, though the same paths meet setup there.
 - The floorplan's setup repair at both levels swaps the Vt of logic cells
   under wire-load estimates and places cells of the barred `*xp*` sizes,
   which later repairs only partly take out.
