@@ -22,8 +22,7 @@ PASS. The top `salu` is **not signed off**. It is routed to a GDS with the
 banks merged in, with no router violation left, and its whole sign-off run
 on layout R (commit d1d5d86) passes routing, DRC, LVS, IR drop, slack and
 clocks, and fails on the slew of its scan-enable tree and on the recorded
-cell area (`signoff/pending`). The last commit keeps only the tree's level
-next to the flops as built; that layout has not had a whole sign-off run.
+cell area (`signoff/pending`).
 The RTL is frozen at commit 2701918.
 
 ## Targets and measured results
@@ -83,10 +82,12 @@ on layout R:
   scan-enable tree's BUFx6f down to BUFx2 and BUFx3, and 153 flop pins came
   out over 0.32 ns on layout P. With the whole tree kept as built (R), the
   flops' pins meet the limit, but 50 inputs of the tree's second level
-  reach up to 0.87 ns at the ends of nets that span half the die. The last
-  commit keeps only the level next to the flops and leaves the upper
-  levels to the repairs; the flow runs through on it, and its whole
-  sign-off run has not been made.
+  reach up to 0.87 ns at the ends of nets that span half the die. A trial
+  that kept only the level next to the flops and left the upper levels to
+  the repairs (layout S, not committed; sign-off's electrical check alone)
+  still left pins over the limit, the worst at bank 2's `scan_en` pin and
+  at capture flops of `u_return_path` near 0.41 ns. The upper levels need
+  buffering by distance when the tree is built.
 - Record: the cell area, 11,450 um² on R against the recorded 11,023 um²;
   the next whole run made with `--record` renews the record.
 
