@@ -40,3 +40,5 @@ detailed route,salu,top-route-1 trial I,,,,,8735,,"trial H with the channel's ho
 global route,salu,top-route-1 trial J,-2.8,-2.8,,6795,,,"M2 to M7 closed over the north-south channel, exit repeaters across from their drivers"
 detailed route,salu,top-route-1 trial K,25.6,0,11.3,598,6659,80866,"trial H with exit repeaters across from their drivers; 4,094 hold buffers; whole sign-off run on this layout"
 detailed route,salu,top-route-1 trial L,7.2,0,5.3,750,6512,,"trial K with LVT flops kept through placement repair and a BUFx6f scan-enable tree; sign-off setup at SS and hold at FF; routing, LVS, electrical and IR drop fail"
+detailed route,salu,top-route-2 trial P,23.1,0,,7,1,,"N on the bank of run 3; 0 router violations after the ECO stage; whole sign-off: only electrical (153 scan-enable pins, 0.346 ns) open"
+detailed route,salu,top-route-2 trial R,-1.0,-1.0,,7,1,11450,"P with the scan-enable tree kept as built; whole sign-off at commit d1d5d86: setup +13.2 ps SS, hold +1.5 ps FF, IR 2.06%; electrical open (0.87 ns at second-level inputs)"

@@ -175,3 +175,12 @@ pins over it at SS are inputs of the tree's second level, at the ends of
 the third level's nets, which the repairs no longer buffer. The record
 fails on the cell area, 3.9% over the recorded run's, which the next run
 made with ``--record`` renews; it stands in ``signoff/pending`` until then.
+
+Trial S kept only the tree's level next to the flops as built and left
+the upper levels to the repairs (not committed). The flow ran through
+with no router violation after the ECO stage and -2.25 ps on its own
+extraction; sign-off's electrical check alone (``--only electrical``)
+still found 45 pins over the limit at SS, the worst bank 2's ``scan_en``
+pin at 0.4258 ns (its limit 0.3101 ns) and a capture flop of
+``u_return_path.g_capture[2]`` at 0.4275 ns. The tree's upper levels need
+buffers placed by distance when the tree is built.

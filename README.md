@@ -86,7 +86,8 @@ on layout R:
   that kept only the level next to the flops and left the upper levels to
   the repairs (layout S, not committed; sign-off's electrical check alone)
   still left pins over the limit, the worst at bank 2's `scan_en` pin and
-  at capture flops of `u_return_path` near 0.41 ns. The upper levels need
+  at capture flops of `u_return_path`: 45 pins at SS, the worst 0.43 ns.
+  The upper levels need
   buffering by distance when the tree is built.
 - Record: the cell area, 11,450 um² on R against the recorded 11,023 um²;
   the next whole run made with `--record` renews the record.
