@@ -62,6 +62,13 @@ export SCAN_ENABLE_FANOUT = 24
 # With BUFx4f, 428 scan-enable pins of the top's flops came out at 0.38 ns
 # in sign-off at the slow corner, against a limit of 0.32 ns.
 export SCAN_ENABLE_BUFFER = BUFx6f_ASAP7_75t_L
+# The top builds its tree again by bisection (flow/top/scan_enable_tree.tcl):
+# first-level parts of at most SCAN_ENABLE_FANOUT loads within 40 um
+# (half-perimeter), clusters of at most 8 first-level buffers within 80 um,
+# a buffer for each pair above them, and repeaters every 80 um to the port.
+export SCAN_ENABLE_LEAF_SPAN = 40
+export SCAN_ENABLE_UPPER_FANOUT = 8
+export SCAN_ENABLE_UPPER_SPAN = 80
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 
 # placement, with the channel regions' buffers and setup repair

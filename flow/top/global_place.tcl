@@ -1,4 +1,5 @@
 source $::env(PROJECT_ROOT)/flow/common/scan_enable_tree.tcl
+source $::env(PROJECT_ROOT)/flow/top/scan_enable_tree.tcl
 
 # The repairs after the clock tree size every cell for slack and area
 # together, and took the tree's BUFx6f down to BUFx2 and BUFx3 of the
