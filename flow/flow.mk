@@ -177,8 +177,9 @@ TOP_LEFS = $(PLATFORM_LEFS) $(FLOW_PLATFORM)/lef/fakeram7_64x256.lef $(BANK_VIEW
 $(eval $(call content_stamp,top-netlist,build/salu/synth.v $(wildcard constraints/salu_*.sdc) \
   $(BANK_VIEWS)/salu_bank.lef $(wildcard $(BANK_VIEWS)/salu_bank_*.lib)))
 $(eval $(call content_stamp,top-place,$(TOP_CONFIG) $(FLOW_HOOKS) \
-  $(filter-out %/targets.tcl %/upper_layers.tcl %/clock_prepare.tcl %/eco.tcl,$(wildcard $(FLOW_ROOT)/flow/top/*.tcl))))
+  $(filter-out %/targets.tcl %/upper_layers.tcl %/clock_prepare.tcl %/eco.tcl %/global_route.tcl,$(wildcard $(FLOW_ROOT)/flow/top/*.tcl))))
 $(eval $(call content_stamp,top-cts,$(TOP_CLOSING) $(CLOSING_HOOKS) $(FLOW_ROOT)/flow/top/clock_prepare.tcl))
+$(eval $(call content_stamp,top-grt,$(FLOW_ROOT)/flow/top/global_route.tcl))
 $(eval $(call content_stamp,top-route,$(ROUTE_HOOKS)))
 $(eval $(call content_stamp,top-eco,$(FLOW_ROOT)/flow/top/eco.tcl))
 $(eval $(call content_stamp,top-final,$(FLOW_ROOT)/flow/top/upper_layers.tcl build/salu_bank/final.gds))
@@ -224,7 +225,7 @@ top-final: $(FLOW_ROOT)/build/salu/final.gds
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call stamp,top-cts)
 	$(call stock_flow,$(TOP_WORK),$(TOP_CLOSING),$(TOP_RESULTS),clean_cts do-cts)
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,top-grt)
 	$(call stock_flow,$(TOP_WORK),$(TOP_CLOSING),$(TOP_RESULTS),clean_route do-5_1_grt)
 	grep -A10 "Final congestion report" $(TOP_WORK)/logs/asap7/salu/base/5_1_grt.log | tail -11
 

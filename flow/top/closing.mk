@@ -36,6 +36,10 @@ export HOLD_SLACK_MARGIN = 10
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
   -allow_congestion
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/macro_pin_access.tcl
+# after the repairs, the buffers on bank outputs over 300 ps are made the
+# smallest (flow/top/global_route.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/global_route.tcl
+export BANK_OUTPUT_SLEW = 300
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 

@@ -1,0 +1,63 @@
+# After global routing and its repairs: the loads on the banks' outputs.
+#
+# Each bank output's timing view carries the wire inside the bank up to its
+# pin, 22 to 31 fF, and its transition table starts there: rtn_value[83]
+# switches in 265 ps at SS with nothing outside the bank. The repair after
+# global routing put a BUFx12f (2.2 fF) on that pin in all four banks, to
+# drive the wire on to the capture register, and sign-off then read 0.339 ns
+# at the pin and at the buffer's input against 0.32 ns (layout V), on paths
+# with 250 ps of setup slack. Here a buffer that loads a bank output whose
+# transition exceeds BANK_OUTPUT_SLEW ps is swapped for the smallest buffer
+# of its threshold voltage, BUFx2 (0.5 fF), which took that pin to 0.316 ns.
+# The hook is sourced inside a procedure: shared names carry '::'.
+
+proc ::bank_output_loads { } {
+  set block [ord::get_db_block]
+  set threshold $::env(BANK_OUTPUT_SLEW)
+  set swapped {}
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+      if { $slew <= $threshold } {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if { ![$load isInputSignal] } {
+          continue
+        }
+        set load_inst [$load getInst]
+        set master [[$load_inst getMaster] getName]
+        if { ![regexp {^BUFx[0-9]+f?_ASAP7_75t_([A-Z]+)$} $master -> vt] } {
+          utl::warn FLW 962 [format "%s/%s at %.1f ps drives %s (%s), not a buffer" \
+            [$inst getName] [[$iterm getMTerm] getName] $slew [$load_inst getName] $master]
+          continue
+        }
+        set smallest BUFx2_ASAP7_75t_$vt
+        if { $master ne $smallest } {
+          replace_cell [get_cells [$load_inst getName]] $smallest
+          lappend swapped [format "%s/%s %.1f ps: %s %s to %s" [$inst getName] \
+            [[$iterm getMTerm] getName] $slew [$load_inst getName] $master $smallest]
+        }
+      }
+    }
+  }
+  return $swapped
+}
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+set ::swapped [::bank_output_loads]
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_bank_outputs.rpt
+estimate_parasitics -global_routing
+foreach line $::swapped {
+  utl::info FLW 961 "bank output $line"
+}
+utl::info FLW 960 "[llength $::swapped] buffers on bank outputs swapped for the smallest"
