@@ -103,6 +103,7 @@ signoff-salu: top-final signoff-salu_bank
 	$(SIGNOFF) run signoff/salu.toml -j $(SIGNOFF_CORES) --out build/signoff/salu
 
 own-checks: flat-timing port-budgets vt-share layout-check gate checks-faults
+layout-check layout-check-fault: bank-vars top-vars
 
 # Hand-off views for chip integration, from the routed levels and the
 # parasitics that the whole sign-off runs extracted at each corner

@@ -208,6 +208,13 @@ top-report: top-place
 top-trial-route: top-place
 	$(call trial_route,$(TOP_RESULTS)/3_place.odb,M2-M7,$(FLOW_ROOT)/build/salu/placed_route)
 
+# the flow's settings as Tcl, which the layout checks read
+.PHONY: bank-vars top-vars
+bank-vars: bank-place
+	$(call stock_flow,$(BANK_WORK),$(BANK_CONFIG),$(BANK_RESULTS),vars)
+top-vars: top-place
+	$(call stock_flow,$(TOP_WORK),$(TOP_CONFIG),$(TOP_RESULTS),vars)
+
 top-check: top-place
 	$(call stock_flow,$(TOP_WORK),$(TOP_CONFIG),$(TOP_RESULTS),vars)
 	$(call floorplan_check,$(TOP_RESULTS)/3_place.def,$(TOP_LEFS),$(TOP_WORK)/objects/asap7/salu/base/vars.tcl,flow/top/targets.tcl)
