@@ -276,12 +276,30 @@ bank's chains are 0 to 7, the top's own are 32 to 39, the last one on
 
 After the full global placement, the buffers and inverters that the
 placer's repair has put on ``scan_en`` are removed, and its loads are
-grouped by location into groups of at most 48 (``SCAN_ENABLE_FANOUT``),
-each behind a ``SCAN_ENABLE_BUFFER`` at its centre, level after level until
-the port drives 48 or fewer. The buffer is a BUFx6f in the bank and a BUFx4f
-at the top. A BUFx4f driving 43 loads spread over half the bank gave 346 ps
-of slew at SS in sign-off, against the limit of 320 ps, while the router's
-timer read 171 ps and left the net alone (run 2 of the bank, trial B).
+grouped by location into groups of at most ``SCAN_ENABLE_FANOUT`` (48 in
+the bank), each behind a ``SCAN_ENABLE_BUFFER`` (BUFx6f) at its centre,
+level after level until the port drives that many or fewer. A BUFx4f
+driving 43 loads spread over half the bank gave 346 ps of slew at SS in
+sign-off, against the limit of 320 ps, while the router's timer read 171
+ps and left the net alone (run 2 of the bank, trial B). In the flow
+``scan_en`` is held by case analysis, so no repair sees these nets: the
+top marks every buffer of the tree and its net to be left alone as soon as
+the tree is built.
+
+The top then takes that tree out and builds it again
+(``flow/top/scan_enable_tree.tcl``), because the grouping by strips failed
+the slew limit there in two ways: its upper levels spanned half the die
+(0.87 ns at second-level inputs, layout R of the top's second routing
+run), and a strip crossing bank 0 put flops of the channel below it and of
+the band above it in one group (0.45 ns at bank 2's ``scan_en``, layouts T
+and U of the third). The top's tree is built by recursive bisection at the
+median of the longer side: first-level parts of at most 24 loads within 40
+um (half-perimeter), clusters of at most 8 first-level buffers within 80
+um, then a buffer for each pair of parts, and repeaters every 80 um to the
+port. Loads in a channel's fenced group, and the pins of banks 2 and 3 that
+face it, are partitioned apart; their buffers join the group. Others are
+never located over a bank, a macro, a fenced region or a blockage. In
+layout W the tree has 640 first-level buffers and 159 above them.
 
 Threshold voltage of sequential cells
 -------------------------------------
@@ -561,6 +579,18 @@ database, joins the supply pins of the macro clock trees' root buffers, and
 runs the router's own check over the whole layout, which must find no
 violation; the stage fails otherwise.
 
+Each bank output's timing view starts from the 22 to 31 fF of wire inside
+the bank up to its pin: ``rtn_value[83]`` switches in 265 ps at SS with
+nothing outside the bank. The repair after global routing hung a BUFx12f
+(2.2 fF) on that pin of all four banks, and sign-off read 0.339 ns there
+against 0.32 ns (layout V of Top scan enable and bank outputs, run 3). A
+hook after global routing (``flow/top/global_route.tcl``) swaps any buffer
+on a bank output over ``BANK_OUTPUT_SLEW`` (300 ps) for a BUFx2 of its Vt,
+and routes the changed nets again. On V's extraction at SS, a timer
+session read 0.316 ns at that pin with a BUFx2 in the BUFx12f's place; in
+layout W the hook swapped the four, and sign-off's electrical check
+passes. The margin left there is the bank's: see the open problems.
+
 In the final stage ``flow/top/upper_layers.tcl`` gives M8 and M9 the
 resistance of the kit's extraction rules, which the platform leaves at
 zero, for the drop analysis, and the banks' GDS is merged into the top's.
@@ -780,3 +810,10 @@ compared.
 
 The floorplan check does not hold the channel groups, the north-south
 channel's blockage or the closed crossing of the channels to the plan.
+
+The banks' outputs leave the top little room for slew: ``rtn_value[83]``
+reaches 0.316 ns at SS with one BUFx2 on the pin (limit 0.32 ns; timer
+session on layout V's extraction), because the bank's view starts that pin's transition table at 31 fF, the bank's own
+wire. The bank's own sign-off, with its constraints' 5 fF on every output,
+passes the slew limit; how far the view is from the bank's own timing of
+that pin was not measured.

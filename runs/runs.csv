@@ -42,3 +42,7 @@ detailed route,salu,top-route-1 trial K,25.6,0,11.3,598,6659,80866,"trial H with
 detailed route,salu,top-route-1 trial L,7.2,0,5.3,750,6512,,"trial K with LVT flops kept through placement repair and a BUFx6f scan-enable tree; sign-off setup at SS and hold at FF; routing, LVS, electrical and IR drop fail"
 detailed route,salu,top-route-2 trial P,23.1,0,,7,1,,"N on the bank of run 3; 0 router violations after the ECO stage; whole sign-off: only electrical (153 scan-enable pins, 0.346 ns) open"
 detailed route,salu,top-route-2 trial R,-1.0,-1.0,,7,1,11450,"P with the scan-enable tree kept as built; whole sign-off at commit d1d5d86: setup +13.2 ps SS, hold +1.5 ps FF, IR 2.06%; electrical open (0.87 ns at second-level inputs)"
+detailed route,salu,top-route-3 trial T,0.0,0,,,,,"R with the scan-enable tree's upper levels built by bisection; electrical alone: 38 pins over at SS (0.453 ns at a first-level net legalized into the band), setup +11.5 ps, hold +2.0 ps"
+detailed route,salu,top-route-3 trial U,-1.5,-1.5,,,,,"T with buffers joining their loads' fenced group; electrical alone: first-level net mixing channel and band flops (0.380 ns), setup +12.9 ps, hold +5.1 ps"
+detailed route,salu,top-route-3 trial V,0.0,0,,,,,"the whole scan-enable tree by bisection, fenced loads apart (commit 65aac60); electrical alone: rtn_value[83] of each bank 0.339 ns, setup +12.4 ps, hold +6.5 ps"
+detailed route,salu,top-route-3 trial W,0.0,0,,177,0,11422,"V with buffers on slow bank outputs made BUFx2 after global routing (commit 3dac7d8); whole sign-off with --record at 629670b: SIGNOFF PASS, setup +19.3 ps SS, hold +6.5 ps FF, IR 2.06%"

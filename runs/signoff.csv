@@ -5,19 +5,19 @@ salu,bench_txn_per_kcycle,1000
 salu,bench_workload_end_ns,5755
 salu,bench_workload_start_ns,2795
 salu,bench_write_latency_cycles,14
-salu,cell_area_um2,11022.9
+salu,cell_area_um2,11422.3
 salu,core_area_um2,59868.5
 salu,die_area_um2,99856
 salu,excepted_endpoints,1444
 salu,exceptions,11
-salu,hold_slack_ns,0.005316
+salu,hold_slack_ns,0.006538
 salu,max_delays_ns,9.2221
 salu,period_ns,0.7407
-salu,power_mw,887.309
-salu,setup_slack_ns,0.007222
-salu,synth_cells,36425
+salu,power_mw,888.11
+salu,setup_slack_ns,0.019324
+salu,synth_cells,36251
 salu,timed_endpoints,63494
-salu,wire_length_um,1.13344e+06
+salu,wire_length_um,1.13966e+06
 salu_bank,bench_cycles,37629
 salu_bank,bench_read_latency_cycles,7
 salu_bank,bench_txn_per_kcycle,1000

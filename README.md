@@ -13,48 +13,47 @@ arrays of four two-port register-file macros.
 
 <img src="doc/figures/top_routed.png" width="360" alt="salu routed: the band with the program table at its two ends on the north, four banks in two rows">
 
-The routed top of Top grid, crossing and ECO stage, run 2, layout R at
-commit d1d5d86 (band on the north with the program-table macros at its
+The routed top of Top scan enable and bank outputs, run 3, layout W at
+commit 3dac7d8 (band on the north with the program-table macros at its
 ends, banks 0 and 1 below it, banks 2 and 3 in the south row).
 
-The bank `salu_bank` is **signed off**: its whole sign-off run says SIGNOFF
-PASS. The top `salu` is **not signed off**. It is routed to a GDS with the
-banks merged in, with no router violation left, and its whole sign-off run
-on layout R (commit d1d5d86) passes routing, DRC, LVS, IR drop, slack and
-clocks, and fails on the slew of its scan-enable tree and on the recorded
-cell area (`signoff/pending`).
+Both levels are **signed off**: the whole sign-off run of each says
+SIGNOFF PASS. The top's whole run was made with `--record` on layout W at
+commit 629670b, and `signoff/pending` is empty. The project's own checks
+pass on W except the bank port budgets (see Open items).
 The RTL is frozen at commit 2701918.
 
 ## Targets and measured results
 
 Bank figures are from its whole sign-off run at commit 8144c2f
 (`runs/signoff.csv`, `runs/bank-route-3.rst`), made again on 22 December
-from an empty build folder with the same figures. Top sign-off figures are
-from its whole run on layout R at commit d1d5d86 (`runs/top-route-2.rst`),
-not recorded; `runs/signoff.csv` still holds the run on trial L.
-Flat timing and port budgets are the project's own scripts (`make
-own-checks`), last run on layout P (commit a5c2cc2, `runs/top-route-2.rst`)
-and not yet on R; the threshold-voltage mix, the layout checks and the
-gate-level figures (`make gate`) are from the runs on trial L's netlists
-and were not run again on P or R. Paths through the memories rest on their
-typical-only views, derated by 10%, and power and drop on the memories'
-estimated power, so those figures are estimates.
+from an empty build folder at commit 629670b with the same figures. Top
+sign-off figures are from its whole run on layout W at commit 629670b
+(`runs/signoff.csv`, `runs/top-route-3.rst`). Flat timing, port budgets,
+the threshold-voltage mix, the layout checks and the gate-level runs are
+the project's own scripts (`make own-checks`), run on W's and the bank's
+sign-off outputs at commit 629670b (the layout checks at c69875f, which
+only adds the target that writes the settings file they read). Paths
+through the memories rest on their typical-only views, derated by 10%, and
+power and drop on the memories' estimated power, so those figures are
+estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at each level | bank: PASS, 28 checks; top (layout R): 24 pass, electrical open on scan-enable slew, record fails on cell area | whole runs |
-| Setup at SS, hold at FF, both modes | no negative slack | bank +31.6 ps, +13.7 ps; top (R) +13.2 ps, +1.5 ps | sign-off slack |
-| Flat timing, top and four banks | no negative slack | layout P: setup +16.3 ps at SS, hold +5.3 ps at FF; not run on R | `make flat-timing` |
-| Bank port budgets, all four placements | inputs 40%, outputs 35% of the period | layout P: inputs within budget; outputs of all four banks over (311 to 488 ps of 259.2 ps), though those paths meet setup | `make port-budgets` |
-| Clock tree | skew and port skew within limits | bank skew 30.3 ps, port skew 8.3 ps, clock slew 34.8 ps; top (R) port skew 15.4 ps, clock slew 32.0 ps | sign-off clocks |
-| Routing | no router violation | bank 0; top (R) 1 left by the router, 0 after the ECO stage; sign-off 0 violations, 0 shorts | flow, sign-off routing |
-| Routing layers | bank M1 to M6, top M1 to M7, only M7 over a bank | bank none above M6; top none above M7, but 135 shapes over banks off M7 at that corner | `make layout-check` |
-| Static IR drop | bank 0.75%, top 2.25% of the supply | bank 0.57%; top (R) 2.06% (VDD) and 1.98% (VSS) | sign-off ir |
-| Partition utilization | 62% | 61.8% placed, 65.7% routed (bank 148 x 112.86 um) | bank-route-2 |
+| Sign-off | SIGNOFF PASS at each level | bank: PASS, 28 checks; top: PASS, 29 checks | whole runs |
+| Setup at SS, hold at FF, both modes | no negative slack | bank +31.6 ps, +13.7 ps; top +19.3 ps, +6.5 ps; TNS 0 at both | sign-off slack |
+| Flat timing, top and four banks | no negative slack | setup +27.2 ps at SS, hold +6.5 ps at FF, TNS 0, both modes | `make flat-timing` |
+| Bank port budgets, all four placements | inputs 40%, outputs 35% of the period | **not met**: outputs of all four banks over (288.5 to 474.9 ps of 259.2 ps), bank 0's inputs over (307.5 ps of 296.3 ps); banks 1 to 3's inputs within | `make port-budgets` |
+| Clock tree | skew and port skew within limits | bank skew 30.3 ps, port skew 8.3 ps, clock slew 34.8 ps; top port skew 8.0 ps (`clk`), 0.5 ps (`axi_clk`), clock slew 29.4 ps | sign-off clocks |
+| Routing | no router violation | bank 0; top 0 after detailed routing and after the ECO stage; sign-off 0 violations, 0 shorts at both | flow, sign-off routing |
+| Routing layers | bank M1 to M6, top M1 to M7, only M7 over a bank | bank none above M6; top none above M7, none over a bank off M7 | `make layout-check` |
+| Static IR drop | bank 0.75%, top 2.25% of the supply | bank 0.57%; top 2.06% (VDD) and 1.98% (VSS) | sign-off ir |
+| Slew | cells' limits | top: worst 0.3163 ns at SS against 0.32 ns, a bank output (`rtn_value[83]`) | sign-off electrical |
+| Partition utilization | 62% | 61.8% placed, 65.9% routed (bank 148 x 112.86 um) | bank-route-2, `make layout-check` |
 | Top outline | square | 316 x 316 um | floorplan |
 | Channels between partitions | 12 um at most | 12.000 um | `make layout-check` |
 | Monitor keep-out | no cells, no M1 to M7 wiring | none at either level | `make layout-check` |
-| SLVT share | 35% of cells at most | bank 14.8%, top 9.0% (final netlists) | `make vt-share` |
+| SLVT share | 35% of cells at most | bank 12.7%, top 11.5% (final netlists) | `make vt-share` |
 | Flops and clock buffers | LVT | all LVT at both levels | `make vt-share` |
 | Throughput | one transaction a cycle | 1,000 results per 1,000 cycles | bench, test=workload |
 | Read data to predicate | within 8 cycles | 7 cycles at the ports; 7 in every bank by instance name | bench; `make gate-latency` |
@@ -63,43 +62,39 @@ estimated power, so those figures are estimates.
 | Four-state start | no control output unknown after reset | none, on the routed netlists | `make gate-four-state` |
 | Coverage | 90% of lines and branches | top 99.4% and 98.6%, bank 100% and 100% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | bank 90% and 100%, top 100% and 100% | sign-off mutants |
-| Equivalence | routed netlist equal to the RTL | proved at both levels, with scan_en and test_mode at 0 | `make equivalence` |
+| Equivalence | routed netlist equal to the RTL | proved at both levels on the final netlists of W and of the bank, with scan_en and test_mode at 0 | `make equivalence` |
 
-Sizes: the bank has 20,872 cells at synthesis and 31,288 routed; the top
-36,425 at synthesis and 74,903 routed, with the banks as blocks; 82 macros
-in all. The plan's estimate of 58,000 cells a bank is about three times what
-the function synthesizes to, so `ARRAYS_PER_BANK` is 5, the nearest value in
+Sizes: the bank has 20,872 cells at synthesis and 31,923 in its final
+netlist; the top 36,251 at synthesis and 76,980 in its final netlist, with
+the banks as blocks (cell counts of `make vt-share`); 82 macros in all. The
+plan's estimate of 58,000 cells a bank is about three times what the
+function synthesizes to, so `ARRAYS_PER_BANK` is 5, the nearest value in
 its range (`runs/sizing.rst`). The outlines are set from the placed area at
 the frozen RTL: the bank at 61.8% (16,703 um² of die), the top 316 x 316 um
 (99,856 um²).
 
 ## Open items
 
-The rows of `signoff/pending` and their causes, from the top's whole run
-on layout R:
+`signoff/pending` is empty: nothing that sign-off judges is open.
 
-- Electrical, slew at SS: the repairs after the clock tree had sized the
-  scan-enable tree's BUFx6f down to BUFx2 and BUFx3, and 153 flop pins came
-  out over 0.32 ns on layout P. With the whole tree kept as built (R), the
-  flops' pins meet the limit, but 50 inputs of the tree's second level
-  reach up to 0.87 ns at the ends of nets that span half the die. A trial
-  that kept only the level next to the flops and left the upper levels to
-  the repairs (layout S, not committed; sign-off's electrical check alone)
-  still left pins over the limit, the worst at bank 2's `scan_en` pin and
-  at capture flops of `u_return_path`: 45 pins at SS, the worst 0.43 ns.
-  The upper levels need
-  buffering by distance when the tree is built.
-- Record: the cell area, 11,450 um² on R against the recorded 11,023 um²;
-  the next whole run made with `--record` renews the record.
+Misses and weaknesses outside sign-off's list:
 
-Other weaknesses, not in sign-off's list:
-
-- Flat timing and the port budgets were not run on layout R, nor the
-  threshold-voltage mix, layout checks and gate-level runs on P or R.
-- The port-budget check finds the return paths of all four banks over
-  their 35% output budget in the flat layout of P (up to 488 ps of 259.2
-  ps): the capture registers sit far from the bank pins, behind chains of
-  up to six BUFx2, though the same paths meet setup there.
+- Bank port budgets (`make port-budgets`, a failing own check): on W the
+  top's part of the return paths from all four banks takes more than the
+  35% of the period that the bank's constraints leave it (bank 0 474.9 ps
+  at `rtn_value[114]`, bank 2 426.5 ps, bank 3 307.5 ps, bank 1 288.5 ps,
+  against 259.2 ps), and bank 0's input `iss_immediate[121]` arrives
+  after its 40% (307.5 ps of 296.3 ps). The capture registers of banks 0
+  and 1 stand in the band, which no fence ties to the banks' pins, and
+  those of banks 2 and 3 along the whole width of their channel. The same
+  paths meet setup in flat timing (the least margin +31.7 ps, bank 0's
+  outputs), because the banks' own paths are shorter than their budgets.
+- The banks' outputs leave the top little slew margin: `rtn_value[83]`
+  reaches 0.3163 ns at SS against 0.32 ns with a BUFx2 on the pin, since
+  the bank's view starts its transition table at the bank's own 31 fF of
+  wire. The bank's own sign-off, with 5 fF on every output, passes.
+- The top's hold margin at FF is 6.5 ps (a scan shift path in the request
+  buffer), in sign-off and in flat timing alike.
 - The floorplan's setup repair at both levels swaps the Vt of logic cells
   under wire-load estimates and places cells of the barred `*xp*` sizes,
   which later repairs only partly take out.
