@@ -46,3 +46,5 @@ detailed route,salu,top-route-3 trial T,0.0,0,,,,,"R with the scan-enable tree's
 detailed route,salu,top-route-3 trial U,-1.5,-1.5,,,,,"T with buffers joining their loads' fenced group; electrical alone: first-level net mixing channel and band flops (0.380 ns), setup +12.9 ps, hold +5.1 ps"
 detailed route,salu,top-route-3 trial V,0.0,0,,,,,"the whole scan-enable tree by bisection, fenced loads apart (commit 65aac60); electrical alone: rtn_value[83] of each bank 0.339 ns, setup +12.4 ps, hold +6.5 ps"
 detailed route,salu,top-route-3 trial W,0.0,0,,177,0,11422,"V with buffers on slow bank outputs made BUFx2 after global routing (commit 3dac7d8); whole sign-off with --record at 629670b: SIGNOFF PASS, setup +19.3 ps SS, hold +6.5 ps FF, IR 2.06%"
+detailed route,salu,top-route-3 trial X,,,,4257,662,,"W with 1,012 edge registers a bank moved to the bank pins after global placement; detailed routing stopped with unrouted nets; not committed"
+global route,salu,top-route-3 trial Y,-81.8,-456.2,,351,,,"W with the 325 capture registers a bank moved to the bank pins; stopped after global routing; not committed"

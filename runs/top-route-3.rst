@@ -130,3 +130,42 @@ Excerpts of its output and report:
 The top is signed off. Its tightest slew is the bank output that W's hook
 mended, 4 ps inside the limit at SS; its hold margin at FF is 6.5 ps, on a
 scan shift path inside the request buffer.
+
+Trials X and Y: capture registers at the banks' pins
+----------------------------------------------------
+
+The port budget check (``make port-budgets``, the project's own) fails on
+W: the top's part of the return paths of all four banks is over the 35%
+of the period that the bank's constraints leave it (bank 0 474.9 ps at
+``rtn_value[114]``, bank 2 426.5, bank 3 307.5, bank 1 288.5, against
+259.2 ps; 123, 6, 34 and 12 outputs over), and bank 0's input
+``iss_immediate[121]`` is over its 40% (307.5 of 296.3 ps). A flat timer
+session on W's sign-off extraction showed why: bank 2's ``rtn_value[53]``
+leaves its pin at x 25 um, and its capture register stood at x 135 um in
+the channel, behind a BUFx10, two slew buffers and a chain of five
+rebuffer cells; bank 0's ``rtn_value[114]`` leaves at x 30 um, and its
+capture register stood at (174, 279) um in the band, behind eight buffers.
+The banks' pins spread over x 6 to 123 um of their north edges, and the
+capture registers of banks 0 and 1 spread over the band up to 50 um north
+of them, those of banks 2 and 3 over most of their channel's width.
+
+Both trials moved registers to their bank pins after global placement, in
+rows just outside the bank's north edge at the mean x of their pins, ahead
+of the scan-enable tree, and left legalization and the repairs to place
+them (a hook before the scan-enable tree; not committed).
+
+- X moved every register on one bank's pins, 1,012 a bank (325 capture
+  registers and 687 that drive the bank's inputs), into 12 rows. Global
+  routing ended with 4,257 gcell edges over capacity (177 in W), and
+  detailed routing stopped with 662 violations and unrouted nets.
+- Y moved only the 325 capture registers a bank, into 24 rows. Global
+  routing ended with 351 edges over capacity, but the setup slack after
+  global routing and its repairs was -81.8 ps (TNS -456 ps), the worst
+  path from ``u_control_core`` to the control port's read data, far from
+  the moved registers; the run was stopped there.
+
+Neither was taken further in this run: the budget stays a listed miss on
+W. The cure seems to need the bank's pins and the top's capture registers
+planned together (pins in groups at the ends where the return select
+lies, or a fence for the capture registers of each bank), which changes
+the bank and its sign-off.

@@ -89,6 +89,10 @@ Misses and weaknesses outside sign-off's list:
   those of banks 2 and 3 along the whole width of their channel. The same
   paths meet setup in flat timing (the least margin +31.7 ps, bank 0's
   outputs), because the banks' own paths are shorter than their budgets.
+  Two trials that moved the registers to the banks' pins after global
+  placement failed, one with 662 router violations, the other with -81.8
+  ps of setup slack after global routing (trials X and Y in
+  `runs/top-route-3.rst`).
 - The banks' outputs leave the top little slew margin: `rtn_value[83]`
   reaches 0.3163 ns at SS against 0.32 ns with a BUFx2 on the pin, since
   the bank's view starts its transition table at the bank's own 31 fF of
