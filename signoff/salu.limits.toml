@@ -63,3 +63,8 @@ max = 8
 [[goal]]
 figure = "bench_write_latency_cycles"
 max = 16
+
+# outline at RTL freeze: square, around four banks at 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 99856                        # 316 x 316 um

@@ -24,3 +24,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.022]
+
+# outline at RTL freeze: 62% utilization of the core less the monitor area
+[[goal]]
+figure = "die_area_um2"
+max = 16703.3                      # 148 x 112.86 um
