@@ -36,13 +36,13 @@ module salu_bank
   logic [ARRAYS_PER_BANK-1:0]            result_cond;
   logic [ARRAYS_PER_BANK*DATA_BITS-1:0]  result_value;
 
-  // reset register
+  // Last reset stage. It is not bypassed in test mode, because only the
+  // synchronizers are, and the top's own stages leave reset on this edge.
   always_ff @(posedge clk) begin
     bank_rst_n <= rst_n;
   end
 
-  // scan takes reset straight from the pin, as the synchronizers do
-  assign reset_n = test_mode ? rst_n : bank_rst_n;
+  assign reset_n = bank_rst_n;
 
   // issue input registers
   always_ff @(posedge clk) begin
