@@ -62,7 +62,7 @@ define floorplan_check
 	  openroad -no_splash -exit scripts/check_floorplan.tcl
 endef
 
-FLOW_HOOKS = $(addprefix $(FLOW_ROOT)/flow/common/,reserve.tcl sequential_lvt.tcl scan_swap.tcl \
+FLOW_HOOKS = $(addprefix $(FLOW_ROOT)/flow/common/,floorplan_repair.tcl reserve.tcl sequential_lvt.tcl scan_swap.tcl \
   scan_stitch.tcl scan_enable_tree.tcl tapcell.tcl write_placed_def.tcl)
 
 PLATFORM_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \

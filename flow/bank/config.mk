@@ -41,6 +41,7 @@ export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export MACRO_PLACE_HALO = 1.0 1.0
 
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/floorplan_repair.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/common/tapcell.tcl
