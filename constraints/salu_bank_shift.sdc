@@ -6,7 +6,7 @@ set_clock_uncertainty -setup 22 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # test controls
-# the chains shift, and test_mode takes reset straight from the pin
+# the chains shift; the bank reads test_mode nowhere, but the pin is held as the top holds it
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

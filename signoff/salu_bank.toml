@@ -34,6 +34,11 @@ name = ["rtn_*"]
 modes = ["func"]
 output_pct = [0, 35]
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "only the top's reset synchronizers are bypassed in test mode; the bank keeps the pin so that both levels share one test port list"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
