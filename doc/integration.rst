@@ -3,21 +3,22 @@ Bequia-SALU integration notes
 
 The unit ``salu`` is a hard block of 316 x 316 um in ASAP7, placed once in
 every match-action stage of every pipe. It holds four copies of the
-hardened partition ``salu_bank``, routes its signals on M1 to M7 and uses M8
+hardened partition ``salu_bank``, routes its signals on M2 to M7 and uses M8
 and M9 for its power grid only. Its ports, registers and protocols are
-specified in Bequia-SALU interface and Bequia-SALU specification. These
-notes give what the chip needs to place it, connect it and time it.
+specified in Bequia-SALU interface and Bequia-SALU specification, and its
+layout is summarized in Bequia-SALU floorplan note. These notes give what
+the chip needs to place the unit, connect it, time it and test it.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the routed levels where they are out of date and
-copies their views into ``build/handoff``, with a ``SHA256SUMS`` of every
-file.
+``make handoff`` builds the routed levels and their views where they are
+out of date and copies them into ``build/handoff``, with a ``SHA256SUMS`` of
+every file.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 40 60
 
    * - File
      - Content
@@ -28,10 +29,12 @@ file.
    * - ``salu/final.v``
      - netlist of the top, with ``u_bank0`` to ``u_bank3`` as instances of
        ``salu_bank``
-   * - ``salu/salu.spef``
-     - extracted parasitics of the top
-   * - ``salu/salu.sdc``
-     - functional constraints as the flow wrote them after routing
+   * - ``salu/salu.lef``
+     - abstract of the unit
+   * - ``salu/salu_slow.lib``, ``salu_typical.lib``, ``salu_fast.lib``
+     - timing models of the routed unit at SS, TT and FF
+   * - ``salu/salu_SS.spef``, ``salu_TT.spef``, ``salu_FF.spef``
+     - parasitics of the top as sign-off extracted them
    * - ``salu/salu_func.sdc``, ``salu_shift.sdc``, ``salu_common.sdc``,
        ``salu_drivers.sdc``
      - the unit's constraints by mode
@@ -41,81 +44,60 @@ file.
      - abstract of the bank
    * - ``salu_bank/salu_bank_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing models of the routed bank at SS, TT and FF
-   * - ``salu_bank/salu_bank.spef``, ``salu_bank.sdc``
-     - extracted parasitics and constraints of the bank
+   * - ``salu_bank/salu_bank_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of the bank as sign-off extracted them
+   * - ``salu_bank/salu_bank_func.sdc``, ``_shift.sdc``, ``_common.sdc``,
+       ``_drivers.sdc``
+     - the bank's constraints by mode
 
-No abstract or timing model of ``salu`` itself is written, so the chip
-reads the unit's outline and pins from ``final.def`` and times it from the
-netlists. Flat timing needs the bank's netlist once and its parasitics under
-each of ``u_bank0`` to ``u_bank3``. The register files and the program
-table come from the kit's LEF and Liberty (``fakeregfile_128x64``,
-``fakeram7_64x256``), which are not copied. Their Liberty views are typical
-only and are derated by 10%, so every figure through them is an estimate.
-The unit's constraints derate only the program table, and flat timing must
-add the same derate for the register files. The mode files source
-``/opt/signoff/sdc.tcl`` of the installed sign-off command for their port
-budgets. ``salu.sdc`` and ``salu_bank.sdc`` need no such file, because the
-flow wrote each port delay against a register clock pin at the mean
-arrival.
+The unit's timing models are written from sign-off's extraction at each
+corner, and the bank's from the flow's own extraction, both with the
+functional constraints. Flat timing needs the bank's netlist
+once and its parasitics under each of ``u_bank0`` to ``u_bank3``. The
+register files and the program table come from the kit's LEF and Liberty
+(``fakeregfile_128x64``, ``fakeram7_64x256``), which are not copied. The
+unit's constraints derate only the program table, so flat timing must add
+the same derate for the register files (see Figures that rest on
+estimates). Every mode file takes the procedure ``at_mean_arrival``, which
+counts each port delay from the clock's mean arrival at the registers, from
+the SDC helper of the installed sign-off command (``/opt/signoff/sdc.tcl``).
+A chip flow without that helper must give the port delays against the
+arrivals listed in Clocks.
 
 Outline and pins
 ----------------
 
 The outline is 316 x 316 um with its origin at the lower-left corner, and
 the core lies 3.78 um inside it. The exact position of every pin is in
-``final.def``. Pins stand at least two tracks apart, and the south edge has
+``final.def``, and the spans are listed in Bequia-SALU floorplan note,
+section Pins. Pins stand at least two tracks apart, and the south edge has
 none.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 44 24 22
+   :widths: 12 63 25
 
    * - Edge
      - Ports
-     - Span (um)
      - Layers
    * - west
      - request link, ``req_*`` (305 pins)
-     - y 241.72 to 265.32
      - M4, M6
    * - east
      - result link, ``res_*`` (290 pins)
-     - y 241.72 to 265.32
      - M4, M6
    * - north
      - ``scan_en``, ``test_mode``, ``scan_in[39:0]``, ``scan_out[39:0]``
-     - x 100 to 150
      - M5, M7
    * - north
-     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``
-     - x 152 to 164
-     - M5, M7
+     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, at the band's center
+     - M7
    * - north
      - control port, ``s_axi_*`` (114 pins)
-     - x 166 to 276.75
      - M5, M7
 
 The request pins face the match logic that abuts the west edge, and the
 result pins face the channel to the next stage on the east edge.
-
-Supply
-------
-
-``VDD`` and ``VSS`` are the unit's M9 straps, 2.0 um wide and 1.0 um apart,
-VDD and VSS alternating, a strap of each rail every 6.0 um across the core.
-The unit needs the chip's bumps over it at a 36 um pitch with 20 um pads:
-8 x 8 bumps centred on the die, at 32 + 36 *k* um (*k* = 0 to 7) in x and
-y, VDD and VSS alternating in a checkerboard with VDD at the south-west
-corner, 32 bumps of each rail. Three or four straps of each rail lie under
-every pad. ``make bump-plan`` writes the feed points that sign-off uses
-under each pad from the routed top (``signoff/salu.bumps.toml``). The banks
-draw 0.83 W of the unit's 0.89 W at TT, so a coarser bump plan raises the
-top's drop at once.
-
-The static drop below the bumps is limited to 3% per rail, 0.75% in the bank
-and 2.25% in the top. In the run record Bank supply pins at twice the
-density, run 3, the bank reads 0.57% and 206.7 mW at TT, both estimates
-that rest on the macros' estimated power.
 
 Clocks
 ------
@@ -132,39 +114,130 @@ Clocks
      - the core clock
    * - ``axi_clk``
      - 1481.4 ps, 10 ns in shift
-     - divided by two from the source of ``clk`` outside the unit, rising
-       with every other rising edge of ``clk``
+     - the core clock divided by two outside the unit
 
-Both clocks are defined at their ports, rising together at 0, and are timed
-as one synchronous pair (``constraints/salu_func.sdc``). Paths between them
-have no synchronizer, so the chip must deliver both with their rising edges
-aligned, and any skew between the two at the unit's ports comes out of
-those paths. The uncertainty is 22 ps for setup and 8 ps for hold, with 5%
-OCV.
+The unit has no divided or generated clock of its own. ``axi_clk`` enters on
+its own port, and at that port it must rise together with every second
+rising edge of ``clk`` at the ``clk`` port. Every register of the unit is
+rising-edge triggered. Both clocks are defined at their ports, rising
+together at 0, and are timed as one synchronous pair. The uncertainty is 22
+ps for setup and 8 ps for hold, with 5% OCV.
+
+Paths between the two clocks have no synchronizer, and each is timed from
+its launching edge to the next capturing edge, one ``clk`` period in either
+direction. A skew between the two ports comes out of these paths. With the
+ports aligned, a flat timing session on layout W's sign-off netlists and
+extraction read the following worst slacks on them, so ``axi_clk`` may
+reach its port at most 33.8 ps before ``clk`` and at most 97.0 ps after it.
+
+.. list-table:: Paths between the clocks, layout W
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Direction
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``clk`` to ``axi_clk``
+     - +91.0
+     - +104.9
+   * - ``axi_clk`` to ``clk``
+     - +97.0
+     - +33.8
+
+Each clock drives its own tree inside the unit. Port budgets count from the
+mean arrival of the clock at the unit's registers. Sign-off's clock check
+reported that mean on layout W as follows, with the port skew, the largest
+distance of a port register's clock from it.
+
+.. list-table:: Mean clock arrival, layout W (ps)
+   :header-rows: 1
+   :widths: 19 16 16 16 33
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+     - Port skew at SS
+   * - ``clk``
+     - 285.1
+     - 214.0
+     - 174.2
+     - 8.0 (595 registers)
+   * - ``axi_clk``
+     - 162.9
+     - 119.2
+     - 94.5
+     - 0.5 (95 registers)
 
 Resets
 ------
 
-``rst_n`` resets the core logic on ``clk`` and ``axi_rst_n`` the control
-port on ``axi_clk``. Both are active low and may be asserted and released
-asynchronously at the ports. Each passes through a two-flop synchronizer,
-and the wire from each port to its first flop is bounded to one period of
-its clock, with no hold check. ``test_mode`` bypasses the synchronizers.
-The chip must meet the following rules, given in full where cited.
+Each domain has its own active-low reset, asserted and released
+asynchronously at its port, and a ``salu_reset_sync`` of two flops without
+asynchronous clear. Assertion and release therefore both reach the logic on
+a clock edge, and all logic resets synchronously. The wire from each port to
+its first flop is bounded to one period of its clock, with no hold check.
 
-* ``rst_n`` is held low for at least 8 ``clk`` cycles and ``axi_rst_n``
-  for at least 8 ``axi_clk`` cycles (Bequia-SALU specification, section
-  Resets).
-* The sender's credit count is cleared while ``rst_n`` is low and leaves
-  reset within 32 ``clk`` cycles of its rise. The first credit pulse comes
-  64 to 72 cycles after ``rst_n`` rises (Bequia-SALU specification, section
-  Request buffer and credits, and Bequia-SALU interface, section Request
-  link).
-* Software reads ``STATUS`` until bit 2 is 0 before its first command
-  (Bequia-SALU specification, section Core reset alone).
-* An AXI transfer in progress when ``axi_rst_n`` is asserted is lost, and
-  the master must be reset with it (Bequia-SALU specification, section
-  Control reset alone).
+Core reset
+~~~~~~~~~~
+
+``rst_n`` must be held low for at least 8 ``clk`` cycles. Its synchronizer
+is followed by ``RESET_PIPELINE_DEPTH`` (2) register stages of equal depth
+to every destination. The first stage is in the top, with one copy for each
+bank that drives the bank's ``rst_n`` pin, and the second is in the bank, or
+in the top for its own logic. The top and all four banks therefore enter and
+leave reset on the same edge. Counting the first ``clk`` edge that samples
+``rst_n`` high as edge 1, the synchronizer's output rises at edge 2, the
+reset input of the core logic rises at edge 4 and its registers leave their
+reset state at edge 5. Assertion takes as many edges.
+
+A core reset alone empties the request buffer and the lock table and
+discards every transaction whose result has not been sent, with no write. It
+keeps the arrays and the program table, clears the event counters and
+``ARRAY_RDATA``, and restarts the credits (see Credit link start-up). While
+the core logic is in reset, ``req_credit`` and ``res_valid`` are 0 and
+requests are dropped. The control port keeps running on ``axi_clk``.
+``STATUS`` bit 2 reads 1 from the second ``clk`` edge after ``rst_n`` falls
+until edge 4 of the release, a command in flight ends with SLVERR, new
+commands are refused with SLVERR and no effect, and other registers answer
+OKAY. Software reads ``STATUS`` until bit 2 is 0 before its first command.
+The full rules are in Bequia-SALU specification, sections Resets and Core
+reset alone.
+
+Control reset
+~~~~~~~~~~~~~
+
+``axi_rst_n`` must be held low for at least 8 ``axi_clk`` cycles. Its
+synchronizer runs on ``axi_clk``, and its output is the control port's reset
+with no further stage. Counting the first ``axi_clk`` edge that samples
+``axi_rst_n`` high as edge 1, the control port's registers leave their reset
+state at edge 3, and assertion takes as many edges.
+
+A control reset alone clears ``PROG_INDEX``, ``PROG_STAGE``, ``ARRAY_ADDR``
+and ``ARRAY_WDATA`` and leaves traffic running, with the counters counting.
+While the control port is in reset, ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0. An AXI
+transfer in progress when ``axi_rst_n`` is asserted is lost, and the master
+must be reset with it. A command that the core has already accepted is
+finished by the core without a response. Once out of reset, the port
+accepts no command until the core is idle (``STATUS`` bit 0 is 0) and holds
+``s_axi_awready`` and ``s_axi_wready`` at 0 for a command write until then.
+The full rules are in Bequia-SALU specification, section Control reset
+alone.
+
+Credit link start-up
+~~~~~~~~~~~~~~~~~~~~
+
+After a core reset the sender's credit count is 0. The sender's count must be
+cleared while ``rst_n`` is low and must leave reset within 32 ``clk`` cycles
+of ``rst_n`` rising. ``CREDIT_START_DELAY`` (64) cycles after the reset
+input of the core logic rises, the unit owes all 16 credits and drives
+``req_credit`` to 1 on at least 16 consecutive cycles. Counting as above,
+the first pulse is driven at edge 68 and sampled at edge 69, and a sender
+must allow for it anywhere from 64 to 72 cycles after ``rst_n`` rises.
+Requests may be sent on the first credits, and each one granted while the
+pulses run lengthens the run by one cycle (Bequia-SALU interface, section
+Request link).
 
 Port budgets
 ------------
@@ -209,44 +282,163 @@ BUFx4_ASAP7_75t_L and every output carries 10 fF. In shift mode every port
 takes 3 ns, 30% of the shift period, against ``clk``, or against
 ``axi_clk`` for the control port and the last scan chain.
 
-Scan
-----
+Partition budgets
+-----------------
 
-Scan shift runs at 10 ns (100 MHz) with ``scan_en`` and ``test_mode`` at 1.
-``scan_en`` is also the test enable of every clock gate. Chain *i* runs from
-``scan_in[i]`` to ``scan_out[i]`` and stays within one clock. Every flop
-passes its inverted output to the next one, so a chain inverts the shifted
-data once per flop, and the patterns must take each chain's length from the
-netlist. The four reset synchronizer flops are on no chain.
+The bank is signed off alone against its own constraints, which leave the
+top a fixed share of every path that crosses a bank's pin edge. The shares
+hold in all four placements, and each counts from the mean arrival of
+``clk`` at the bank's registers.
 
-.. list-table:: Scan chains, lengths of Floorplan run 2
+.. list-table::
    :header-rows: 1
-   :widths: 30 35 15 20
+   :widths: 40 20 40
+
+   * - Bank ports
+     - Direction
+     - Outside the bank
+   * - ``iss_*``, ``cmt_commit``, ``rst_n``
+     - input
+     - 296.3 ps, 40% of the period
+   * - ``rtn_value``, ``rtn_cond``
+     - output
+     - 259.2 ps, 35% of the period
+   * - ``scan_in``, ``scan_out``
+     - input, output
+     - 3 ns in shift, not timed in func
+
+The bank's constraints drive its inputs from a BUFx4_ASAP7_75t_L and load its
+outputs with 5 fF. The top's share of these paths, measured by ``make
+port-budgets`` at SS in each of the four placements, is listed in the budget
+table of the hand-off set.
+
+Test and scan
+-------------
+
+Scan is full at both levels and shifts at 10 ns (100 MHz) on both clocks,
+with ``scan_en`` and ``test_mode`` at 1. ``scan_en`` is also the test enable
+of every clock gate. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``
+and stays within one clock. The banks' chains reach the top's scan ports
+directly. Every scan flop passes its inverted output to the next, so a
+chain of even length delivers its data true and one of odd length inverted.
+The lengths below are those that the gate-level scan runs (``make
+gate-scan-bank``, ``make gate-scan-top``) found and shifted on layout W's
+routed netlists.
+
+.. list-table:: Scan chains, layout W
+   :header-rows: 1
+   :widths: 30 25 15 15 15
 
    * - Chains
      - Owner
      - Clock
      - Flops
-   * - 8 *b* + *c*, 0 to 31
+     - Data out
+   * - 8 *b* + *c*, *c* = 0, 1, 2, 4, 5, 6
      - chain *c* of bank *b*
      - ``clk``
-     - 540 or 541
-   * - 32 to 38
+     - 540
+     - true
+   * - 8 *b* + 3, 8 *b* + 7
+     - chain 3 or 7 of bank *b*
+     - ``clk``
+     - 541
+     - inverted
+   * - 32, 34, 36
      - the top
      - ``clk``
-     - 1,904 or 1,905
+     - 1,904
+     - true
+   * - 33, 35, 37, 38
+     - the top
+     - ``clk``
+     - 1,905
+     - inverted
    * - 39
      - the top
      - ``axi_clk``
      - 696
+     - true
+
+That is 4,322 flops a bank and 14,028 in the top, 31,316 in all, and the
+longest chain sets 1,905 shift cycles. The four flops of the two reset
+synchronizers are on no chain.
+
+``test_mode`` bypasses the two reset synchronizers and nothing else, so
+the reset ports then drive the synchronizers' outputs directly. The core reset
+still passes both stages of the reset pipeline, the bank's own last stage
+included, so that, counting as in Core reset, the reset input of the core
+logic rises at edge 2 in the top and in every bank alike. The control
+port's reset then follows ``axi_rst_n`` directly. The bank's ``test_mode``
+pin is not read. In
+shift mode the reset ports are bounded to 7 ns, the 70% of the shift
+period left inside the unit.
+
+Supply and IR drop
+------------------
+
+``VDD`` and ``VSS`` are the unit's M9 straps, 2.0 um wide and 1.0 um apart,
+VDD and VSS alternating, a strap of each rail every 6.0 um across the core.
+The unit needs 8 x 8 of the chip's bumps over it on a 36 um pitch with 20
+um pads, placed as described in Bequia-SALU floorplan note, section Layers
+and power grid. ``make bump-plan`` writes the feed points that sign-off
+uses under each pad from the routed top (``signoff/salu.bumps.toml``). The
+banks draw 0.83 W of the unit's 0.89 W at TT, so a coarser bump plan raises
+the top's drop at once.
+
+The static drop below the bumps is limited to 3% per rail. Because the drops
+of the two levels add, the limit is shared as 0.75% in the bank, measured
+from ideal supplies at the bank's M6 pins, and 2.25% in the top, measured
+from the feed points to the banks' pins and the top's own cells. The chip's
+drop above the bumps is not part of these figures.
+
+.. list-table:: Static IR drop, whole sign-off runs
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+   * - ``salu_bank``
+     - 0.75%
+     - 0.57%
+     - 0.28%
+   * - ``salu``
+     - 2.25%
+     - 2.06%
+     - 1.98%
+
+The two worst VDD figures add up to 2.63%, inside the 3%. The
+power behind these figures, at TT, is 206.7 mW a bank and 888.1 mW for the
+unit.
 
 Monitor keep-out
 ----------------
 
 The unit leaves the pipe's thermal and process monitor a 30 x 30 um
-keep-out, x 206.2 to 236.2 and y 64 to 94 in the unit's frame
-(``MONITOR_KEEPOUT`` of the top), centred at 70% of the width and 25% of the
-height. It holds no cell of the unit and no wire of it on M1 to M7. Bank 3
-keeps a reserved area of 34 x 34 um around it (x 204.17 to 238.17, y 62 to
-96) free of cells and of M1 to M6, and the top closes M7 over the keep-out.
-The unit's M8 and M9 supply straps pass over it.
+keep-out, x 206.2 to 236.2 and y 64 to 94 in the unit's frame, centred at
+70% of the width and 25% of the height. It holds no cell of the unit and no
+wire of it on M1 to M7. The unit's M8 and M9 supply straps pass over it.
+How each level keeps it is described in Bequia-SALU floorplan note, section
+Monitor keep-out.
+
+Figures that rest on estimates
+------------------------------
+
+* The kit's Liberty views of ``fakeregfile_128x64`` and ``fakeram7_64x256``
+  are typical only. They are read at every corner and derated by 10% (0.90
+  early, 1.10 late) beyond the 5% OCV. Every path through a memory, the
+  bank's views at SS, TT and FF, and the timing figures built on them are
+  estimates.
+* The kit gives both memories as abstract macros, with LEF and Liberty
+  only. The GDS holds them as empty cells, so DRC and LVS do not see inside
+  them.
+* The simulation models of both memories (``models/``) are the project's
+  own behavioural models. The testbench, the gate-level runs and the
+  equivalence checks rest on them.
+* Memory power is estimated at 2.5 mW for each register file and 4 mW for
+  each program-table macro, 50 mW a bank and 208 mW in the unit. The power
+  and IR drop figures rest on these estimates, and on switching activity
+  from a run without cell delays, which leaves glitch power out.
+* The bump plan is the project's assumption of the chip's bumps.
