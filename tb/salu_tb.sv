@@ -2323,25 +2323,35 @@ module salu_tb;
         end
         load_program(9, stimulus::set_truth_table(word, 16'hffff));
       end
-      for (int offset = 0; offset <= 12; offset++) begin
-        request_t writer;
-        longint grant;
-        longint reach;
-        writer = make_request(400 + offset, 9, stimulus::random_operands());
-        send_queue.push_back(writer);
-        while (send_queue.size() > 0) @(negedge clk);
-        grant = outstanding[writer.tag].arrival + ENTRY_DELAY + 1;
-        wait_until(outstanding[writer.tag].arrival + offset);
-        core_reset_assert();
-        wait_cycles(10);
-        core_reset_release();
-        wait_startup();
-        reach = core_reset_cycle + RESET_REACH - grant;
-        if (results.exists(writer.tag)) note($sformatf("core reset reaching the core at E%0d: result sent", reach));
-        else note($sformatf("core reset reaching the core at E%0d: result discarded", reach));
-        for (int g = 0; g < GROUPS; g++) send(400 + offset, READ_ENTRY + g, stimulus::random_operands());
-        drain();
+      // The sweep is repeated with test_mode set, where the reset skips the synchronizer and
+      // reaches the core two edges sooner. A bank that took its reset one edge before the top
+      // would drop the commit of a transaction whose result the top still sent.
+      for (int mode = 0; mode < 2; mode++) begin
+        int reach_edges;
+        reach_edges = mode == 0 ? RESET_REACH : RESET_REACH - 2;
+        if (mode == 1) note("core reset at every phase of a commit to all four banks, test_mode set");
+        test_mode = mode[0];
+        for (int offset = 2 * mode; offset <= 12 + 2 * mode; offset++) begin
+          request_t writer;
+          longint grant;
+          longint reach;
+          writer = make_request(400 + offset, 9, stimulus::random_operands());
+          send_queue.push_back(writer);
+          while (send_queue.size() > 0) @(negedge clk);
+          grant = outstanding[writer.tag].arrival + ENTRY_DELAY + 1;
+          wait_until(outstanding[writer.tag].arrival + offset);
+          core_reset_assert();
+          wait_cycles(10);
+          core_reset_release();
+          wait_startup();
+          reach = core_reset_cycle + reach_edges - grant;
+          if (results.exists(writer.tag)) note($sformatf("core reset reaching the core at E%0d: result sent", reach));
+          else note($sformatf("core reset reaching the core at E%0d: result discarded", reach));
+          for (int g = 0; g < GROUPS; g++) send(400 + offset, READ_ENTRY + g, stimulus::random_operands());
+          drain();
+        end
       end
+      test_mode = 1'b0;
 
       // S3: a command in the first control cycle after rst_n rises finds STATUS bit 2 set and is
       // refused without effect, and the reset alone starts no command
