@@ -175,6 +175,7 @@ module salu_tb;
   int expected_lock_wait;
   request_t entering [$];
   int drop_requests;
+  bit drop_at_release;
 
   // traffic generator
   int traffic_mode;
@@ -438,6 +439,17 @@ module salu_tb;
         drop_requests--;
       end
       return;
+    end
+
+    // rst_n has risen, but the core logic stays in reset up to the fourth edge that samples it
+    // high, so a request sampled at any of those edges must be dropped too
+    if (drop_at_release && test_mode === 1'b0) begin
+      if (cycle + 2 - release_edge <= RESET_REACH - 1) begin
+        req_valid = 1'b1;
+        req_program = PROGRAM_BITS'(READ_ENTRY);
+        return;
+      end
+      drop_at_release = 0;
     end
 
     // the sender's credit counter has a reset of its own, which may end up to 32 cycles after
@@ -2298,10 +2310,11 @@ module salu_tb;
       // the sender counts a credit at the edge after its pulse, so it sends in the next cycle; a
       // request on every credit makes grant credits meet the start-up ones, and the sender must
       // still end with exactly 16
-      note("a request in the first cycle a credit allows, and one on every credit after it");
+      note("requests in the first cycles after rst_n rises, then one in the first cycle a credit allows, and one on every credit after it");
       core_reset_assert();
       wait_cycles(10);
       core_reset_release();
+      drop_at_release = 1;
       first = make_request($urandom_range(ENTRIES - 1), 0, stimulus::random_operands());
       send_queue.push_back(first);
       for (int n = 0; n < 40; n++) send(n, 1 + (n % 7), stimulus::random_operands());
@@ -2720,6 +2733,7 @@ module salu_tb;
     traffic_mode = TRAFFIC_OFF;
     hold = 0;
     drop_requests = 0;
+    drop_at_release = 0;
     sender_credits = 0;
     credit_pending = 0;
     sender_rst_n = 1'b0;
