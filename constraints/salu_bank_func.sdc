@@ -6,7 +6,7 @@ set_clock_uncertainty -setup 22 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # test controls
-# shift is timed in its own mode, so scan and the reset bypass are held off here
+# shift is timed in its own mode, so scan is held off here
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

@@ -6,7 +6,8 @@ set_clock_uncertainty -setup 22 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # test controls
-# the chains shift, and test_mode takes reset straight from the pin
+# the chains shift, and test_mode is held at 1 as in the top's shift mode,
+# although the bank does not read it
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

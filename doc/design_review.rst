@@ -197,10 +197,11 @@ that measures them. A check that has not run yet is marked so.
        equal-depth reset pipeline branches, so it reaches every bank at one
        edge.
      - test=core_reset: a core reset reaching the core at every edge from
-       E3 to E15 of a transaction that writes one array in each bank. The
-       four writes must land exactly when the result was sent. RTL
-       simulation cannot show the metastable case. test=four_state checks
-       that no control output is unknown after either reset
+       E3 to E15 of a transaction that writes one array in each bank, with
+       ``test_mode`` at 0 and at 1. The four writes must land exactly when
+       the result was sent. RTL simulation cannot show the metastable case.
+       test=four_state checks that no control output is unknown after
+       either reset
    * - S3
      - A reset of one domain alone cleared its copy of a command toggle while
        the other copy kept its value. The unequal toggles looked like a new

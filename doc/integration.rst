@@ -149,8 +149,11 @@ Resets
 port on ``axi_clk``. Both are active low and may be asserted and released
 asynchronously at the ports. Each passes through a two-flop synchronizer,
 and the wire from each port to its first flop is bounded to one period of
-its clock, with no hold check. ``test_mode`` bypasses the synchronizers.
-The chip must meet the following rules, given in full where cited.
+its clock, with no hold check. ``test_mode`` bypasses the two synchronizers
+and no stage of the reset pipeline behind them, so in test mode each reset
+reaches the logic two edges of its clock sooner, and the top and the banks
+still leave reset on one edge. The chip must meet the following rules,
+given in full where cited.
 
 * ``rst_n`` is held low for at least 8 ``clk`` cycles and ``axi_rst_n``
   for at least 8 ``axi_clk`` cycles (Bequia-SALU specification, section
@@ -165,6 +168,9 @@ The chip must meet the following rules, given in full where cited.
 * An AXI transfer in progress when ``axi_rst_n`` is asserted is lost, and
   the master must be reset with it (Bequia-SALU specification, section
   Control reset alone).
+* With ``test_mode`` at 1 the tester changes ``rst_n`` and ``axi_rst_n``
+  only with the clocks stopped (Bequia-SALU specification, section Resets
+  in test mode).
 
 Port budgets
 ------------

@@ -621,6 +621,22 @@ edge of its handshake. A command written in the first control cycle after
 ``rst_n`` rises is therefore refused, and software reads ``STATUS`` until
 bit 2 is 0 before its first command.
 
+The testbench run ``test=core_reset`` tests this reset alone, with
+``axi_rst_n`` high throughout. In mid-traffic it asserts ``rst_n`` four
+times while a request is offered in every cycle on 64 indices, sweeps the
+reset over every edge from E3 to E15 of a transaction that commits to one
+array in each bank, and cuts a clear and every cycle of an array read.
+After each reset it checks the results, the array contents, the counters
+and the sender's 16 credits. The first accesses after the reset ends are
+these:
+
+* a request sampled at each of the four edges after ``rst_n`` rises, while
+  the core logic is still in reset, is dropped,
+* a request sent in the first cycle that the first credit allows is served,
+  and so is one on every credit after it,
+* an ``ARRAY_CMD`` write in the first control cycle after ``rst_n`` rises is
+  refused with SLVERR and writes nothing.
+
 Control reset alone
 ~~~~~~~~~~~~~~~~~~~
 
@@ -632,6 +648,53 @@ control port accepts no command until the core is idle (``STATUS`` bit 0 is
 until then and serves no other access meanwhile, so no stale answer is
 delivered. An AXI transfer in progress when ``axi_rst_n`` is asserted is lost,
 and the master must be reset with it.
+
+The testbench run ``test=axi_reset`` tests this reset alone, with ``rst_n``
+high throughout. In mid-traffic it asserts ``axi_rst_n`` at every second
+cycle of an array read while a request is offered in every cycle, and at
+least 14 results must leave in the 16 ``clk`` cycles after each assertion.
+It also cuts a clear, which the core must finish while the port holds the
+next command off. The first accesses after the reset ends are these:
+
+* a read of ``ID`` raised in the first control cycle that AXI4-Lite allows
+  after ``axi_rst_n`` rises completes its handshake at the third
+  ``axi_clk`` edge that samples it and is answered with the ``ID`` value,
+* after each reset of the sweep, an ``ARRAY_CMD`` read as the first access
+  reads array 0 at index 0, because the reset cleared ``ARRAY_ADDR``, and a
+  register read as the first access returns the cleared register.
+
+Resets in test mode
+~~~~~~~~~~~~~~~~~~~
+
+``test_mode`` acts on the two reset synchronizers and on nothing else. With
+``test_mode`` at 1 each ``salu_reset_sync`` passes its reset port straight
+to its output, and its two flops are bypassed. The stages of the reset
+pipeline are never bypassed, in the top or in a bank, and a bank does not
+read its ``test_mode`` pin. The top and all four banks therefore enter and
+leave reset at one edge in either mode. Each reset reaches its logic two
+edges of its own clock sooner than with ``test_mode`` at 0. Counting as in
+Resets, the core logic's registers take their reset state at edge 3 of an
+assertion and leave it at edge 3 of a release, and the first start-up
+credit is driven at edge 66.
+
+Test mode serves scan. With ``test_mode`` at 1 and ``scan_en`` at 0, as in a
+capture cycle, the unit works as in functional mode apart from the reset
+timing above, and traffic gives the same results. No flop resynchronizes a
+reset port in test mode, and the ports' paths through the bypass are timed
+in shift mode alone, so the tester changes ``rst_n`` and ``axi_rst_n`` only
+with the clocks stopped.
+
+``test=core_reset`` checks that the first start-up credit comes exactly two
+cycles sooner with ``test_mode`` set, and repeats its sweep of a core reset
+over E3 to E15 of a commit to all four banks with ``test_mode`` set. A bank
+that took its reset one edge before the top would clear its commit register
+at the E9 of a transaction whose result the top still sends, and the
+read-back that follows each reset would show the missing write.
+``test=axi_reset`` checks that the first read after a control reset is taken
+one ``axi_clk`` edge sooner with ``test_mode`` set. No port can show the
+release of the reset alone, because a bank that left reset early would load
+only the idle values that the top's reset holds on its issue and commit
+pins.
 
 Clocks
 ------
@@ -672,7 +735,7 @@ one clock domain and holds at most 2,000 flops. Each bank has
 and the top has ``SCAN_CHAINS_TOP`` (8) chains of its own, the last of them
 for ``axi_clk``. The top's scan ports therefore number ``SCAN_CHAINS`` = 4 x 8
 + 8 = 40 in each direction. The reset synchronizer flops stay off the chains
-and are bypassed by ``test_mode``. In RTL each ``scan_out`` is tied to 0, and
+(see Resets in test mode). In RTL each ``scan_out`` is tied to 0, and
 the chains exist only in the layout. Scan shift runs at 100 MHz with
 ``scan_en`` and ``test_mode`` at 1.
 
