@@ -925,6 +925,89 @@ Threshold voltage
 LVT cells may be used without limit, and flops and clock buffers are LVT.
 SLVT cells are at most 35% of the cells in every level.
 
+Verification
+------------
+
+The testbench ``salu_tb`` is written from this specification and drives and
+observes only the ports of ``salu``. Its reference model (``salu_model``)
+holds the arrays, the program table and the counters, and every result is
+checked against it in grant order. A predictor replays the scheduler's rules
+nine cycles behind the unit and checks every grant. A run is chosen with
+``+test=`` and ``+seed=`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+``make bench`` and sign-off run the same eleven runs, sign-off also with the
+bank's mutants inside all four banks.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - ``random``
+     - colliding traffic over random programs, seeds 1 and 2
+   * - ``order``
+     - order on one index, the lock and the release edge
+   * - ``arrays``
+     - every array, every condition code, commit and abort, refused
+       programs, program writes under traffic
+   * - ``r1_gating``
+     - selected and unselected arrays interleaved with commit and abort
+   * - ``control``
+     - registers, array accesses and counters, control accesses under full
+       load
+   * - ``clear``
+     - a clear under full traffic with requests waiting, then every entry
+   * - ``core_reset``
+     - Core reset alone and Resets in test mode
+   * - ``axi_reset``
+     - Control reset alone and Resets in test mode
+   * - ``workload``
+     - one request a cycle on distinct indices, throughput, counters past
+       bit 14
+   * - ``latency``
+     - both latency bounds for every bank
+   * - ``four_state``
+     - a short run in the four-state simulator, with no output unknown after
+       reset (``make bench-4state`` and the gate-level runs)
+
+Faults that no port can show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three of the bank's mutants in sign-off's draw survive every run, and no
+test at the ports can catch them. Each changes a register-file macro's pins
+in a way that no read returned to the top can see while ``scan_en`` is 0.
+
+The first two leave a macro's read enable equal to the array's issue enable,
+without the compare of index bits 8:7 (local array 2, macros 0 and 3). Such
+a macro also reads at the E4 of every transaction that selects its array for
+another macro, and its read data change at those edges. The E5 register of
+the array samples the read data only at edges after an E4 with a valid
+transaction, and from the macro that that transaction's index bits 8:7
+name. That valid bit and index are loaded at the E4 edge from the same issue
+registers that enable the named macro's read at that edge. Every value that the E5
+register takes was therefore read at the edge before by a read that both
+designs enable, and the extra reads load values that nothing samples. The
+bank's own outputs do not change either.
+
+The third inverts one macro's write clock (local array 3, macro 3). The
+macro's write enable, address and data come from the commit register and
+the last position of the pending-write line, which are loaded at E9 and
+hold until E10. The macro therefore takes every write at the falling edge
+between E9 and E10 instead of at E10, with the same address and data, and
+no write is added or lost. The entry differs between the designs only for
+that half cycle, so a read could see it only if the macro sampled the same
+index at E10. That read would be the E4 of a transaction granted at the
+writer's E6 on the same index, while the writer holds the index in the lock
+table. A follower on the index is granted at E11 at the earliest and reads
+at E15, five edges after the write (Lock table and scheduler), and a
+control array access takes the lock in the same way. A clear starts only
+when no transaction is in flight, writes each index once on consecutive
+slots, and admits the next grant at its last slot's E12 at the earliest. A
+core reset clears the commit register at E9 in both designs or leaves the E9
+values to be written in both. Only a read of the entry at E10 would see the
+early write. The top never issues such a read, and the register file does
+not define its result.
+
 Protocol model
 --------------
 
