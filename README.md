@@ -103,13 +103,11 @@ Misses and weaknesses outside sign-off's list:
   under wire-load estimates and places cells of the barred `*xp*` sizes,
   which later repairs only partly take out.
 - Three of the bank's mutants survive and no port-level test can reach
-  them: a register-file read enable stuck at 1 (the extra read's data is
-  never captured, twice) and one macro's write clock inverted (the write
-  lands half a cycle early, and the lock keeps any read of that entry at
-  least five cycles away).
-- With `test_mode` at 1 the bank bypasses its own reset register while the
-  top's reset pipeline does not, so the banks leave reset one edge before
-  the top. The specification does not define traffic in test mode.
+  them: a register-file read enable without its macro select (the extra
+  read's data is never captured, twice) and one macro's write clock
+  inverted (the write lands half a cycle early, and the lock keeps any read
+  of that entry at least five cycles away). The specification gives the
+  argument (Verification, Faults that no port can show).
 - The testbench's control-reset check cannot tell a one-flop-late bypass of
   the control synchronizer from a correct one; only the core-reset check
   catches that fault.
