@@ -150,10 +150,8 @@ port on ``axi_clk``. Both are active low and may be asserted and released
 asynchronously at the ports. Each passes through a two-flop synchronizer,
 and the wire from each port to its first flop is bounded to one period of
 its clock, with no hold check. ``test_mode`` bypasses the two synchronizers
-and no stage of the reset pipeline behind them, so in test mode each reset
-reaches the logic two edges of its clock sooner, and the top and the banks
-still leave reset on one edge. The chip must meet the following rules,
-given in full where cited.
+and no stage of the reset pipeline behind them. The chip must meet the
+following rules, given in full where cited.
 
 * ``rst_n`` is held low for at least 8 ``clk`` cycles and ``axi_rst_n``
   for at least 8 ``axi_clk`` cycles (Bequia-SALU specification, section
