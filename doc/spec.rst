@@ -621,6 +621,22 @@ edge of its handshake. A command written in the first control cycle after
 ``rst_n`` rises is therefore refused, and software reads ``STATUS`` until
 bit 2 is 0 before its first command.
 
+The testbench run ``test=core_reset`` tests this reset alone, with
+``axi_rst_n`` high throughout. In mid-traffic it asserts ``rst_n`` four
+times while a request is offered in every cycle on 64 indices, sweeps the
+reset over every edge from E3 to E15 of a transaction that commits to one
+array in each bank, and cuts a clear and every cycle of an array read.
+After each reset it checks the results, the array contents, the counters
+and the sender's 16 credits. The first accesses after the reset ends are
+these:
+
+* a request sampled at each of the four edges after ``rst_n`` rises, while
+  the core logic is still in reset, is dropped,
+* a request sent in the first cycle that the first credit allows is served,
+  and so is one on every credit after it,
+* an ``ARRAY_CMD`` write in the first control cycle after ``rst_n`` rises is
+  refused with SLVERR and writes nothing.
+
 Control reset alone
 ~~~~~~~~~~~~~~~~~~~
 
@@ -632,6 +648,53 @@ control port accepts no command until the core is idle (``STATUS`` bit 0 is
 until then and serves no other access meanwhile, so no stale answer is
 delivered. An AXI transfer in progress when ``axi_rst_n`` is asserted is lost,
 and the master must be reset with it.
+
+The testbench run ``test=axi_reset`` tests this reset alone, with ``rst_n``
+high throughout. In mid-traffic it asserts ``axi_rst_n`` at every second
+cycle of an array read while a request is offered in every cycle, and at
+least 14 results must leave in the 16 ``clk`` cycles after each assertion.
+It also cuts a clear, which the core must finish while the port holds the
+next command off. The first accesses after the reset ends are these:
+
+* a read of ``ID`` raised in the first control cycle that AXI4-Lite allows
+  after ``axi_rst_n`` rises completes its handshake at the third
+  ``axi_clk`` edge that samples it and is answered with the ``ID`` value,
+* after each reset of the sweep, an ``ARRAY_CMD`` read as the first access
+  reads array 0 at index 0, because the reset cleared ``ARRAY_ADDR``, and a
+  register read as the first access returns the cleared register.
+
+Resets in test mode
+~~~~~~~~~~~~~~~~~~~
+
+``test_mode`` acts on the two reset synchronizers and on nothing else. With
+``test_mode`` at 1 each ``salu_reset_sync`` passes its reset port straight
+to its output, and its two flops are bypassed. The stages of the reset
+pipeline are never bypassed, in the top or in a bank, and a bank does not
+read its ``test_mode`` pin. The top and all four banks therefore enter and
+leave reset at one edge in either mode. Each reset reaches its logic two
+edges of its own clock sooner than with ``test_mode`` at 0. Counting as in
+Resets, the core logic's registers take their reset state at edge 3 of an
+assertion and leave it at edge 3 of a release, and the first start-up
+credit is driven at edge 66.
+
+Test mode serves scan. With ``test_mode`` at 1 and ``scan_en`` at 0, as in a
+capture cycle, the unit works as in functional mode apart from the reset
+timing above, and traffic gives the same results. No flop resynchronizes a
+reset port in test mode, and the ports' paths through the bypass are timed
+in shift mode alone, so the tester changes ``rst_n`` and ``axi_rst_n`` only
+with the clocks stopped.
+
+``test=core_reset`` checks that the first start-up credit comes exactly two
+cycles sooner with ``test_mode`` set, and repeats its sweep of a core reset
+over E3 to E15 of a commit to all four banks with ``test_mode`` set. A bank
+that took its reset one edge before the top would clear its commit register
+at the E9 of a transaction whose result the top still sends, and the
+read-back that follows each reset would show the missing write.
+``test=axi_reset`` checks that the first read after a control reset is taken
+one ``axi_clk`` edge sooner with ``test_mode`` set. No port can show the
+release of the reset alone, because a bank that left reset early would load
+only the idle values that the top's reset holds on its issue and commit
+pins.
 
 Clocks
 ------
@@ -672,7 +735,7 @@ one clock domain and holds at most 2,000 flops. Each bank has
 and the top has ``SCAN_CHAINS_TOP`` (8) chains of its own, the last of them
 for ``axi_clk``. The top's scan ports therefore number ``SCAN_CHAINS`` = 4 x 8
 + 8 = 40 in each direction. The reset synchronizer flops stay off the chains
-and are bypassed by ``test_mode``. In RTL each ``scan_out`` is tied to 0, and
+(see Resets in test mode). In RTL each ``scan_out`` is tied to 0, and
 the chains exist only in the layout. Scan shift runs at 100 MHz with
 ``scan_en`` and ``test_mode`` at 1.
 
@@ -861,6 +924,89 @@ Threshold voltage
 
 LVT cells may be used without limit, and flops and clock buffers are LVT.
 SLVT cells are at most 35% of the cells in every level.
+
+Verification
+------------
+
+The testbench ``salu_tb`` is written from this specification and drives and
+observes only the ports of ``salu``. Its reference model (``salu_model``)
+holds the arrays, the program table and the counters, and every result is
+checked against it in grant order. A predictor replays the scheduler's rules
+nine cycles behind the unit and checks every grant. A run is chosen with
+``+test=`` and ``+seed=`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+``make bench`` and sign-off run the same eleven runs, sign-off also with the
+bank's mutants inside all four banks.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Content
+   * - ``random``
+     - colliding traffic over random programs, seeds 1 and 2
+   * - ``order``
+     - order on one index, the lock and the release edge
+   * - ``arrays``
+     - every array, every condition code, commit and abort, refused
+       programs, program writes under traffic
+   * - ``r1_gating``
+     - selected and unselected arrays interleaved with commit and abort
+   * - ``control``
+     - registers, array accesses and counters, control accesses under full
+       load
+   * - ``clear``
+     - a clear under full traffic with requests waiting, then every entry
+   * - ``core_reset``
+     - Core reset alone and Resets in test mode
+   * - ``axi_reset``
+     - Control reset alone and Resets in test mode
+   * - ``workload``
+     - one request a cycle on distinct indices, throughput, counters past
+       bit 14
+   * - ``latency``
+     - both latency bounds for every bank
+   * - ``four_state``
+     - a short run in the four-state simulator, with no output unknown after
+       reset (``make bench-4state`` and the gate-level runs)
+
+Faults that no port can show
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three of the bank's mutants in sign-off's draw survive every run, and no
+test at the ports can catch them. Each changes a register-file macro's pins
+in a way that no read returned to the top can see while ``scan_en`` is 0.
+
+The first two leave a macro's read enable equal to the array's issue enable,
+without the compare of index bits 8:7 (local array 2, macros 0 and 3). Such
+a macro also reads at the E4 of every transaction that selects its array for
+another macro, and its read data change at those edges. The E5 register of
+the array samples the read data only at edges after an E4 with a valid
+transaction, and from the macro that that transaction's index bits 8:7
+name. That valid bit and index are loaded at the E4 edge from the same issue
+registers that enable the named macro's read at that edge. Every value that the E5
+register takes was therefore read at the edge before by a read that both
+designs enable, and the extra reads load values that nothing samples. The
+bank's own outputs do not change either.
+
+The third inverts one macro's write clock (local array 3, macro 3). The
+macro's write enable, address and data come from the commit register and
+the last position of the pending-write line, which are loaded at E9 and
+hold until E10. The macro therefore takes every write at the falling edge
+between E9 and E10 instead of at E10, with the same address and data, and
+no write is added or lost. The entry differs between the designs only for
+that half cycle, so a read could see it only if the macro sampled the same
+index at E10. That read would be the E4 of a transaction granted at the
+writer's E6 on the same index, while the writer holds the index in the lock
+table. A follower on the index is granted at E11 at the earliest and reads
+at E15, five edges after the write (Lock table and scheduler), and a
+control array access takes the lock in the same way. A clear starts only
+when no transaction is in flight, writes each index once on consecutive
+slots, and admits the next grant at its last slot's E12 at the earliest. A
+core reset clears the commit register at E9 in both designs or leaves the E9
+values to be written in both. Only a read of the entry at E10 would see the
+early write. The top never issues such a read, and the register file does
+not define its result.
 
 Protocol model
 --------------

@@ -175,6 +175,7 @@ module salu_tb;
   int expected_lock_wait;
   request_t entering [$];
   int drop_requests;
+  bit drop_at_release;
 
   // traffic generator
   int traffic_mode;
@@ -438,6 +439,17 @@ module salu_tb;
         drop_requests--;
       end
       return;
+    end
+
+    // rst_n has risen, but the core logic stays in reset up to the fourth edge that samples it
+    // high, so a request sampled at any of those edges must be dropped too
+    if (drop_at_release && test_mode === 1'b0) begin
+      if (cycle + 2 - release_edge <= RESET_REACH - 1) begin
+        req_valid = 1'b1;
+        req_program = PROGRAM_BITS'(READ_ENTRY);
+        return;
+      end
+      drop_at_release = 0;
     end
 
     // the sender's credit counter has a reset of its own, which may end up to 32 cycles after
@@ -2298,10 +2310,11 @@ module salu_tb;
       // the sender counts a credit at the edge after its pulse, so it sends in the next cycle; a
       // request on every credit makes grant credits meet the start-up ones, and the sender must
       // still end with exactly 16
-      note("a request in the first cycle a credit allows, and one on every credit after it");
+      note("requests in the first cycles after rst_n rises, then one in the first cycle a credit allows, and one on every credit after it");
       core_reset_assert();
       wait_cycles(10);
       core_reset_release();
+      drop_at_release = 1;
       first = make_request($urandom_range(ENTRIES - 1), 0, stimulus::random_operands());
       send_queue.push_back(first);
       for (int n = 0; n < 40; n++) send(n, 1 + (n % 7), stimulus::random_operands());
@@ -2323,25 +2336,35 @@ module salu_tb;
         end
         load_program(9, stimulus::set_truth_table(word, 16'hffff));
       end
-      for (int offset = 0; offset <= 12; offset++) begin
-        request_t writer;
-        longint grant;
-        longint reach;
-        writer = make_request(400 + offset, 9, stimulus::random_operands());
-        send_queue.push_back(writer);
-        while (send_queue.size() > 0) @(negedge clk);
-        grant = outstanding[writer.tag].arrival + ENTRY_DELAY + 1;
-        wait_until(outstanding[writer.tag].arrival + offset);
-        core_reset_assert();
-        wait_cycles(10);
-        core_reset_release();
-        wait_startup();
-        reach = core_reset_cycle + RESET_REACH - grant;
-        if (results.exists(writer.tag)) note($sformatf("core reset reaching the core at E%0d: result sent", reach));
-        else note($sformatf("core reset reaching the core at E%0d: result discarded", reach));
-        for (int g = 0; g < GROUPS; g++) send(400 + offset, READ_ENTRY + g, stimulus::random_operands());
-        drain();
+      // The sweep is repeated with test_mode set, where the reset skips the synchronizer and
+      // reaches the core two edges sooner. A bank that took its reset one edge before the top
+      // would drop the commit of a transaction whose result the top still sent.
+      for (int mode = 0; mode < 2; mode++) begin
+        int reach_edges;
+        reach_edges = mode == 0 ? RESET_REACH : RESET_REACH - 2;
+        if (mode == 1) note("core reset at every phase of a commit to all four banks, test_mode set");
+        test_mode = mode[0];
+        for (int offset = 2 * mode; offset <= 12 + 2 * mode; offset++) begin
+          request_t writer;
+          longint grant;
+          longint reach;
+          writer = make_request(400 + offset, 9, stimulus::random_operands());
+          send_queue.push_back(writer);
+          while (send_queue.size() > 0) @(negedge clk);
+          grant = outstanding[writer.tag].arrival + ENTRY_DELAY + 1;
+          wait_until(outstanding[writer.tag].arrival + offset);
+          core_reset_assert();
+          wait_cycles(10);
+          core_reset_release();
+          wait_startup();
+          reach = core_reset_cycle + reach_edges - grant;
+          if (results.exists(writer.tag)) note($sformatf("core reset reaching the core at E%0d: result sent", reach));
+          else note($sformatf("core reset reaching the core at E%0d: result discarded", reach));
+          for (int g = 0; g < GROUPS; g++) send(400 + offset, READ_ENTRY + g, stimulus::random_operands());
+          drain();
+        end
       end
+      test_mode = 1'b0;
 
       // S3: a command in the first control cycle after rst_n rises finds STATUS bit 2 set and is
       // refused without effect, and the reset alone starts no command
@@ -2710,6 +2733,7 @@ module salu_tb;
     traffic_mode = TRAFFIC_OFF;
     hold = 0;
     drop_requests = 0;
+    drop_at_release = 0;
     sender_credits = 0;
     credit_pending = 0;
     sender_rst_n = 1'b0;
