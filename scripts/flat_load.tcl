@@ -1,58 +1,10 @@
-set failures 0
-
-proc verdict { ok name detail } {
-  global failures
-  if { $ok } {
-    puts "PASS  $name: $detail"
-  } else {
-    puts "FAIL  $name: $detail"
-    incr failures
-  }
-}
-
-proc finish { title } {
-  global failures
-  if { $failures > 0 } {
-    puts "$title: FAIL, $failures failed"
-    exit 1
-  }
-  puts "$title: PASS"
-  exit 0
-}
-
-# a file that the session cannot do without ends it at once
-proc need_file { name path } {
-  global title
-  if { $path eq "" || ![file readable $path] || [file size $path] == 0 } {
-    verdict 0 $name "cannot read '$path'"
-    finish $title
-  }
-}
+source [file join [file dirname [info script]] timer_common.tcl]
 
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set banks $::env(FLAT_BANKS)
 
-# cell libraries of the corner, lvt first since the first library sets the
-# units; of two releases of one group the older is the one the flow uses
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libraries {}
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set found [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]]
-    need_file "liberty $group $vt $corner" [lindex $found 0]
-    lappend libraries [lindex $found 0]
-  }
-}
-
-# the macros have a typical view only, read at every corner
-foreach macro {fakeregfile_128x64 fakeram7_64x256} {
-  need_file "liberty $macro" $lib_dir/$macro.lib
-  lappend libraries $lib_dir/$macro.lib
-}
-foreach library $libraries {
-  read_liberty $library
-}
+read_corner_libraries $corner {fakeregfile_128x64 fakeram7_64x256}
 
 # netlists, the bank's once for all its copies
 need_file "top netlist" $::env(FLAT_TOP_NETLIST)

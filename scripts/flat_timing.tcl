@@ -24,33 +24,7 @@ proc worst_paths { count args } {
 }
 
 # parasitics on every net that has a load
-with_output_to_variable text { report_parasitic_annotation -report_unannotated }
-# An output pin with no net at all (a full adder's unused carry, say) has
-# nothing to annotate and is counted apart; a name that resolves to no pin
-# or port counts as a failure.
-set bare {}
-set unconnected 0
-foreach {line driver} [regexp -all -inline -line {^ (\S+)$} $text] {
-  if { [string first / $driver] >= 0 } {
-    set object [get_pins -quiet $driver]
-  } else {
-    set object [get_ports -quiet $driver]
-  }
-  if { $object eq "" } {
-    lappend bare $driver
-    continue
-  }
-  set net [get_nets -quiet -of_objects $object]
-  if { $net eq "" } {
-    incr unconnected
-    continue
-  }
-  set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
-    [get_ports -quiet -of_objects $net -filter "direction == output"]]
-  if { [llength $loads] > 0 } {
-    lappend bare $driver
-  }
-}
+lassign [unannotated_loads] bare unconnected
 set detail [string trim "[llength $bare] loaded nets without extracted wires [join [lrange $bare 0 3]]"]
 append detail [format "; %d output pins with no net" $unconnected]
 verdict [expr {[llength $bare] == 0}] "parasitics $mode $corner" $detail
