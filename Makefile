@@ -5,6 +5,7 @@ include tb/bench.mk
 include tb/gate.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 include model/model.mk
 
 SIGNOFF ?= signoff
@@ -31,7 +32,7 @@ help:
 	@echo "make gate             scan shift, four-state and latency runs on the layout netlists"
 	@echo "make own-checks       flat timing, port budgets, threshold-voltage mix, layout checks"
 	@echo "make signoff          whole sign-off runs of the bank and the top, then the own checks"
-	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC for integration"
+	@echo "make handoff          hand-off set: GDS, LEF, Liberty, netlist, SPEF, SDC, budgets, flat timing"
 	@echo "make ci               what CI runs, with a pass and fail count"
 
 synth: build/salu_bank/synth.v build/salu/synth.v
@@ -104,27 +105,6 @@ signoff-salu: top-final signoff-salu_bank
 
 own-checks: flat-timing port-budgets vt-share layout-check gate checks-faults
 layout-check layout-check-fault: bank-vars top-vars
-
-# Hand-off views for chip integration, from the routed levels and the
-# parasitics that the whole sign-off runs extracted at each corner
-HANDOFF = build/handoff
-CORNER_PROCESSES = SS TT FF
-handoff: bank-final bank-views top-final top-views
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/salu_bank $(HANDOFF)/salu
-	for level in salu_bank salu; do \
-	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.def $(HANDOFF)/$$level/ || exit 1; \
-	  for process in $(CORNER_PROCESSES); do \
-	    cp build/signoff/$$level/parasitics/$$process.spef $(HANDOFF)/$$level/$${level}_$$process.spef || exit 1; \
-	  done; \
-	done
-	cp $(BANK_VIEWS)/salu_bank.lef $(BANK_VIEWS)/salu_bank_*.lib $(HANDOFF)/salu_bank/
-	cp $(TOP_VIEWS)/salu.lef $(TOP_VIEWS)/salu_*.lib $(HANDOFF)/salu/
-	cp constraints/salu_bank_*.sdc $(HANDOFF)/salu_bank/
-	cp constraints/salu_func.sdc constraints/salu_shift.sdc constraints/salu_common.sdc \
-	  constraints/salu_drivers.sdc $(HANDOFF)/salu/
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
-	cat $(HANDOFF)/SHA256SUMS
 
 CI_STEPS ?= lock bench function synth place check-floorplan early layout layout-signoff equivalence gate
 
