@@ -11,52 +11,72 @@ notes give what the chip needs to place it, connect it and time it.
 Hand-off views
 --------------
 
-``make handoff`` builds the routed levels where they are out of date and
-copies their views into ``build/handoff``, with a ``SHA256SUMS`` of every
-file.
+``make handoff`` builds the routed levels and their views where they are
+out of date, and then assembles the set in ``build/handoff`` from them, from
+the whole sign-off runs of both levels and from ``make flat-timing`` and
+``make port-budgets``. It remakes neither the sign-off runs nor the checks,
+and it stops at the first input that is missing, older than the sign-off
+run it rests on, or failing. ``SHA256SUMS`` is written last, so a set
+without it is incomplete.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 40 60
 
    * - File
      - Content
-   * - ``salu/final.gds``
+   * - ``salu/salu.gds``
      - layout of the unit, the banks' layout merged in
-   * - ``salu/final.def``
-     - routed top: outline, pin positions, banks and macros, wires
-   * - ``salu/final.v``
-     - netlist of the top, with ``u_bank0`` to ``u_bank3`` as instances of
-       ``salu_bank``
-   * - ``salu/salu.spef``
-     - extracted parasitics of the top
-   * - ``salu/salu.sdc``
-     - functional constraints as the flow wrote them after routing
-   * - ``salu/salu_func.sdc``, ``salu_shift.sdc``, ``salu_common.sdc``,
-       ``salu_drivers.sdc``
-     - the unit's constraints by mode
-   * - ``salu_bank/final.gds``, ``final.def``, ``final.v``
-     - layout, routed layout and netlist of the bank
-   * - ``salu_bank/salu_bank.lef``
-     - abstract of the bank
-   * - ``salu_bank/salu_bank_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing models of the routed bank at SS, TT and FF
-   * - ``salu_bank/salu_bank.spef``, ``salu_bank.sdc``
-     - extracted parasitics and constraints of the bank
+   * - ``salu_bank/salu_bank.gds``
+     - layout of the bank
+   * - ``LEVEL/LEVEL.lef``
+     - abstract of the level
+   * - ``LEVEL/LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models at SS, TT and FF, functional mode
+   * - ``LEVEL/LEVEL.v``, ``LEVEL.def``
+     - routed netlist and routed layout
+   * - ``LEVEL/LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics that sign-off extracted
+   * - ``LEVEL/constraints/LEVEL_func.sdc``, ``_shift.sdc``, ``_common.sdc``,
+       ``_drivers.sdc``
+     - constraints by mode, with the files they source
+   * - ``LEVEL/constraints/LEVEL_func_timed.sdc``, ``_shift_timed.sdc``
+     - each mode as the timer held it at SS on the netlist and parasitics
+       above
+   * - ``budgets/partition_budgets.tsv``, ``.rst``
+     - bank port budgets by port group and mode
+   * - ``timing/flat/``
+     - flat timing reports at SS and FF in both modes
+   * - ``timing/view_against_flat.tsv``, ``.rst``
+     - the unit's slow view against flat timing, port by port
 
-No abstract or timing model of ``salu`` itself is written, so the chip
-reads the unit's outline and pins from ``final.def`` and times it from the
-netlists. Flat timing needs the bank's netlist once and its parasitics under
-each of ``u_bank0`` to ``u_bank3``. The register files and the program
-table come from the kit's LEF and Liberty (``fakeregfile_128x64``,
-``fakeram7_64x256``), which are not copied. Their Liberty views are typical
-only and are derated by 10%, so every figure through them is an estimate.
-The unit's constraints derate only the program table, and flat timing must
-add the same derate for the register files. The mode files source
-``/opt/signoff/sdc.tcl`` of the installed sign-off command for their port
-budgets. ``salu.sdc`` and ``salu_bank.sdc`` need no such file, because the
-flow wrote each port delay against a register clock pin at the mean
-arrival.
+``LEVEL`` is ``salu`` or ``salu_bank``. Each view is written from the
+routed database in a session that reads one corner's libraries, on
+sign-off's parasitics for the unit and on the flow's for the bank, without
+the input drivers of the constraints. The views carry no on-chip variation,
+so the chip applies its own derates to them. Read with the unit's 5%, the
+slow view gives the same arrivals and requirements at the ports as flat
+timing within a few picoseconds, except at the reset inputs, whose bound
+ignores the clock latency that the view's arcs include. The view also has
+arcs to the scan outputs, which the functional mode declares false. A view
+has no registers from which the mode files could take the mean clock
+arrival, so with the view those files count the port delays from the clock
+port, and port slack is then off by the unit's clock latency. The run
+record Hand-off views against flat timing gives the figures. ASAP7 has one
+set of extraction rules, so the three SPEF files of a level are equal.
+
+The mode files source ``/opt/signoff/sdc.tcl`` of the installed sign-off
+command for their port budgets. The ``_timed`` files need no such file,
+because each port delay there is written against the register clock pin
+at the mean arrival, and they give the same slack as the mode files. The
+register files and the program table come from the kit's LEF and Liberty
+(``fakeregfile_128x64``, ``fakeram7_64x256``), which are not copied, and
+their cells in the GDS are empty, because the kit has no layout for them.
+Their Liberty views are typical only and are derated by 10%, so every
+figure through them is an estimate. Flat timing needs the bank's netlist
+once and its parasitics under each of ``u_bank0`` to ``u_bank3``, and it
+must add the register files' derate, which only the bank's constraints
+hold.
 
 Outline and pins
 ----------------

@@ -126,7 +126,7 @@ Misses and weaknesses outside sign-off's list:
 | `model/` | protocol models of locks, grants, commits and releases |
 | `constraints/` | SDC by level and mode |
 | `flow/` | flow settings and hooks by level: floorplan, pins, power grid, scan, placement, clock trees, routing |
-| `scripts/` | the project's own checks: floorplan and layout, flat timing, port budgets, threshold-voltage mix, scan chains, bump plan |
+| `scripts/` | the project's own checks: floorplan and layout, flat timing, port budgets, threshold-voltage mix, scan chains, bump plan; the hand-off set |
 | `signoff/` | sign-off configurations, the specification's limits, the bump plan's feed points, pending items |
 | `doc/` | specification, interface, floorplan, integration notes, protocol model, design review |
 | `runs/` | run table, run records and the sign-off record |
@@ -150,7 +150,7 @@ threads (`NUM_CORES`); their results are repeatable at that count.
     make equivalence      # routed netlists against the RTL
     make gate             # scan shift, four-state and latency runs on the routed netlists
     make signoff          # whole sign-off runs of both levels, then the own checks
-    make handoff          # GDS, LEF, Liberty, netlist, DEF, SPEF and SDC for integration
+    make handoff          # hand-off set: GDS, LEF, Liberty, netlist, SPEF, SDC, budgets, flat timing
     make ci               # everything CI runs
 
 The test command is `make ci`, which `.ci/run` calls after installing what
