@@ -13,8 +13,12 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the routed levels and their views where they are
-out of date and copies them into ``build/handoff``, with a ``SHA256SUMS`` of
-every file.
+out of date, and then assembles the set in ``build/handoff`` from them, from
+the whole sign-off runs of both levels and from ``make flat-timing`` and
+``make port-budgets``. It remakes neither the sign-off runs nor the checks,
+and it stops at the first input that is missing, older than the sign-off
+run it rests on, or failing. ``SHA256SUMS`` is written last, so a set
+without it is incomplete.
 
 .. list-table::
    :header-rows: 1
@@ -22,47 +26,58 @@ every file.
 
    * - File
      - Content
-   * - ``salu/final.gds``
+   * - ``salu/salu.gds``
      - layout of the unit, the banks' layout merged in
-   * - ``salu/final.def``
-     - routed top: outline, pin positions, banks and macros, wires
-   * - ``salu/final.v``
-     - netlist of the top, with ``u_bank0`` to ``u_bank3`` as instances of
-       ``salu_bank``
-   * - ``salu/salu.lef``
-     - abstract of the unit
-   * - ``salu/salu_slow.lib``, ``salu_typical.lib``, ``salu_fast.lib``
-     - timing models of the routed unit at SS, TT and FF
-   * - ``salu/salu_SS.spef``, ``salu_TT.spef``, ``salu_FF.spef``
-     - parasitics of the top as sign-off extracted them
-   * - ``salu/salu_func.sdc``, ``salu_shift.sdc``, ``salu_common.sdc``,
-       ``salu_drivers.sdc``
-     - the unit's constraints by mode
-   * - ``salu_bank/final.gds``, ``final.def``, ``final.v``
-     - layout, routed layout and netlist of the bank
-   * - ``salu_bank/salu_bank.lef``
-     - abstract of the bank
-   * - ``salu_bank/salu_bank_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing models of the routed bank at SS, TT and FF
-   * - ``salu_bank/salu_bank_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - parasitics of the bank as sign-off extracted them
-   * - ``salu_bank/salu_bank_func.sdc``, ``_shift.sdc``, ``_common.sdc``,
+   * - ``salu_bank/salu_bank.gds``
+     - layout of the bank
+   * - ``LEVEL/LEVEL.lef``
+     - abstract of the level
+   * - ``LEVEL/LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models at SS, TT and FF, functional mode
+   * - ``LEVEL/LEVEL.v``, ``LEVEL.def``
+     - routed netlist and routed layout
+   * - ``LEVEL/LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics that sign-off extracted
+   * - ``LEVEL/constraints/LEVEL_func.sdc``, ``_shift.sdc``, ``_common.sdc``,
        ``_drivers.sdc``
-     - the bank's constraints by mode
+     - constraints by mode, with the files they source
+   * - ``LEVEL/constraints/LEVEL_func_timed.sdc``, ``_shift_timed.sdc``
+     - each mode as the timer held it at SS on the netlist and parasitics
+       above
+   * - ``budgets/partition_budgets.tsv``, ``.rst``
+     - bank port budgets by port group and mode
+   * - ``timing/flat/``
+     - flat timing reports at SS and FF in both modes
+   * - ``timing/view_against_flat.tsv``, ``.rst``
+     - the unit's slow view against flat timing, port by port
 
-The unit's timing models are written from sign-off's extraction at each
-corner, and the bank's from the flow's own extraction, both with the
-functional constraints. Flat timing needs the bank's netlist
-once and its parasitics under each of ``u_bank0`` to ``u_bank3``. The
+``LEVEL`` is ``salu`` or ``salu_bank``. Each view is written from the
+routed database in a session that reads one corner's libraries, on
+sign-off's parasitics for the unit and on the flow's for the bank, without
+the input drivers of the constraints. The views carry no on-chip variation,
+so the chip applies its own derates to them. Read with the unit's 5%, the
+slow view gives the same arrivals and requirements at the ports as flat
+timing within a few picoseconds, except at the reset inputs, whose bound
+ignores the clock latency that the view's arcs include. The view also has
+arcs to the scan outputs, which the functional mode declares false. A view
+has no registers from which the mode files could take the mean clock
+arrival, so with the view those files count the port delays from the clock
+port, and port slack is then off by the unit's clock latency. The run
+record Hand-off views against flat timing gives the figures. ASAP7 has one
+set of extraction rules, so the three SPEF files of a level are equal.
+
+The mode files source ``/opt/signoff/sdc.tcl`` of the installed sign-off
+command for their port budgets. The ``_timed`` files need no such file,
+because each port delay there is written against the register clock pin
+at the mean arrival, and they give the same slack as the mode files. The
 register files and the program table come from the kit's LEF and Liberty
-(``fakeregfile_128x64``, ``fakeram7_64x256``), which are not copied. The
-unit's constraints derate only the program table, so flat timing must add
-the same derate for the register files (see Figures that rest on
-estimates). Every mode file takes the procedure ``at_mean_arrival``, which
-counts each port delay from the clock's mean arrival at the registers, from
-the SDC helper of the installed sign-off command (``/opt/signoff/sdc.tcl``).
-A chip flow without that helper must give the port delays against the
-arrivals listed in Clocks.
+(``fakeregfile_128x64``, ``fakeram7_64x256``), which are not copied, and
+their cells in the GDS are empty, because the kit has no layout for them.
+Their Liberty views are typical only and are derated by 10%, so every
+figure through them is an estimate. Flat timing needs the bank's netlist
+once and its parasitics under each of ``u_bank0`` to ``u_bank3``, and it
+must add the register files' derate, which only the bank's constraints
+hold.
 
 Outline and pins
 ----------------
