@@ -14,7 +14,7 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 LEVELS := salu_bank salu
 
 .PHONY: help synth floorplan place layout check-floorplan early function equivalence ci signoff lock \
-  layout-signoff handoff own-checks
+  layout-signoff layout-port-budgets handoff own-checks
 
 help:
 	@echo "make bench            testbench runs on the RTL"
@@ -81,12 +81,17 @@ early-salu: top-place
 # Each routed level fails on a router violation or a negative slack that
 # signoff/pending does not list: sign-off then says FAIL, and OPEN or
 # PARTIAL otherwise.
-LAYOUT_CHECKS ?= routing,slack
+LAYOUT_CHECKS ?= routing,parasitics,slack
 layout-signoff: layout-signoff-salu_bank layout-signoff-salu
 layout-signoff-salu_bank: bank-final
 	$(SIGNOFF) run signoff/salu_bank.toml -j $(SIGNOFF_CORES) --only $(LAYOUT_CHECKS) --out build/signoff/layout-salu_bank
 layout-signoff-salu: top-final
 	$(SIGNOFF) run signoff/salu.toml -j $(SIGNOFF_CORES) --only $(LAYOUT_CHECKS) --out build/signoff/layout-salu
+
+# the bank port budgets on the extraction of those runs, made before
+layout-port-budgets:
+	$(MAKE) --no-print-directory port-budgets TOP_SIGNOFF_DIR=build/signoff/layout-salu \
+	  BANK_SIGNOFF_DIR=build/signoff/layout-salu_bank
 
 # the routed netlists carry scan and the tree, so they are compared in
 # functional mode
@@ -106,7 +111,8 @@ signoff-salu: top-final signoff-salu_bank
 own-checks: flat-timing port-budgets vt-share layout-check gate checks-faults
 layout-check layout-check-fault: bank-vars top-vars
 
-CI_STEPS ?= lock bench function synth place check-floorplan early layout layout-signoff equivalence gate
+CI_STEPS ?= lock bench function synth place check-floorplan early layout layout-signoff layout-port-budgets \
+  equivalence gate
 
 ci:
 	@mkdir -p build/ci; passed=0; failed=0; \
