@@ -103,10 +103,13 @@ equivalence: bank-final top-final
 # it from its default folder. The own checks read both runs' netlists and
 # parasitics.
 signoff: signoff-salu_bank signoff-salu own-checks
+# SIGNOFF_FLAGS=--record writes a run's figures to runs/signoff.csv in
+# place of comparing them, for a release or a changed level.
+SIGNOFF_FLAGS ?=
 signoff-salu_bank: bank-final
-	$(SIGNOFF) run signoff/salu_bank.toml -j $(SIGNOFF_CORES) --out build/signoff/salu_bank
+	$(SIGNOFF) run signoff/salu_bank.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/salu_bank
 signoff-salu: top-final signoff-salu_bank
-	$(SIGNOFF) run signoff/salu.toml -j $(SIGNOFF_CORES) --out build/signoff/salu
+	$(SIGNOFF) run signoff/salu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/salu
 
 own-checks: flat-timing port-budgets vt-share layout-check gate checks-faults
 layout-check layout-check-fault: bank-vars top-vars

@@ -40,6 +40,8 @@ export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/macro_pin_access.tcl
 # smallest (flow/top/global_route.tcl)
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/global_route.tcl
 export BANK_OUTPUT_SLEW = 300
+export HOLD_BUFFER_MARGIN = 16
+export HOLD_BUFFER_SETUP = 150
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 

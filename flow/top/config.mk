@@ -35,9 +35,6 @@ export CORE_AREA = $(shell awk 'BEGIN { m = $(CORE_MARGIN_UM); print m, m, $(DIE
 export BANK_ORIGINS = u_bank0 4 128.86 MY u_bank1 164 128.86 R0 u_bank2 4 4 MY u_bank3 164 4 R0
 export MONITOR_KEEPOUT = 206.2 64 236.2 94
 export BAND_HEIGHT = 74.28
-# a bank that faces the band keeps its edge registers in a strip of it this
-# deep, as a channel does below
-export EDGE_REGION_DEPTH = 12
 
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.0

@@ -57,9 +57,7 @@ proc loads_of { net } {
 # bank outlines at their planned origins, which the macro step keeps to
 # within a track
 set outlines [dict create]
-set orientations [dict create]
 foreach {name x y orient} $::env(BANK_ORIGINS) {
-  dict set orientations $name $orient
   set master [[$block findInst $name] getMaster]
   dict set outlines $name [list $x $y [expr {$x + [$master getWidth] / double($dbu)}] \
     [expr {$y + [$master getHeight] / double($dbu)}]]
@@ -113,48 +111,12 @@ dict for {name outline} $outlines {
   }
 }
 
-# A bank that faces the band gets a strip of it as deep as a channel, over
-# the extent of the pins that its edge registers use, in its placed
-# orientation. Every bank's edge registers then stand within a channel's
-# depth of its pins, as the port budgets assume.
-set regions $channels
-dict for {name outline} $outlines {
-  if { [dict exists $channels $name] } {
-    continue
-  }
-  set bank [$block findInst $name]
-  set width [[$bank getMaster] getWidth]
-  set pin_x0 ""
-  set pin_x1 ""
-  foreach iterm [$bank getITerms] {
-    set net [$iterm getNet]
-    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0 } {
-      continue
-    }
-    set box [[$iterm getMTerm] getBBox]
-    set low [$box xMin]
-    set high [$box xMax]
-    if { [dict get $orientations $name] eq "MY" } {
-      lassign [list [expr {$width - $high}] [expr {$width - $low}]] low high
-    }
-    if { $pin_x0 eq "" || $low < $pin_x0 } {
-      set pin_x0 $low
-    }
-    if { $pin_x1 eq "" || $high > $pin_x1 } {
-      set pin_x1 $high
-    }
-  }
-  lassign $outline x0 y0 x1 y1
-  dict set regions $name [list [expr {$x0 + $pin_x0 / double($dbu)}] $y1 \
-    [expr {$x0 + $pin_x1 / double($dbu)}] [expr {$y1 + $::env(EDGE_REGION_DEPTH)}]]
-}
-
 # A group holds the edge registers of its bank. The return select's first
 # stage stays out and is placed in the band: from the channel under the
 # band, its wires to the band's east end ran along the channel before they
 # rose, and crowded it to 133% of its tracks.
 set member_of [dict create]
-dict for {name box} $regions {
+dict for {name box} $channels {
   dict for {inst one} [dict get $edge_registers $name] {
     dict set member_of $inst $name
   }
@@ -178,7 +140,7 @@ foreach inst [$block getInsts] {
 
 # Logic between a group's registers and its bank's pins: every output
 # load is in the group or on the bank, and some input comes from them.
-dict for {name box} $regions {
+dict for {name box} $channels {
   set bank [$block findInst $name]
   set inside [dict create $bank 1]
   dict for {inst group} $member_of {
@@ -231,13 +193,13 @@ dict for {name box} $regions {
   }
 }
 
-# one exclusive region for each bank's group
-dict for {name box} $regions {
+# one exclusive region over each channel, holding its bank's group
+dict for {name box} $channels {
   lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
-  set region [odb::dbRegion_create $block edge_$name]
+  set region [odb::dbRegion_create $block channel_$name]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region $x0 $y0 $x1 $y1
-  set group [odb::dbGroup_create $region edge_$name]
+  set group [odb::dbGroup_create $region channel_$name]
   set count 0
   set registers 0
   dict for {inst group_name} $member_of {
@@ -248,7 +210,7 @@ dict for {name box} $regions {
       incr registers [is_register $inst]
     }
   }
-  utl::info FLW 941 [format "region edge_%s at %s: %d cells, %d of them registers and clock gates" \
+  utl::info FLW 941 [format "region channel_%s at %s: %d cells, %d of them registers and clock gates" \
     $name $box $count $registers]
 }
 

@@ -1,10 +1,3 @@
-source $::env(PROJECT_ROOT)/flow/top/edge_registers.tcl
-
-# The chains were stitched by the places before the edge registers moved,
-# and left as they were, each edge register's scan wire ran along its
-# channel to its old neighbours. They are stitched again by the new places.
-source $::env(PROJECT_ROOT)/flow/common/scan_stitch.tcl
-
 source $::env(PROJECT_ROOT)/flow/common/scan_enable_tree.tcl
 source $::env(PROJECT_ROOT)/flow/top/scan_enable_tree.tcl
 

@@ -61,3 +61,40 @@ foreach line $::swapped {
   utl::info FLW 961 "bank output $line"
 }
 utl::info FLW 960 "[llength $::swapped] buffers on bank outputs swapped for the smallest"
+
+# Register inputs read up to 11 ps less hold slack in sign-off at FF than in
+# this estimate, which the repair holds to HOLD_SLACK_MARGIN: on layout B2
+# two scan inputs missed by 1.2 ps, and with those mended (B4) one data
+# input by 0.04 ps. Every D or SI pin under HOLD_BUFFER_MARGIN ps of hold
+# and over HOLD_BUFFER_SETUP ps of setup slack gets one buffer of its own
+# in front of it, which costs such a path no more than 40 ps of setup.
+proc ::hold_buffers { hold_margin setup_margin } {
+  set pins {}
+  foreach pin [concat [get_pins -hierarchical */SI] [get_pins -hierarchical */D]] {
+    if { ![string match "SDF*" [get_property [get_cells -of_objects $pin] ref_name]] } {
+      continue
+    }
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if { [string is double -strict $hold] && [string is double -strict $setup]
+         && $hold < $hold_margin && $setup > $setup_margin } {
+      lappend pins $pin
+    }
+  }
+  set index 0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+      -buffer_name hold_margin_[incr index] -net_name hold_margin_$index
+  }
+  return $index
+}
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+set ::hold_count [::hold_buffers $::env(HOLD_BUFFER_MARGIN) $::env(HOLD_BUFFER_SETUP)]
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_buffers.rpt
+estimate_parasitics -global_routing
+utl::info FLW 963 "$::hold_count register inputs under $::env(HOLD_BUFFER_MARGIN) ps of hold got a buffer"

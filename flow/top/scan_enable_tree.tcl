@@ -187,11 +187,11 @@ proc se_partition { items fanout span } {
     [se_partition [lrange $sorted $half end] $fanout $span]]
 }
 
-# items split by their fenced group, "" for none
+# items split by their fenced group, "" for none, and each bank pin apart
 proc se_by_group { items } {
   set sets [dict create]
   foreach item $items {
-    dict lappend sets [lindex $item 3] $item
+    dict lappend sets [lrange $item 3 4] $item
   }
   return $sets
 }
@@ -199,10 +199,15 @@ proc se_by_group { items } {
 # A bank's pin counts as in a fenced group when it lies on the group's
 # region: banks 2 and 3 face the channel above them with their scan_en pins,
 # and a buffer outside the channel would stand in the band, 115 um away.
+# A bank's scan_en gets a first-level buffer of its own, because its view
+# allows 0.195 ns of transition there, against the flops' 0.32 ns: shared
+# with flops, bank 0's pin took 0.206 ns at SS.
 proc se_item { pin } {
   set inst [[sta::sta_to_db_pin $pin] getInst]
   set location [pin_location $pin]
+  set apart ""
   if { [[$inst getMaster] isBlock] } {
+    set apart [$inst getName]
     lassign $location x y
     set reach [expr {[[ord::get_db_block] getDbUnitsPerMicron]}]
     set group ""
@@ -220,13 +225,14 @@ proc se_item { pin } {
   } else {
     set group [se_common_group [list $inst]]
   }
-  return [list $pin {*}$location $group]
+  return [list $pin {*}$location $group $apart]
 }
 
 # one buffer for each part; returns the buffers' inputs as items
 proc se_level { items fanout span prefix } {
   set result {}
-  dict for {group members} [se_by_group $items] {
+  dict for {key members} [se_by_group $items] {
+    set group [lindex $key 0]
     foreach part [se_partition $members $fanout $span] {
       set xs [lmap item $part { lindex $item 1 }]
       set ys [lmap item $part { lindex $item 2 }]
