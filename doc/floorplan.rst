@@ -176,6 +176,10 @@ to 90 in bank 3's frame) with 2 um around it, x 40.2 to 74.2 and y 58 to
 92. The floorplan hook puts a placement blockage and M1 to M6 routing
 obstructions over it and cuts the rows around it, so that neither taps nor
 follow-pin rails land inside. The power grid stops at the obstructions.
+The M5 straps end short of the area's north edge and miss the lower rail of
+the first row above it, which lies 0.07 um over that edge, so that row
+takes no cells either. Fed only from its ends, 34 um apart, its rail let a
+clock buffer drop 0.79% of VDD against the bank's 0.75%.
 
 Bank pins
 ---------
@@ -298,23 +302,34 @@ um (half-perimeter), clusters of at most 8 first-level buffers within 80
 um, then a buffer for each pair of parts, and repeaters every 80 um to the
 port. Loads in a channel's fenced group, and the pins of banks 2 and 3 that
 face it, are partitioned apart; their buffers join the group. Others are
-never located over a bank, a macro, a fenced region or a blockage. In
-layout W the tree has 640 first-level buffers and 159 above them.
+never located over a bank, a macro, a fenced region or a blockage. Each
+bank's own ``scan_en`` pin has a first-level buffer of its own, because the
+bank's view allows 0.195 ns of transition there against the flops' 0.32 ns;
+shared with flops, bank 0's pin took 0.206 ns at SS (layout B1 of Closure,
+run 1).
 
-Threshold voltage of sequential cells
--------------------------------------
+Threshold voltage and the floorplan repair
+------------------------------------------
 
-Flops, latches, clock gates and clock buffers are LVT at both levels. The
-stock floorplan step runs a setup repair with Vt swaps on the synthesized
-netlist before any step reads the don't-use list, and in the bank it moved
-3,660 sequential cells to RVT and SLVT (run 2 of the bank). The floorplan
-hook of each level sources ``flow/common/sequential_lvt.tcl``, which sets
-every flop, latch and clock gate back to its LVT master ahead of the scan
-swap. ``DONT_USE_CELLS`` is set in both configurations with ``override``,
-since the platform sets its own list after the design's. It keeps the
-platform's four patterns, among them ``SDF*`` and ``ICG*``, so that no repair
-resizes a scan flop or a clock gate, and adds the RVT and SLVT flops and
-latches, so that the later repairs keep them LVT.
+Flops, latches, clock gates and clock buffers are LVT at both levels.
+``DONT_USE_CELLS`` is set in both configurations with ``override``, since
+the platform sets its own list after the design's. It keeps the platform's
+four patterns, among them the ``*xp*`` sizes, ``SDF*`` and ``ICG*``, so that
+no repair resizes a scan flop or a clock gate, and adds the RVT and SLVT
+flops and latches, so that the repairs keep them LVT. The floorplan hook of
+each level also sources ``flow/common/sequential_lvt.tcl``, which sets every
+flop, latch and clock gate to its LVT master ahead of the scan swap.
+
+The stock floorplan step runs a setup repair on the synthesized netlist
+before any step has read the don't-use list, under wire-load models. In the
+bank it swapped the Vt of 7,957 cells and placed cells of the barred sizes.
+A hook before that step (``flow/common/floorplan_repair.tcl``) sets the
+list and turns the repair's Vt swaps off. The repair is kept, because at
+the bank it sizes up 76 cells on paths that the wire-load models put 162 ps
+short, so that timing-driven placement starts from the paths as
+synthesized rather than from those misses. The top has no miss there and
+the repair changes nothing. The threshold voltages are set by the repairs
+after placement and after global routing, which see placed wires.
 
 Top floorplan
 -------------
@@ -488,6 +503,60 @@ the registers there were driven from the band, 115 um away, with 328 ps of
 slew and 439 ps of skew (Top clock tree and routing, run 1). Legalization
 moves the former members only a little from there on.
 
+Bank port budgets
+-----------------
+
+The bank's constraints leave the top 40% of the period (296.3 ps) before an
+issue, commit or reset input and 35% (259.2 ps) after a return output, both
+counted from the bank's mean clock arrival, and the bank the rest less the
+22 ps of setup uncertainty: 422.4 ps after an input and 459.5 ps before an
+output. The split follows from the distances that each side must cover,
+which ``scripts/edge_distances.tcl`` measures on a routed database from each
+pin to the registers behind it, through buffers and inverters, and from the
+delay of a repaired wire at SS, which on the bank's longest return path
+(``g_return[1].return_value[63]`` to ``rtn_value[127]``, 153.8 um) is
+214 ps from the register's output to the pin, about 1.4 ps per um.
+
+.. list-table:: Port budgets from the floorplan (SS, ps)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Side
+     - Worst distance
+     - Needed
+     - Budget
+   * - bank, after an input (worst port ``iss_enable[4]``, to a clock
+       gate's enable)
+     - 64.9 um
+     - 325
+     - 422.4
+   * - bank, before an output (worst port ``rtn_value[122]``, clock to
+       output 72 ps)
+     - 153.8 um
+     - 376
+     - 459.5
+   * - top, before an input (clock to output 70 ps)
+     - 78.1 um
+     - 180
+     - 296.3
+   * - top, after an output (setup 20 ps, capture clock up to 40 ps early)
+     - 140 um at most
+     - 259
+     - 259.2
+
+The figures of the bank are those of its sign-off layout, which is the same
+in all four placements. The top's distance before an input is the worst of
+its four placements. After an output the budget allows the top 140 um from
+a pin to its capture register, and both sides then sum to 635 ps of the
+718.7 ps after an output and 505 ps before an input, so the split stands
+as the plan gives it. The bank's figures are its own use of each port in
+a timer session on its sign-off layout, as the hand-off set's budget table
+gives them. The top's capture
+registers, which placement puts between the pins and the return select,
+stand up to 239 um from bank 0's pins and 136 um from bank 2's; those
+outputs miss their budget (see Open problems). Regions that keep them
+within 18 um met every budget on one netlist (run record Closure, run 1).
+
 Placement repair at the top
 ---------------------------
 
@@ -589,7 +658,19 @@ on a bank output over ``BANK_OUTPUT_SLEW`` (300 ps) for a BUFx2 of its Vt,
 and routes the changed nets again. On V's extraction at SS, a timer
 session read 0.316 ns at that pin with a BUFx2 in the BUFx12f's place; in
 layout W the hook swapped the four, and sign-off's electrical check
-passes. The margin left there is the bank's: see the open problems.
+passes. Since the bank holds its return outputs to 200 ps of transition
+(``constraints/salu_bank_common.sdc``), the hook swaps none; the worst bank
+output in the top's sign-off is well inside the limit.
+
+The same hook then gives register inputs a margin of hold that the repair's
+estimate does not: the flow holds hold slack to ``HOLD_SLACK_MARGIN`` (10
+ps), and sign-off at FF read up to 11 ps less on short paths between
+neighbouring registers, two scan inputs missing by 1.2 ps (layout B2). A
+higher margin for the whole repair broke the layout (13 ps: 1,009 hold
+misses, layout B3). Every D or SI input still under ``HOLD_BUFFER_MARGIN``
+(16 ps) of hold with over ``HOLD_BUFFER_SETUP`` (150 ps) of setup slack
+gets one BUFx2 in front of it, 4,080 in layout B5, and the changed nets are
+routed again.
 
 In the final stage ``flow/top/upper_layers.tcl`` gives M8 and M9 the
 resistance of the kit's extraction rules, which the platform leaves at
@@ -789,20 +870,28 @@ threshold voltage and hold margin, run 2.
 Open problems
 -------------
 
-In Floorplan run 2 the top's tightest path was the grant cycle, which
-missed by 3.2 ps on two bits of the program table's address, with the
-scheduler about 180 um from the macros, and placements of the top differed
-by about 30 ps with small changes of the hooks. That placement predates the
-present positions of the macros.
+The top's return outputs of banks 0 and 2 miss their budget: the capture
+registers stand up to 239 um from bank 0's pins (449.8 ps of 259.2 ps) and
+136 um from bank 2's (302.3 ps), behind chains of repair buffers, on the
+layout of release 1.0. The same paths meet setup in flat timing, because
+the bank's own part is at least 83 ps inside its share. Exclusive regions at the
+pins with the capture registers moved under them met every budget on one
+top netlist and not on the next (run record Closure, run 1): they lengthen
+the paths from the capture registers to the return select, and the paths
+between the band and the channel below it, which then have less slack than
+the top's variation from one netlist to the next.
 
-The bank's global route ends 944 tracks over the adjusted capacity (run 2
-of the bank). Its tightest gcell lies above the reserved area, where 19.8 um
-of rows carry the buses between the arrays west and east of it. No gcell
-edge is over its full track count, and detailed routing ends clean.
+The top is sensitive to its netlist. A change of the bank's layout that
+moved its views by a few picoseconds gave the same top flow 864 router
+violations, and the top's hold margin raised from 10 to 13 ps gave 1,009
+hold misses. Each change at the top is judged on a whole layout.
 
-The floorplan's setup repair still swaps the Vt of logic cells under
-wire-load estimates and places cells of the barred ``*xp*`` sizes, which
-later repairs only partly take out. Only the sequential cells are set back.
+The bank's global route ends over the adjusted capacity above the reserved
+area (1,939 tracks in the final layout), where 19.8 um of rows carry the
+buses between the arrays west and east of it. No gcell edge is over its
+full track count, and detailed routing ends clean. Grouping the return pins
+at the clock corner, or moving the port buffers under their pins, doubled
+that overflow and left 384 to 612 router violations.
 
 Sign-off's slew and the router's timer differ by a factor of two on the
 bank's long scan-enable net (run 2 of the bank). Other long nets were not
@@ -810,10 +899,3 @@ compared.
 
 The floorplan check does not hold the channel groups, the north-south
 channel's blockage or the closed crossing of the channels to the plan.
-
-The banks' outputs leave the top little room for slew: ``rtn_value[83]``
-reaches 0.316 ns at SS with one BUFx2 on the pin (limit 0.32 ns; timer
-session on layout V's extraction), because the bank's view starts that pin's transition table at 31 fF, the bank's own
-wire. The bank's own sign-off, with its constraints' 5 fF on every output,
-passes the slew limit; how far the view is from the bank's own timing of
-that pin was not measured.

@@ -5,12 +5,13 @@ The unit ``salu`` is a 316 x 316 um square. Four copies of the hardened
 bank ``salu_bank`` stand in two rows, and the top's own logic fills a band
 along the north edge. Figures are in um, in the unit's frame with its origin
 at the lower-left corner unless a bank's own frame is named, and describe
-layout W. Their derivations are in Bequia-SALU floorplan and placement.
+the layout of release 1.0 (commit 6021d8c). Their derivations are in
+Bequia-SALU floorplan and placement.
 
 .. figure:: figures/top_routed.png
    :width: 50%
 
-   The routed top of layout W at commit 3dac7d8. The band with a
+   The routed top of release 1.0 at commit 6021d8c. The band with a
    program-table macro at each end lies on the north, banks 0 and 1 below
    it and banks 2 and 3 in the south row, whose reserved areas show as
    lighter squares.
@@ -67,7 +68,7 @@ The keep-out spans x 206.2 to 236.2 and y 64 to 94, inside bank 3. Every
 bank copy reserves x 40.2 to 74.2 and y 58 to 92 of its own frame, which in
 bank 3 is the keep-out with 2 um around it (x 204.168 to 238.168, y 62 to
 96), and the three other copies leave the same area empty. The bank keeps
-it with a hard placement blockage, with its rows cut so that no tap or
+it with a hard placement blockage, one more row of it above the area, with its rows cut so that no tap or
 follow-pin rail lands inside, and with routing obstructions on M1 to M6,
 which its abstract carries and at which its grid stops. The top adds a
 placement blockage and an M7 obstruction over the keep-out itself, at which
@@ -253,6 +254,6 @@ in the channel between the rows for banks 2 and 3. A bank's clock pin is at
 its north-west corner, at (144.06, 241.68) for bank 0, (171.948, 241.68) for
 bank 1, (144.06, 116.818) for bank 2 and (171.948, 116.818) for bank 3. The
 banks' tree leads the top's registers by the bank's insertion delay at the
-fast corner (104.6 ps in the bank's fast view), so that the registers on
+fast corner (97.6 ps in the bank's fast view), so that the registers on
 both sides of each pin edge are balanced. The program-table macros have a
 tree of their own that leads the registers by 25 ps, for their hold.

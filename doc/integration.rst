@@ -141,11 +141,12 @@ ps for setup and 8 ps for hold, with 5% OCV.
 Paths between the two clocks have no synchronizer, and each is timed from
 its launching edge to the next capturing edge, one ``clk`` period in either
 direction. A skew between the two ports comes out of these paths. With the
-ports aligned, a flat timing session on layout W's sign-off netlists and
-extraction read the following worst slacks on them, so ``axi_clk`` may
-reach its port at most 33.8 ps before ``clk`` and at most 97.0 ps after it.
+ports aligned, a flat timing session on the sign-off netlists and
+extraction of release 1.0 read the following worst slacks on them, so
+``axi_clk`` may reach its port at most 61.1 ps before ``clk`` and at most
+57.7 ps after it.
 
-.. list-table:: Paths between the clocks, layout W
+.. list-table:: Paths between the clocks, release 1.0
    :header-rows: 1
    :widths: 30 35 35
 
@@ -153,18 +154,18 @@ reach its port at most 33.8 ps before ``clk`` and at most 97.0 ps after it.
      - Setup at SS (ps)
      - Hold at FF (ps)
    * - ``clk`` to ``axi_clk``
-     - +91.0
-     - +104.9
+     - +132.5
+     - +155.4
    * - ``axi_clk`` to ``clk``
-     - +97.0
-     - +33.8
+     - +57.7
+     - +61.1
 
 Each clock drives its own tree inside the unit. Port budgets count from the
 mean arrival of the clock at the unit's registers. Sign-off's clock check
-reported that mean on layout W as follows, with the port skew, the largest
+reported that mean on release 1.0 as follows, with the port skew, the largest
 distance of a port register's clock from it.
 
-.. list-table:: Mean clock arrival, layout W (ps)
+.. list-table:: Mean clock arrival, release 1.0 (ps)
    :header-rows: 1
    :widths: 19 16 16 16 33
 
@@ -174,15 +175,15 @@ distance of a port register's clock from it.
      - FF
      - Port skew at SS
    * - ``clk``
-     - 285.1
-     - 214.0
-     - 174.2
-     - 8.0 (595 registers)
+     - 343.7
+     - 264.8
+     - 220.5
+     - 10.1 (595 registers)
    * - ``axi_clk``
-     - 162.9
-     - 119.2
-     - 94.5
-     - 0.5 (95 registers)
+     - 180.8
+     - 132.4
+     - 104.8
+     - 3.9 (95 registers)
 
 Resets
 ------
@@ -337,10 +338,10 @@ and stays within one clock. The banks' chains reach the top's scan ports
 directly. Every scan flop passes its inverted output to the next, so a
 chain of even length delivers its data true and one of odd length inverted.
 The lengths below are those that the gate-level scan runs (``make
-gate-scan-bank``, ``make gate-scan-top``) found and shifted on layout W's
+gate-scan-bank``, ``make gate-scan-top``) found and shifted on release 1.0's
 routed netlists.
 
-.. list-table:: Scan chains, layout W
+.. list-table:: Scan chains, release 1.0
    :header-rows: 1
    :widths: 30 25 15 15 15
 
@@ -407,7 +408,7 @@ from ideal supplies at the bank's M6 pins, and 2.25% in the top, measured
 from the feed points to the banks' pins and the top's own cells. The chip's
 drop above the bumps is not part of these figures.
 
-.. list-table:: Static IR drop, whole sign-off runs
+.. list-table:: Static IR drop, whole sign-off runs of release 1.0
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -417,15 +418,15 @@ drop above the bumps is not part of these figures.
      - VSS
    * - ``salu_bank``
      - 0.75%
-     - 0.57%
-     - 0.28%
+     - 0.46%
+     - 0.37%
    * - ``salu``
      - 2.25%
      - 2.06%
      - 1.98%
 
-The two worst VDD figures add up to 2.63%, inside the 3%. The
-power behind these figures, at TT, is 206.7 mW a bank and 888.1 mW for the
+The two worst VDD figures add up to 2.52%, inside the 3%. The
+power behind these figures, at TT, is 206.8 mW a bank and 889.9 mW for the
 unit.
 
 Monitor keep-out

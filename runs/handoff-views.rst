@@ -168,3 +168,30 @@ Weaknesses
   as the mode files at every level and mode (top in functional mode +26.85
   ps setup and +11.09 ps hold alone, bank +31.51 ps and +31.12 ps).
 - The view comparison is made at SS in functional mode only.
+
+Release 1.0
+-----------
+
+``make handoff`` in the release clone (commit 6021d8c, after the release
+run) assembled the set again from that run's layouts, views, extraction,
+flat timing and port budgets: 56 files, listed with their SHA-256 in
+``build/handoff/SHA256SUMS``, whose own check passed. The views were
+written one corner a session, each log naming the 15 cell libraries of its
+corner alone. The unit's slow view against flat timing at SS, functional
+mode, from ``timing/view_against_flat.rst`` of the set (margin: how far the
+view is on the safe side; negative is optimistic):
+
+.. code-block:: text
+
+   ports          direction  bits  setup margin  hold margin  largest difference
+   req_operand    input      256   -0.4          -6.9         7.9
+   req_tag        input       32   -0.4          -4.2         4.2
+   res_value      output     256   +0.9          -0.6         1.5
+   s_axi_wstrb    input        4   +0.8          -2.5         2.9
+   rst_n          input        1   -278.8        -            278.8
+   axi_rst_n      input        1   -155.8        -            155.8
+
+On data ports the view and flat timing agree within 7.9 ps; the view is
+up to 6.9 ps optimistic for hold at the request inputs, which a chip
+should allow for. The reset inputs differ by their clock latency, as on W,
+since their bound ignores it and the view's arcs include it.

@@ -48,3 +48,25 @@ detailed route,salu,top-route-3 trial V,0.0,0,,,,,"the whole scan-enable tree by
 detailed route,salu,top-route-3 trial W,0.0,0,,177,0,11422,"V with buffers on slow bank outputs made BUFx2 after global routing (commit 3dac7d8); whole sign-off with --record at 629670b: SIGNOFF PASS, setup +19.3 ps SS, hold +6.5 ps FF, IR 2.06%"
 detailed route,salu,top-route-3 trial X,,,,4257,662,,"W with 1,012 edge registers a bank moved to the bank pins after global placement; detailed routing stopped with unrouted nets; not committed"
 global route,salu,top-route-3 trial Y,-81.8,-456.2,,351,,,"W with the 325 capture registers a bank moved to the bank pins; stopped after global routing; not committed"
+detailed route,salu_bank,closure-1 trial K1,,,,3672,612,,"all 1,012 port buffers under their pins in 8 rows; extraction stopped on 171 shorts; not committed"
+detailed route,salu_bank,closure-1 trial K2,,,,3826,384,,"B1 in 24 rows; not committed"
+detailed route,salu_bank,closure-1 trial K3,,,,4042,412,,"return pins grouped at the clock corner, 325 output buffers under their pins; not committed"
+detailed route,salu_bank,closure-1 trial K4,,,,1442,0,,"W's bank with the floorplan repair's don't-use hook (reference)"
+detailed route,salu_bank,closure-1 trial K5,,,,4035,392,,"return pins grouped at the clock corner; not committed"
+detailed route,salu_bank,closure-1 trial K6,20.0,0,,1507,0,,"outputs held to 200 ps (commit 7febe85); whole run failed IR 0.79% VDD"
+detailed route,salu_bank,closure-1 trial K7,16.7,0,,1939,0,,"K6 with the row above the reserved area empty (commit c626153); IR 0.46%/0.37%, setup +23.9 ps SS, hold +13.7 ps FF"
+global route,salu,closure-1 trial Z1,-164.3,,,10384,,,"edge regions, all edge registers to their pins' x, chains stale; stopped"
+global route,salu,closure-1 trial Z2,-765.0,,,1651,,,"Z1 with chains stitched again; stopped"
+global route,salu,closure-1 trial Z4,-77.7,-387.3,,305,,,"capture registers only, hold margin 16 ps; stopped"
+detailed route,salu,closure-1 trial Z5,28.75,0,7.5,346,0,,"Z4 with hold margin 10 ps (commit 53a8f00); sign-off setup +38.0 ps, hold +7.5 ps, port budgets pass; bank failed IR"
+detailed route,salu,closure-1 trial Z6,,,,505,864,,"Z5 on the bank of K7; ECO stage stopped"
+detailed route,salu,closure-1 trial Z7,-200.0,,,767,0,,"Z6 with band strips 6 um deep"
+detailed route,salu,closure-1 trial Z8,-6.4,,,767,0,,"Z7 with a last repair on the final global routes; sign-off setup -23.6 ps, hold -4.0 ps; bank 0 budgets missed"
+global route,salu,closure-1 W rebuilt,-25.1,-25.1,,177,,,"W's commit 7995e1f rebuilt on 8 threads, for reference"
+detailed route,salu,closure-1 trial B1,42.09,0,5.3,530,0,,"W's top flow on the bank of K7; sign-off electrical: bank 0 scan_en 0.2056 ns"
+detailed route,salu,closure-1 trial B2,20.78,0,-1.2,,0,,"B1 with a scan_en buffer per bank; sign-off hold -1.2 ps on two SI pins"
+detailed route,salu,closure-1 trial B3,-38.4,,-30.2,,0,,"B2 with hold margin 13 ps; 1,009 hold misses"
+detailed route,salu,closure-1 trial B4,18.26,0,-0.04,,0,,"B2 with 3,805 SI hold buffers; one data input at -0.04 ps"
+detailed route,salu,closure-1 trial B5,16.72,0,5.0,,0,,"B2 with 4,080 D and SI hold buffers (commit 6021d8c); sign-off setup +16.7 ps, hold +5.0 ps; release 1.0 layout"
+signoff,salu_bank,release-1.0,23.9,0,13.7,,0,4169.3,"whole run with --record from a fresh clone at 6021d8c: SIGNOFF PASS, 28 checks; IR 0.46% VDD"
+signoff,salu,release-1.0,16.7,0,5.0,,0,12039,"whole run with --record from a fresh clone at 6021d8c: SIGNOFF PASS, 29 checks; IR 2.06% VDD; port budgets fail for banks 0 and 2 (449.8, 302.3 ps)"

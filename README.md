@@ -13,47 +13,46 @@ arrays of four two-port register-file macros.
 
 <img src="doc/figures/top_routed.png" width="360" alt="salu routed: the band with the program table at its two ends on the north, four banks in two rows">
 
-The routed top of Top scan enable and bank outputs, run 3, layout W at
-commit 3dac7d8 (band on the north with the program-table macros at its
-ends, banks 0 and 1 below it, banks 2 and 3 in the south row).
+The routed top of release 1.0 (layout B5 of Closure, run 1, commit
+6021d8c): the band on the north with the program-table macros at its
+ends, banks 0 and 1 below it, banks 2 and 3 in the south row.
 
-Both levels are **signed off**: the whole sign-off run of each says
-SIGNOFF PASS. The top's whole run was made with `--record` on layout W at
-commit 629670b, and `signoff/pending` is empty. The project's own checks
-pass on W except the bank port budgets (see Open items).
-The RTL is frozen at commit 2701918.
+**Release 1.0 is commit 6021d8c (tag `v1.0`).** From a fresh clone with an
+empty build folder, `make signoff SIGNOFF_FLAGS=--record` rebuilt both
+levels to GDS and made both whole sign-off runs: the bank says SIGNOFF PASS
+(28 checks) and the top says SIGNOFF PASS (29 checks), and their figures
+are recorded in `runs/signoff.csv`. Both levels are **signed off**. Of the
+project's own checks, the bank port budgets fail for the outputs of banks 0
+and 2, and every other own check passes; the miss stands in
+`signoff/pending`. The run is recorded in `runs/release-1.0.rst`. The RTL
+is frozen at commit 2701918, with one change since, the bank's test-mode
+reset (commit 6da4b43).
 
 ## Targets and measured results
 
-Bank figures are from its whole sign-off run at commit 8144c2f
-(`runs/signoff.csv`, `runs/bank-route-3.rst`), made again on 22 December
-from an empty build folder at commit 629670b with the same figures. Top
-sign-off figures are from its whole run on layout W at commit 629670b
-(`runs/signoff.csv`, `runs/top-route-3.rst`). Flat timing, port budgets,
-the threshold-voltage mix, the layout checks and the gate-level runs are
-the project's own scripts (`make own-checks`), run on W's and the bank's
-sign-off outputs at commit 629670b (the layout checks at c69875f, which
-only adds the target that writes the settings file they read). Paths
-through the memories rest on their typical-only views, derated by 10%, and
-power and drop on the memories' estimated power, so those figures are
-estimates.
+All figures are from the release run at commit 6021d8c: sign-off's whole
+runs of both levels (`runs/signoff.csv`) and the project's own scripts on
+their outputs (`make own-checks`), except the bench figures, which are
+sign-off's bench on the same commit. Paths through the memories rest on
+their typical-only views, derated by 10%, and power and drop on the
+memories' estimated power, so those figures are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS at each level | bank: PASS, 28 checks; top: PASS, 29 checks | whole runs |
-| Setup at SS, hold at FF, both modes | no negative slack | bank +31.6 ps, +13.7 ps; top +19.3 ps, +6.5 ps; TNS 0 at both | sign-off slack |
-| Flat timing, top and four banks | no negative slack | setup +27.2 ps at SS, hold +6.5 ps at FF, TNS 0, both modes | `make flat-timing` |
-| Bank port budgets, all four placements | inputs 40%, outputs 35% of the period | **not met**: outputs of all four banks over (288.5 to 474.9 ps of 259.2 ps), bank 0's inputs over (307.5 ps of 296.3 ps); banks 1 to 3's inputs within | `make port-budgets` |
-| Clock tree | skew and port skew within limits | bank skew 30.3 ps, port skew 8.3 ps, clock slew 34.8 ps; top port skew 8.0 ps (`clk`), 0.5 ps (`axi_clk`), clock slew 29.4 ps | sign-off clocks |
-| Routing | no router violation | bank 0; top 0 after detailed routing and after the ECO stage; sign-off 0 violations, 0 shorts at both | flow, sign-off routing |
-| Routing layers | bank M1 to M6, top M1 to M7, only M7 over a bank | bank none above M6; top none above M7, none over a bank off M7 | `make layout-check` |
-| Static IR drop | bank 0.75%, top 2.25% of the supply | bank 0.57%; top 2.06% (VDD) and 1.98% (VSS) | sign-off ir |
-| Slew | cells' limits | top: worst 0.3163 ns at SS against 0.32 ns, a bank output (`rtn_value[83]`) | sign-off electrical |
-| Partition utilization | 62% | 61.8% placed, 65.9% routed (bank 148 x 112.86 um) | bank-route-2, `make layout-check` |
-| Top outline | square | 316 x 316 um | floorplan |
+| Setup at SS, hold at FF, both modes | no negative slack | bank +23.9 ps, +13.7 ps; top +16.7 ps, +5.0 ps; TNS 0 at both | sign-off slack |
+| Flat timing, top and four banks | no negative slack | setup +9.1 ps at SS and +220.1 ps at FF, hold +11.0 ps at SS and +4.9 ps at FF, TNS 0, both modes | `make flat-timing` |
+| Bank port budgets, all four placements | inputs 40% (296.3 ps), outputs 35% (259.2 ps) | **not met** for the outputs of bank 0 (449.8 ps) and bank 2 (302.3 ps); banks 1 and 3 (208.7, 214.4 ps) and every input (at most 247.2 ps) within | `make port-budgets` |
+| Clock tree | skew and port skew within limits | bank port skew 6.3 ps, clock slew 54.4 ps; top port skew 10.1 ps (`clk`), 3.9 ps (`axi_clk`), clock slew 33.9 ps | sign-off clocks |
+| Routing | no router violation | 0 at both levels after detailed routing, 0 after the top's ECO stage; sign-off 0 violations, 0 shorts | flow, sign-off routing |
+| Routing layers | bank M1 to M6, top M1 to M7, only M7 over a bank | as specified | `make layout-check` |
+| Static IR drop | bank 0.75%, top 2.25% of the supply | bank 0.46% (VDD), 0.37% (VSS); top 2.06% (VDD), 1.98% (VSS) | sign-off ir |
+| Slew | cells' limits | top: worst at SS `u_bank0/scan_en` 0.1127 ns of 0.1949 ns; bank outputs held to 200 ps | sign-off electrical |
+| Partition utilization | 62% | 66.0% routed (bank 148 x 112.86 um) | `make layout-check` |
+| Outlines | bank 16,703.3 um², top 99,856 um² (goals) | 16,703 um², 99,856 um² (316 x 316 um) | sign-off goals |
 | Channels between partitions | 12 um at most | 12.000 um | `make layout-check` |
 | Monitor keep-out | no cells, no M1 to M7 wiring | none at either level | `make layout-check` |
-| SLVT share | 35% of cells at most | bank 12.7%, top 11.5% (final netlists) | `make vt-share` |
+| SLVT share | 35% of cells at most | bank 18.3% of 31,747, top 10.7% of 86,044 (final netlists) | `make vt-share` |
 | Flops and clock buffers | LVT | all LVT at both levels | `make vt-share` |
 | Throughput | one transaction a cycle | 1,000 results per 1,000 cycles | bench, test=workload |
 | Read data to predicate | within 8 cycles | 7 cycles at the ports; 7 in every bank by instance name | bench; `make gate-latency` |
@@ -62,57 +61,63 @@ estimates.
 | Four-state start | no control output unknown after reset | none, on the routed netlists | `make gate-four-state` |
 | Coverage | 90% of lines and branches | top 99.4% and 98.6%, bank 100% and 100% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | bank 90% and 100%, top 100% and 100% | sign-off mutants |
-| Equivalence | routed netlist equal to the RTL | proved at both levels on the final netlists of W and of the bank, with scan_en and test_mode at 0 | `make equivalence` |
+| Equivalence | routed netlist equal to the RTL | proved at both levels, with scan_en and test_mode at 0 | sign-off equiv |
+| Power | estimate | bank 206.8 mW, top 889.9 mW at TT on the workload | sign-off power |
 
-Sizes: the bank has 20,872 cells at synthesis and 31,923 in its final
-netlist; the top 36,251 at synthesis and 76,980 in its final netlist, with
-the banks as blocks (cell counts of `make vt-share`); 82 macros in all. The
-plan's estimate of 58,000 cells a bank is about three times what the
-function synthesizes to, so `ARRAYS_PER_BANK` is 5, the nearest value in
-its range (`runs/sizing.rst`). The outlines are set from the placed area at
-the frozen RTL: the bank at 61.8% (16,703 um² of die), the top 316 x 316 um
-(99,856 um²).
+Sizes: the bank has 20,991 cells at synthesis and 31,747 in its final
+netlist; the top 36,445 at synthesis and 86,044 in its final netlist, with
+the banks as blocks; 82 macros in all. The plan's estimate of 58,000 cells
+a bank is about three times what the function synthesizes to, so
+`ARRAYS_PER_BANK` is 5, the nearest value in its range (`runs/sizing.rst`).
 
 ## Open items
 
-`signoff/pending` is empty: nothing that sign-off judges is open.
+`signoff/pending` lists the one miss, an own check's:
 
-Misses and weaknesses outside sign-off's list:
+- Bank port budgets (`make port-budgets`): the top's part of the return
+  paths of bank 0 takes 449.8 ps and of bank 2 302.3 ps of the 259.2 ps
+  that the bank's constraints leave it, because the top's capture
+  registers stand up to 239 um and 136 um from those pins, behind chains
+  of repair buffers. The paths meet setup in flat timing, since the bank's
+  own part is at least 83 ps inside its share. The split itself is derived in
+  `doc/floorplan.rst` (Bank port budgets) and stands. Exclusive regions at
+  the pins, with the capture registers moved under them, met every budget
+  on one top netlist (layout Z5) and did not hold on the next (Z6 to Z8,
+  `runs/closure-1.rst`); with this, X and Y of `runs/top-route-3.rst` make
+  three attempts, and the budget stays listed with its best figure.
 
-- Bank port budgets (`make port-budgets`, a failing own check): on W the
-  top's part of the return paths from all four banks takes more than the
-  35% of the period that the bank's constraints leave it (bank 0 474.9 ps
-  at `rtn_value[114]`, bank 2 426.5 ps, bank 3 307.5 ps, bank 1 288.5 ps,
-  against 259.2 ps), and bank 0's input `iss_immediate[121]` arrives
-  after its 40% (307.5 ps of 296.3 ps). The capture registers of banks 0
-  and 1 stand in the band, which no fence ties to the banks' pins, and
-  those of banks 2 and 3 along the whole width of their channel. The same
-  paths meet setup in flat timing (the least margin +31.7 ps, bank 0's
-  outputs), because the banks' own paths are shorter than their budgets.
-  Two trials that moved the registers to the banks' pins after global
-  placement failed, one with 662 router violations, the other with -81.8
-  ps of setup slack after global routing (trials X and Y in
-  `runs/top-route-3.rst`).
-- The banks' outputs leave the top little slew margin: `rtn_value[83]`
-  reaches 0.3163 ns at SS against 0.32 ns with a BUFx2 on the pin, since
-  the bank's view starts its transition table at the bank's own 31 fF of
-  wire. The bank's own sign-off, with 5 fF on every output, passes.
-- The top's hold margin at FF is 6.5 ps (a scan shift path in the request
-  buffer), in sign-off and in flat timing alike.
-- The floorplan's setup repair at both levels swaps the Vt of logic cells
-  under wire-load estimates and places cells of the barred `*xp*` sizes,
-  which later repairs only partly take out.
+Weaknesses outside sign-off's list:
+
+- The top's results swing with its netlist: a bank change of a few
+  picoseconds in its views, or the hold margin raised from 10 to 13 ps,
+  turned a clean layout into one with hundreds of router violations or
+  1,009 hold misses (`runs/closure-1.rst`). Sign-off's margins at the top
+  are 16.7 ps of setup and 5.0 ps of hold at FF; the hold figure includes
+  8 ps of hold uncertainty and 5% OCV.
+- 4,080 hold buffers stand before register inputs with hold under 16 ps in
+  the flow's estimate, because sign-off at FF reads up to 11 ps less on
+  short paths than the flow.
 - Three of the bank's mutants survive and no port-level test can reach
-  them: a register-file read enable without its macro select (the extra
-  read's data is never captured, twice) and one macro's write clock
-  inverted (the write lands half a cycle early, and the lock keeps any read
-  of that entry at least five cycles away). The specification gives the
-  argument (Verification, Faults that no port can show).
+  them: a register-file read enable without its macro select (twice) and
+  one macro's write clock inverted. The specification gives the argument
+  (Verification, Faults that no port can show).
 - The testbench's control-reset check cannot tell a one-flop-late bypass of
   the control synchronizer from a correct one; only the core-reset check
   catches that fault.
 - The equivalence checks hold `scan_en` and `test_mode` at 0, so test-mode
-  behaviour is covered by simulation only.
+  behaviour is covered by simulation only, and neither timed mode covers
+  `test_mode` at 1 with `scan_en` at 0 at speed.
+- The bank's global route ends 1,939 tracks over its adjusted capacity
+  above the reserved area; detailed routing ends clean.
+- The macro count is 82 (80 register files and 2 program-table macros),
+  not the 66 that the requirements' introduction gives; see
+  `runs/sizing.rst`.
+
+Closed in this release: the bank output slew at the top (the bank holds
+its returns to 200 ps), the floorplan repair's barred sizes and Vt swaps
+(none in either final netlist), the test-mode reset skew (both levels leave
+reset on one edge), the bank's drop above its reserved area, and bank 0's
+input budget.
 
 ## Layout of the repository
 
