@@ -175,7 +175,7 @@ TOP_FLOW_SDC ?= $(FLOW_ROOT)/constraints/salu_func.sdc
 TOP_LEFS = $(PLATFORM_LEFS) $(FLOW_PLATFORM)/lef/fakeram7_64x256.lef $(BANK_VIEWS)/salu_bank.lef
 
 $(eval $(call content_stamp,top-netlist,build/salu/synth.v $(wildcard constraints/salu_*.sdc) \
-  $(BANK_VIEWS)/salu_bank.lef $(wildcard $(BANK_VIEWS)/salu_bank_*.lib)))
+  $(BANK_VIEWS)/salu_bank.lef $(addprefix $(BANK_VIEWS)/salu_bank_,slow.lib typical.lib fast.lib)))
 $(eval $(call content_stamp,top-place,$(TOP_CONFIG) $(FLOW_HOOKS) \
   $(filter-out %/targets.tcl %/upper_layers.tcl %/clock_prepare.tcl %/eco.tcl %/global_route.tcl,$(wildcard $(FLOW_ROOT)/flow/top/*.tcl))))
 $(eval $(call content_stamp,top-cts,$(TOP_CLOSING) $(CLOSING_HOOKS) $(FLOW_ROOT)/flow/top/clock_prepare.tcl))
