@@ -153,8 +153,12 @@ threads (`NUM_CORES`); their results are repeatable at that count.
     make equivalence      # routed netlists against the RTL
     make gate             # scan shift, four-state and latency runs on the routed netlists
     make signoff          # whole sign-off runs of both levels, then the own checks
+                          # (SIGNOFF_FLAGS=--record records the figures, as for a release)
     make handoff          # hand-off set: GDS, LEF, Liberty, netlist, SPEF, SDC, budgets, flat timing
     make ci               # everything CI runs
+
+CI from a fresh clone with an empty HOME at commit 1abbfd5, the release
+with its recorded figures: 11 passed, 0 failed, in 29 minutes.
 
 The test command is `make ci`, which `.ci/run` calls after installing what
 it needs. It ends with a line of the form `N passed, N failed`.
