@@ -31,6 +31,7 @@ help:
 	@echo "make equivalence      the routed netlist of each level against the RTL"
 	@echo "make gate             scan shift, four-state and latency runs on the layout netlists"
 	@echo "make own-checks       flat timing, port budgets, threshold-voltage mix, layout checks"
+	@echo "make cell-kinds       cells of each routed level by kind, hold buffers by stage"
 	@echo "make signoff          whole sign-off runs of the bank and the top, then the own checks"
 	@echo "make handoff          hand-off set: GDS, LEF, Liberty, netlist, SPEF, SDC, budgets, flat timing"
 	@echo "make ci               what CI runs, with a pass and fail count"

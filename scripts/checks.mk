@@ -103,6 +103,28 @@ layout-check:
 	if [ $$failed -gt 0 ]; then echo "layout check: FAIL, $$failed levels failed"; exit 1; fi; \
 	echo "layout check: PASS"
 
+# cells of each level by kind, and the hold buffers that each stage of its
+# flow inserted; KINDS_BUILD points the target at another build
+KINDS_BUILD ?= build
+KINDS_BANK_DEF ?= $(KINDS_BUILD)/salu_bank/final.def
+KINDS_TOP_DEF ?= $(KINDS_BUILD)/salu/final.def
+KINDS_BANK_LOGS ?= $(KINDS_BUILD)/salu_bank/flow/logs/asap7/salu_bank/base
+KINDS_TOP_LOGS ?= $(KINDS_BUILD)/salu/flow/logs/asap7/salu/base
+KINDS_BANK_LEFS ?= $(CHECK_CELL_LEFS) $(CHECK_PLATFORM)/lef/fakeregfile_128x64.lef
+KINDS_TOP_LEFS ?= $(CHECK_CELL_LEFS) $(CHECK_PLATFORM)/lef/fakeram7_64x256.lef $(KINDS_BUILD)/salu_bank/views/salu_bank.lef
+KINDS_BANK_STAGES = floorplan placement clock-tree global-route
+KINDS_TOP_STAGES = $(KINDS_BANK_STAGES) hold-margin eco
+
+.PHONY: cell-kinds
+cell-kinds:
+	@cd $(CHECKS_ROOT); failed=0; \
+	python3 scripts/cell_kinds.py --level salu_bank --def $(KINDS_BANK_DEF) --lef $(KINDS_BANK_LEFS) \
+	  --logs $(KINDS_BANK_LOGS) --stages $(KINDS_BANK_STAGES) || failed=$$((failed + 1)); echo; \
+	python3 scripts/cell_kinds.py --level salu --def $(KINDS_TOP_DEF) --lef $(KINDS_TOP_LEFS) \
+	  --logs $(KINDS_TOP_LOGS) --stages $(KINDS_TOP_STAGES) || failed=$$((failed + 1)); \
+	if [ $$failed -gt 0 ]; then echo "cell kinds: FAIL, $$failed levels failed"; exit 1; fi; \
+	echo "cell kinds: PASS"
+
 # Every check must reject one bad input. Each case is made from the
 # check's own inputs with one fault put in, so it builds nothing.
 CHECK_FAULTS = $(CHECK_DIR)/faults
