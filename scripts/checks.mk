@@ -128,8 +128,8 @@ cell-kinds:
 # Every check must reject one bad input. Each case is made from the
 # check's own inputs with one fault put in, so it builds nothing.
 CHECK_FAULTS = $(CHECK_DIR)/faults
-.PHONY: checks-faults flat-timing-fault port-budgets-fault vt-share-fault layout-check-fault
-checks-faults: flat-timing-fault port-budgets-fault vt-share-fault layout-check-fault
+.PHONY: checks-faults flat-timing-fault port-budgets-fault vt-share-fault layout-check-fault cell-kinds-case
+checks-faults: flat-timing-fault port-budgets-fault vt-share-fault layout-check-fault cell-kinds-case
 
 # the core clock at 400 ps, which no layout of this design meets; then
 # the bank's parasitics cut down to their first net
@@ -192,6 +192,26 @@ layout-check-fault:
 	  CHECK_VARS=$(LAYOUT_TOP_VARS) CHECK_TARGETS=flow/top/targets.tcl \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl ) > $(CHECK_FAULTS)/top_wires.log 2>&1
 	grep "^FAIL  wires over partitions: 1 shapes" $(CHECK_FAULTS)/top_wires.log
+
+# A small layout with one cell of a name that no rule knows (spare_17), and
+# the logs of two stages: the layout must fail, the layout without that cell
+# must pass on the stages it has logs for, and fail once the clock tree stage
+# is asked for.
+KINDS_CASE = $(CHECKS_ROOT)/tests/cases/cell_kinds
+
+cell-kinds-case:
+	@mkdir -p $(CHECK_FAULTS)
+	! python3 $(CHECKS_ROOT)/scripts/cell_kinds.py --level case --def $(KINDS_CASE)/layout.def \
+	  > $(CHECK_FAULTS)/kinds_unknown.log 2>&1
+	grep "^FAIL  case cell kinds: 1 unclassified, 0 matched by two kinds" $(CHECK_FAULTS)/kinds_unknown.log
+	grep "unclassified: spare_17 " $(CHECK_FAULTS)/kinds_unknown.log
+	sed '/^ *- spare_17 /d; s/^COMPONENTS 19 ;/COMPONENTS 18 ;/' $(KINDS_CASE)/layout.def > $(CHECK_FAULTS)/kinds_known.def
+	python3 $(CHECKS_ROOT)/scripts/cell_kinds.py --level case --def $(CHECK_FAULTS)/kinds_known.def \
+	  --logs $(KINDS_CASE)/logs --stages floorplan global-route > $(CHECK_FAULTS)/kinds_known.log 2>&1
+	grep "^PASS  case hold buffers by repair: 2 in the layout, 5 inserted" $(CHECK_FAULTS)/kinds_known.log
+	! python3 $(CHECKS_ROOT)/scripts/cell_kinds.py --level case --def $(CHECK_FAULTS)/kinds_known.def \
+	  --logs $(KINDS_CASE)/logs --stages floorplan clock-tree global-route > $(CHECK_FAULTS)/kinds_no_log.log 2>&1
+	grep "^FAIL  case hold buffers: clock tree: no log 4_1_cts.log" $(CHECK_FAULTS)/kinds_no_log.log
 
 # The top's supply is fed at the chip's bumps over it: 8 x 8 on a 36 um
 # pitch with 20 um pads, VDD and VSS in a checkerboard. The feed points for
