@@ -1017,6 +1017,59 @@ module salu_tb;
       s_axi_rready = 1'b0;
     endtask
 
+    // Edges of axi_clk, counted from the first that samples the change of axi_rst_n, until a held
+    // read response is cut by the assertion and until a read raised with the release is taken.
+    // The read is raised one control cycle sooner than AXI4-Lite allows a master, because the port
+    // shows nothing of the release until it takes an access.
+    static task automatic control_reset_edges(output int assertion, output int deassertion);
+      longint start;
+      start = cycle;
+      axi_wait_drive();
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr = ADDRESS_ID;
+      s_axi_rready = 1'b0;
+      do axi_wait_sample(); while (s_axi_arready !== 1'b1 && cycle < start + 400);
+      axi_waiting_r = 1;
+      axi_wait_drive();
+      s_axi_arvalid = 1'b0;
+      do axi_wait_sample(); while (s_axi_rvalid !== 1'b1 && cycle < start + 400);
+      if (s_axi_rvalid !== 1'b1) fail("no read response to hold across a control reset");
+
+      // response held with rready low until the reset
+      axi_wait_drive();
+      axi_reset_assert();
+      assertion = 0;
+      axi_wait_sample();
+      while (s_axi_rvalid !== 1'b0 && assertion < 8) begin
+        axi_wait_sample();
+        assertion++;
+      end
+      wait_cycles(32);
+
+      // read raised with the release
+      axi_wait_drive();
+      axi_reset_release();
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr = ADDRESS_ID;
+      s_axi_rready = 1'b1;
+      deassertion = 0;
+      axi_wait_sample();
+      while (s_axi_arready !== 1'b1 && deassertion < 8) begin
+        axi_wait_sample();
+        deassertion++;
+      end
+      axi_waiting_r = 1;
+      axi_wait_drive();
+      s_axi_arvalid = 1'b0;
+      do axi_wait_sample(); while (s_axi_rvalid !== 1'b1 && cycle < start + 400);
+      if (s_axi_rvalid !== 1'b1 || s_axi_rresp !== OKAY || s_axi_rdata !== ID_VALUE) begin
+        fail($sformatf("read of ID raised with the release answered %b with %h", s_axi_rresp, s_axi_rdata));
+      end
+      axi_wait_drive();
+      axi_waiting_r = 0;
+      s_axi_rready = 1'b0;
+    endtask
+
     // the master holds bready and rready low for hold_cycles control cycles. Each response must stay
     // unchanged until its ready, and a read raised beside the write must wait for the write's
     // response handshake.
@@ -2467,6 +2520,24 @@ module salu_tb;
       if (bypassed != 2 || functional != 3) begin
         fail($sformatf("first read after a control reset answered after %0d control cycles, %0d with test_mode set, expected 3 and 2",
                        functional, bypassed));
+      end
+
+      // the port's registers take and leave their reset state at edge 3 of each change of
+      // axi_rst_n, and at edge 1 with test_mode set
+      for (int mode = 0; mode < 2; mode++) begin
+        int assertion;
+        int deassertion;
+        int expected;
+        expected = mode == 0 ? 3 : 1;
+        test_mode = mode[0];
+        control_reset_edges(assertion, deassertion);
+        test_mode = 1'b0;
+        note($sformatf("control reset with test_mode %0d: a held response cut at edge %0d, a read taken at edge %0d of the release",
+                       mode, assertion, deassertion));
+        if (assertion != expected || deassertion != expected) begin
+          fail($sformatf("control reset with test_mode %0d reached the port at edge %0d of the assertion and %0d of the release, not %0d",
+                         mode, assertion, deassertion, expected));
+        end
       end
 
       note("case S3: a core reset alone after an odd number of commands");
