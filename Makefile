@@ -19,6 +19,7 @@ LEVELS := salu_bank salu
 help:
 	@echo "make bench            testbench runs on the RTL"
 	@echo "make bench-4state     four-state run: no control output unknown after reset"
+	@echo "make bench-faults     testbench runs that must fail on faulty copies of the RTL"
 	@echo "make model            protocol models (outside CI)"
 	@echo "make synth            synthesis of the bank, its layout and views, then the top"
 	@echo "make floorplan        floorplan of the bank, then of the top"

@@ -9,7 +9,7 @@ BENCH_TIMEOUT ?= 300
 bench_sources := $(wildcard rtl/salu_pkg.sv rtl/common/*.sv models/*.sv models/cells/*.sv \
                             rtl/bank/*.sv rtl/top/*.sv tb/*.sv) tb/bench.f
 
-.PHONY: bench bench-4state
+.PHONY: bench bench-4state bench-faults
 
 $(BENCH_DIR)/obj/salu_tb: $(bench_sources)
 	@mkdir -p $(BENCH_DIR)
@@ -45,3 +45,24 @@ bench-4state:
 	if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|unknown' $(BENCH_DIR)/four_state.log; then \
 	  echo "test=four_state,seed=$(BENCH_SEED) PASS"; \
 	else echo "test=four_state,seed=$(BENCH_SEED) FAIL"; tail -20 $(BENCH_DIR)/four_state.log; exit 1; fi
+
+# The control reset's synchronizer with its test-mode bypass one flop late, in a copy made
+# here from the RTL: the axi_reset run must fail on it, at the edge count of the reset.
+LATE_BYPASS_DIR = $(BENCH_DIR)/faults/late_bypass
+bench-faults:
+	@rm -rf $(LATE_BYPASS_DIR); mkdir -p $(LATE_BYPASS_DIR)
+	sed 's/module salu_reset_sync /module salu_reset_sync_late /; s/test_mode ? raw_rst_n : second_stage/test_mode ? first_stage : second_stage/' \
+	  rtl/common/salu_reset_sync.sv > $(LATE_BYPASS_DIR)/salu_reset_sync_late.sv
+	sed 's/salu_reset_sync u_axi_sync/salu_reset_sync_late u_axi_sync/' rtl/top/salu_reset_control.sv \
+	  > $(LATE_BYPASS_DIR)/salu_reset_control.sv
+	grep -q 'test_mode ? first_stage' $(LATE_BYPASS_DIR)/salu_reset_sync_late.sv
+	grep -q 'salu_reset_sync_late u_axi_sync' $(LATE_BYPASS_DIR)/salu_reset_control.sv
+	printf '%s\n' $(LATE_BYPASS_DIR)/salu_reset_sync_late.sv $(LATE_BYPASS_DIR)/salu_reset_control.sv '-f tb/bench.f' \
+	  > $(LATE_BYPASS_DIR)/bench.f
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module salu_tb \
+	  -Mdir $(LATE_BYPASS_DIR)/obj -o salu_tb -f $(LATE_BYPASS_DIR)/bench.f -j 2 > $(LATE_BYPASS_DIR)/build.log 2>&1 \
+	  || { tail -20 $(LATE_BYPASS_DIR)/build.log; exit 1; }
+	timeout $(BENCH_TIMEOUT) $(LATE_BYPASS_DIR)/obj/salu_tb +test=axi_reset +seed=1 +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(LATE_BYPASS_DIR)/axi_reset.log 2>&1 || true
+	grep -q 'BENCH FAIL' $(LATE_BYPASS_DIR)/axi_reset.log
+	grep 'control reset with test_mode 1 reached the port' $(LATE_BYPASS_DIR)/axi_reset.log
