@@ -647,7 +647,9 @@ control port accepts no command until the core is idle (``STATUS`` bit 0 is
 0). It holds ``s_axi_awready`` and ``s_axi_wready`` at 0 for a command write
 until then and serves no other access meanwhile, so no stale answer is
 delivered. An AXI transfer in progress when ``axi_rst_n`` is asserted is lost,
-and the master must be reset with it.
+and the master must be reset with it. Counting as in Resets, with
+``axi_clk`` edges, the control port's registers take their reset state at
+edge 3 of an assertion of ``axi_rst_n`` and leave it at edge 3 of a release.
 
 The testbench run ``test=axi_reset`` tests this reset alone, with ``rst_n``
 high throughout. In mid-traffic it asserts ``axi_rst_n`` at every second
@@ -663,6 +665,14 @@ next command off. The first accesses after the reset ends are these:
   reads array 0 at index 0, because the reset cleared ``ARRAY_ADDR``, and a
   register read as the first access returns the cleared register.
 
+The run also measures both edges of a control reset at the port, in
+functional and in test mode. A read response held with ``s_axi_rready`` at 0
+must fall at the edge at which the port's registers take their reset state.
+A read of ``ID`` raised together with the release must be taken at the edge
+at which they leave it. That read comes one control cycle sooner than
+AXI4-Lite allows a master, because the port shows nothing of the release
+until it takes an access.
+
 Resets in test mode
 ~~~~~~~~~~~~~~~~~~~
 
@@ -675,7 +685,8 @@ leave reset at one edge in either mode. Each reset reaches its logic two
 edges of its own clock sooner than with ``test_mode`` at 0. Counting as in
 Resets, the core logic's registers take their reset state at edge 3 of an
 assertion and leave it at edge 3 of a release, and the first start-up
-credit is driven at edge 66.
+credit is driven at edge 66. The control port's registers take and leave
+their reset state at edge 1.
 
 Test mode serves scan. With ``test_mode`` at 1 and ``scan_en`` at 0, as in a
 capture cycle, the unit works as in functional mode apart from the reset
@@ -691,10 +702,14 @@ that took its reset one edge before the top would clear its commit register
 at the E9 of a transaction whose result the top still sends, and the
 read-back that follows each reset would show the missing write.
 ``test=axi_reset`` checks that the first read after a control reset is taken
-one ``axi_clk`` edge sooner with ``test_mode`` set. No port can show the
-release of the reset alone, because a bank that left reset early would load
-only the idle values that the top's reset holds on its issue and commit
-pins.
+one ``axi_clk`` edge sooner with ``test_mode`` set, and that the held
+response and the read raised with the release (Control reset alone) meet
+edge 1 exactly. A bypass that took the synchronizer's first flop in place of
+the port would pass the first check and fail the second at edge 2, and
+``make bench-faults`` builds such a copy of the RTL and expects the run to
+fail. No port can show a bank that leaves a core reset early, because it
+would load only the idle values that the top's reset holds on its issue and
+commit pins.
 
 Clocks
 ------
