@@ -24,4 +24,21 @@ module fakeregfile_128x64 (
     end
   end
 
+  // Both ports run on the core clock. A write clock out of phase would land every write half a
+  // cycle early, which no read in the design can see, so the rising edges are compared here.
+  realtime read_rise;
+  realtime write_rise;
+
+  always @(posedge rclk) begin
+    read_rise = $realtime;
+  end
+
+  always @(posedge wclk) begin
+    write_rise = $realtime;
+  end
+
+  always @(negedge rclk) begin
+    if (write_rise != read_rise) $error("%m: write clock did not rise with the read clock");
+  end
+
 endmodule
