@@ -5,5 +5,8 @@ rtl/salu_pkg.sv
 -y models/cells
 -y rtl/bank
 -y rtl/top
+tb/salu_contract.sv
+tb/salu_bank_contract.sv
+tb/salu_regfile_contract.sv
 tb/salu_model.sv
 tb/salu_tb.sv

@@ -35,14 +35,15 @@ bench: $(BENCH_DIR)/obj/salu_tb
 	exit $$failed
 
 # The four-state simulator's command line comes from the tools include, which defines
-# sim_four_state with the file list, the top, the seed and the plusargs as arguments.
+# sim_four_state with the file list, the top, the seed and the plusargs as arguments. The
+# simulator exits 1 on an error of the bound checkers, which the testbench does not count.
 bench-4state:
 	@mkdir -p $(BENCH_DIR)
 	@test -n "$(call sim_four_state,x,x,x,x)" || { echo "sim_four_state is not defined, include the tools make file"; exit 1; }
 	@$(call sim_four_state,tb/bench.f,salu_tb,$(BENCH_SEED),+test=four_state +period_ns=$(BENCH_PERIOD_NS)) \
-	  > $(BENCH_DIR)/four_state.log 2>&1; \
+	  > $(BENCH_DIR)/four_state.log 2>&1; status=$$?; \
 	last=$$(grep -v '^- ' $(BENCH_DIR)/four_state.log | tail -1); \
-	if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|unknown' $(BENCH_DIR)/four_state.log; then \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|unknown' $(BENCH_DIR)/four_state.log; then \
 	  echo "test=four_state,seed=$(BENCH_SEED) PASS"; \
 	else echo "test=four_state,seed=$(BENCH_SEED) FAIL"; tail -20 $(BENCH_DIR)/four_state.log; exit 1; fi
 
