@@ -9,7 +9,7 @@ BENCH_TIMEOUT ?= 300
 bench_sources := $(wildcard rtl/salu_pkg.sv rtl/common/*.sv models/*.sv models/cells/*.sv \
                             rtl/bank/*.sv rtl/top/*.sv tb/*.sv) tb/bench.f
 
-.PHONY: bench bench-4state bench-faults
+.PHONY: bench bench-4state bench-faults bench-fault-late-bypass bench-fault-read-select bench-fault-write-clock
 
 $(BENCH_DIR)/obj/salu_tb: $(bench_sources)
 	@mkdir -p $(BENCH_DIR)
@@ -47,23 +47,48 @@ bench-4state:
 	  echo "test=four_state,seed=$(BENCH_SEED) PASS"; \
 	else echo "test=four_state,seed=$(BENCH_SEED) FAIL"; tail -20 $(BENCH_DIR)/four_state.log; exit 1; fi
 
-# The control reset's synchronizer with its test-mode bypass one flop late, in a copy made
-# here from the RTL: the axi_reset run must fail on it, at the edge count of the reset.
-LATE_BYPASS_DIR = $(BENCH_DIR)/faults/late_bypass
-bench-faults:
-	@rm -rf $(LATE_BYPASS_DIR); mkdir -p $(LATE_BYPASS_DIR)
-	sed 's/module salu_reset_sync /module salu_reset_sync_late /; s/test_mode ? raw_rst_n : second_stage/test_mode ? first_stage : second_stage/' \
-	  rtl/common/salu_reset_sync.sv > $(LATE_BYPASS_DIR)/salu_reset_sync_late.sv
-	sed 's/salu_reset_sync u_axi_sync/salu_reset_sync_late u_axi_sync/' rtl/top/salu_reset_control.sv \
-	  > $(LATE_BYPASS_DIR)/salu_reset_control.sv
-	grep -q 'test_mode ? first_stage' $(LATE_BYPASS_DIR)/salu_reset_sync_late.sv
-	grep -q 'salu_reset_sync_late u_axi_sync' $(LATE_BYPASS_DIR)/salu_reset_control.sv
-	printf '%s\n' $(LATE_BYPASS_DIR)/salu_reset_sync_late.sv $(LATE_BYPASS_DIR)/salu_reset_control.sv '-f tb/bench.f' \
-	  > $(LATE_BYPASS_DIR)/bench.f
+# Faulty copies of the RTL, each made here by sed from the committed files, with the run that
+# must fail on it and the error that it must give. The copies stand ahead of the file list, so
+# they replace the modules of their names.
+FAULT_DIR = $(BENCH_DIR)/faults
+
+# folder, run, error
+define bench_fault_run
+	printf '%s\n' rtl/salu_pkg.sv $(FAULT_DIR)/$(1)/*.sv > $(FAULT_DIR)/$(1)/bench.f
+	grep -v '^rtl/salu_pkg.sv$$' tb/bench.f >> $(FAULT_DIR)/$(1)/bench.f
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module salu_tb \
-	  -Mdir $(LATE_BYPASS_DIR)/obj -o salu_tb -f $(LATE_BYPASS_DIR)/bench.f -j 2 > $(LATE_BYPASS_DIR)/build.log 2>&1 \
-	  || { tail -20 $(LATE_BYPASS_DIR)/build.log; exit 1; }
-	timeout $(BENCH_TIMEOUT) $(LATE_BYPASS_DIR)/obj/salu_tb +test=axi_reset +seed=1 +period_ns=$(BENCH_PERIOD_NS) \
-	  > $(LATE_BYPASS_DIR)/axi_reset.log 2>&1 || true
-	grep -q 'BENCH FAIL' $(LATE_BYPASS_DIR)/axi_reset.log
-	grep 'control reset with test_mode 1 reached the port' $(LATE_BYPASS_DIR)/axi_reset.log
+	  -Mdir $(FAULT_DIR)/$(1)/obj -o salu_tb -f $(FAULT_DIR)/$(1)/bench.f -j 2 > $(FAULT_DIR)/$(1)/build.log 2>&1 \
+	  || { tail -20 $(FAULT_DIR)/$(1)/build.log; exit 1; }
+	timeout $(BENCH_TIMEOUT) $(FAULT_DIR)/$(1)/obj/salu_tb +test=$(2) +seed=1 +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(FAULT_DIR)/$(1)/run.log 2>&1 || true
+	! grep -q 'BENCH PASS' $(FAULT_DIR)/$(1)/run.log
+	grep -m1 '$(3)' $(FAULT_DIR)/$(1)/run.log
+endef
+
+bench-faults: bench-fault-late-bypass bench-fault-read-select bench-fault-write-clock
+
+# the control synchronizer's test-mode bypass one flop late
+bench-fault-late-bypass:
+	@rm -rf $(FAULT_DIR)/late_bypass; mkdir -p $(FAULT_DIR)/late_bypass
+	sed 's/module salu_reset_sync /module salu_reset_sync_late /; s/test_mode ? raw_rst_n : second_stage/test_mode ? first_stage : second_stage/' \
+	  rtl/common/salu_reset_sync.sv > $(FAULT_DIR)/late_bypass/salu_reset_sync_late.sv
+	sed 's/salu_reset_sync u_axi_sync/salu_reset_sync_late u_axi_sync/' rtl/top/salu_reset_control.sv \
+	  > $(FAULT_DIR)/late_bypass/salu_reset_control.sv
+	grep -q 'test_mode ? first_stage' $(FAULT_DIR)/late_bypass/salu_reset_sync_late.sv
+	grep -q 'salu_reset_sync_late u_axi_sync' $(FAULT_DIR)/late_bypass/salu_reset_control.sv
+	$(call bench_fault_run,late_bypass,axi_reset,control reset with test_mode 1 reached the port)
+
+# macro 0 of every array reads whenever its array is issued
+bench-fault-read-select:
+	@rm -rf $(FAULT_DIR)/read_select; mkdir -p $(FAULT_DIR)/read_select
+	sed 's/assign read_enable\[m\] = enable && /assign read_enable[m] = enable \&\& m == 0 || enable \&\& /' \
+	  rtl/bank/salu_array.sv > $(FAULT_DIR)/read_select/salu_array.sv
+	grep -q 'enable && m == 0 ||' $(FAULT_DIR)/read_select/salu_array.sv
+	$(call bench_fault_run,read_select,latency,read with index bits 8:7)
+
+# every macro writes at the falling edge
+bench-fault-write-clock:
+	@rm -rf $(FAULT_DIR)/write_clock; mkdir -p $(FAULT_DIR)/write_clock
+	sed 's/\.wclk *(clk)/.wclk      (~clk)/' rtl/common/salu_regfile.sv > $(FAULT_DIR)/write_clock/salu_regfile.sv
+	grep -q '(~clk)' $(FAULT_DIR)/write_clock/salu_regfile.sv
+	$(call bench_fault_run,write_clock,latency,write clock did not rise with the read clock)
