@@ -126,6 +126,45 @@ No stage may be added to the commit path or to the line alone. At E10 the
 bank writes local array *j* when the E9 position holds a valid entry for *j*
 and the captured commit is 1.
 
+Register-file macros
+~~~~~~~~~~~~~~~~~~~~
+
+Each array holds its entries in four ``fakeregfile_128x64`` macros, each
+behind a ``salu_regfile`` wrapper. Macro *m* of an array holds the indices
+whose bits 8:7 equal *m*, at the address given by bits 6:0. The wrapper
+connects the macro's pins as follows.
+
+.. list-table:: Register-file macro pins
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Pin
+     - Connection
+   * - ``rclk``, ``wclk``
+     - both ``clk``, so that both ports take their inputs at the rising edge
+   * - ``ren_in``
+     - 1 at the E4 of a transaction that selects the array and whose index
+       bits 8:7 name the macro, and 0 at every other edge
+   * - ``raddr_in``
+     - index bits 6:0 from the bank's issue registers
+   * - ``wen_in``
+     - 1 at the E10 of a committed transaction that selects the array and
+       whose index bits 8:7 name the macro, and 0 at every other edge
+   * - ``waddr_in``, ``wdata_in``
+     - index bits 6:0 and new value from the last position of the
+       pending-write line
+   * - ``wmask_in``
+     - all ones
+
+An array therefore reads and writes at most one of its macros at an edge.
+No macro reads and writes one entry at one edge, and the register file does
+not define the result of such a read. A follower on an index is granted at
+E11 of the transaction before it at the earliest and reads at E15, five
+edges after the write (Lock table and scheduler), and a control array
+access takes the lock in the same way. A clear starts only when no
+transaction is in flight, writes each index once on consecutive slots, and
+admits the next grant at its last slot's E12 at the earliest.
+
 Transactions
 ------------
 
@@ -985,43 +1024,69 @@ bank's mutants inside all four banks.
      - a short run in the four-state simulator, with no output unknown after
        reset (``make bench-4state`` and the gate-level runs)
 
+Two checks look at the register-file macros' pins (Register-file macros),
+which no port shows. The project's model of ``fakeregfile_128x64`` stops a
+run with an error when ``wclk`` does not rise at the same time as
+``rclk``, in every run that uses the model, sign-off's included. The
+testbench also binds a checker into each bank and each macro. At every
+edge at which a macro's ``ren_in`` is 1, its bank's ``iss_enable`` bit for
+the array must have been 1 at the edge before, with ``iss_index`` bits 8:7
+naming the macro. ``make bench`` and ``make bench-4state`` compile the bound
+checker (``tb/bench.f``), but sign-off's testbench may not reach inside the
+design, so its runs, and its mutant runs, leave it out.
+
+``make bench-faults`` builds copies of the RTL with one fault each, made by
+``sed`` from the committed files, and expects the named run to fail with the
+named error.
+
+.. list-table:: Faulty copies
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Fault
+     - Run
+     - Error
+   * - the control synchronizer's bypass taken from its first flop
+     - ``axi_reset``
+     - the control reset reaches the port at edge 2 in test mode
+   * - macro 0 of every array reads whenever its array is issued
+     - ``latency``
+     - the bound checker sees a read with index bits 8:7 naming another
+       macro
+   * - every macro's ``wclk`` inverted
+     - ``latency``
+     - the model sees the write clock rise apart from the read clock
+
 Faults that no port can show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three of the bank's mutants in sign-off's draw survive every run, and no
-test at the ports can catch them. Each changes a register-file macro's pins
-in a way that no read returned to the top can see while ``scan_en`` is 0.
+Two of the bank's mutants in sign-off's draw survive every run, and no test
+at the ports can catch them. Both leave a macro's read enable equal to the
+array's issue enable, without the compare of index bits 8:7 (local array 2,
+macros 0 and 3). Such a macro also reads at the E4 of every transaction
+that selects its array for another macro, and its read data change at those
+edges. The E5 register of the array samples the read data only at edges
+after an E4 with a valid transaction, and from the macro that that
+transaction's index bits 8:7 name. That valid bit and index are loaded at
+the E4 edge from the same issue registers that enable the named macro's read
+at that edge. Every value that the E5 register takes was therefore read at
+the edge before by a read that both designs enable, and the extra reads load
+values that nothing samples. The bank's own outputs do not change either.
+The bound checker of ``make bench`` stops such a run at the first extra
+read, as the faulty copy of ``make bench-faults`` shows, but sign-off's
+runs do not contain it.
 
-The first two leave a macro's read enable equal to the array's issue enable,
-without the compare of index bits 8:7 (local array 2, macros 0 and 3). Such
-a macro also reads at the E4 of every transaction that selects its array for
-another macro, and its read data change at those edges. The E5 register of
-the array samples the read data only at edges after an E4 with a valid
-transaction, and from the macro that that transaction's index bits 8:7
-name. That valid bit and index are loaded at the E4 edge from the same issue
-registers that enable the named macro's read at that edge. Every value that the E5
-register takes was therefore read at the edge before by a read that both
-designs enable, and the extra reads load values that nothing samples. The
-bank's own outputs do not change either.
-
-The third inverts one macro's write clock (local array 3, macro 3). The
+A third mutant, which inverts one macro's write clock (local array 3, macro
+3), is caught by the model's clock check. No port shows it either. The
 macro's write enable, address and data come from the commit register and
 the last position of the pending-write line, which are loaded at E9 and
 hold until E10. The macro therefore takes every write at the falling edge
 between E9 and E10 instead of at E10, with the same address and data, and
 no write is added or lost. The entry differs between the designs only for
-that half cycle, so a read could see it only if the macro sampled the same
-index at E10. That read would be the E4 of a transaction granted at the
-writer's E6 on the same index, while the writer holds the index in the lock
-table. A follower on the index is granted at E11 at the earliest and reads
-at E15, five edges after the write (Lock table and scheduler), and a
-control array access takes the lock in the same way. A clear starts only
-when no transaction is in flight, writes each index once on consecutive
-slots, and admits the next grant at its last slot's E12 at the earliest. A
-core reset clears the commit register at E9 in both designs or leaves the E9
-values to be written in both. Only a read of the entry at E10 would see the
-early write. The top never issues such a read, and the register file does
-not define its result.
+that half cycle, and only a read of the entry at E10 would see it, which
+the lock rules out (Register-file macros). A core reset clears the commit
+register at E9 in both designs or leaves the E9 values to be written in
+both.
 
 Protocol model
 --------------
