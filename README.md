@@ -97,13 +97,14 @@ Weaknesses outside sign-off's list:
 - 4,080 hold buffers stand before register inputs with hold under 16 ps in
   the flow's estimate, because sign-off at FF reads up to 11 ps less on
   short paths than the flow.
-- Three of the bank's mutants survive and no port-level test can reach
-  them: a register-file read enable without its macro select (twice) and
-  one macro's write clock inverted. The specification gives the argument
-  (Verification, Faults that no port can show).
-- The testbench's control-reset check cannot tell a one-flop-late bypass of
-  the control synchronizer from a correct one; only the core-reset check
-  catches that fault.
+- Two of the bank's mutants survive sign-off's draw and no port-level test
+  can reach them: a register-file read enable without its macro select.
+  The testbench's bound checker stops such a fault in `make bench`, but
+  sign-off's testbench may not reach inside the design, so its runs leave
+  the checker out. The specification gives the argument (Verification,
+  Faults that no port can show). The third survivor of release 1.0, an
+  inverted write clock, is caught by the register-file model from the
+  next release on.
 - The equivalence checks hold `scan_en` and `test_mode` at 0, so test-mode
   behaviour is covered by simulation only, and neither timed mode covers
   `test_mode` at 1 with `scan_en` at 0 at speed.
@@ -144,6 +145,7 @@ Rumur (Debian package `rumur`) runs the protocol models. Layout runs use 8
 threads (`NUM_CORES`); their results are repeatable at that count.
 
     make bench            # testbench on the RTL
+    make bench-faults     # testbench runs that must fail on faulty copies of the RTL
     make model            # protocol models, outside CI
     make synth            # bank, its layout and views, then the top
     make layout           # both levels to GDS, with pictures
