@@ -72,6 +72,12 @@ export SCAN_ENABLE_UPPER_FANOUT = 8
 export SCAN_ENABLE_UPPER_SPAN = 80
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 
+# the registers that take the banks' outputs, fixed at their pins before
+# the first global placement, with two sites free on each side
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/capture_registers.tcl
+export CAPTURE_ROWS = 8
+export CAPTURE_GAP = 2
+
 # placement, with the channel regions' buffers and setup repair
 export PLACE_DENSITY ?= 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
