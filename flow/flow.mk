@@ -77,7 +77,8 @@ BANK_FLOW_SDC ?= $(FLOW_ROOT)/constraints/salu_bank_func.sdc
 BANK_VIEWS = $(FLOW_ROOT)/build/salu_bank/views
 BANK_LEFS = $(PLATFORM_LEFS) $(FLOW_PLATFORM)/lef/fakeregfile_128x64.lef
 
-CLOSING_HOOKS = $(addprefix $(FLOW_ROOT)/flow/common/,cts_prepare.tcl macro_clock.tcl cts_repair.tcl) \
+CLOSING_HOOKS = $(addprefix $(FLOW_ROOT)/flow/common/,cts_prepare.tcl macro_clock.tcl clock_balance.tcl scan_reorder.tcl \
+  cts_repair.tcl) \
   $(FLOW_ROOT)/tools/layout.mk
 ROUTE_HOOKS = $(FLOW_ROOT)/flow/common/macro_pin_access.tcl
 

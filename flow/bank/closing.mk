@@ -23,10 +23,12 @@ export TIMING_SDC_FILE = $(SDC_FILE)
 export SHIFT_HOLD_INPUTS = scan_in*
 export SHIFT_HOLD_OUTPUTS = scan_out*
 export SETUP_SLACK_MARGIN = 10
-# Sign-off times hold with 5% OCV, which the flow leaves out, and reads about
-# 7 ps less than the flow on scan links between arrays. The bank keeps 10 ps
-# at sign-off for flat timing, which reads another 4 to 6 ps less.
+# The bank keeps 10 ps of hold at sign-off for flat timing, which reads 4 to
+# 6 ps less than the bank alone.
 export HOLD_SLACK_MARGIN = 17
+
+# scan chains taken leaf by leaf once the tree stands
+export SCAN_REORDER = 1
 
 # routing
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/macro_pin_access.tcl

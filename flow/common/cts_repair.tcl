@@ -1,4 +1,10 @@
 source $::env(PROJECT_ROOT)/flow/common/macro_clock.tcl
+if { [info exists ::env(CLOCK_BALANCE)] } {
+  source $::env(PROJECT_ROOT)/flow/common/clock_balance.tcl
+}
+if { [info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER) } {
+  source $::env(PROJECT_ROOT)/flow/common/scan_reorder.tcl
+}
 
 # port budgets count from the tree's mean arrival once it is built
 set ::clock_tree_built 1

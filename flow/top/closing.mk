@@ -20,6 +20,14 @@ export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export MACRO_CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 export MACRO_CTS_MAX_SKEW = 15
 export MACRO_CTS_MAX_SLEW = 70
+
+# axi_clk's tree is delayed to clk's mean arrival, since the two are
+# synchronous and cross on every control access
+export CLOCK_BALANCE = axi_clk clk
+export CLOCK_BALANCE_BUFFER = BUFx4f_ASAP7_75t_L
+
+# scan chains taken leaf by leaf once the tree stands
+export SCAN_REORDER = 1
 include $(PROJECT_ROOT)/tools/layout.mk
 
 # timing repair after the tree, against the constraints read again
