@@ -23,6 +23,7 @@ RULES = [
     ("hold buffers", "margin (global route hook)", r"^hold_margin_\d+$", BUFFER),
     ("clock tree", "macro trees", r"^clkbuf_.*_clock$|^\w+_clock_root$", BUFFER),
     ("clock tree", "register trees", r"^clkbuf_", BUFFER),
+    ("clock tree", "balance chains", r"^\w+_balance_\d+$", BUFFER),
     ("clock tree", "dummy loads", r"^clkload\d+$", ANY),
     ("clock tree", "clock gates", ANY, r"^ICG"),
     ("scan", "scan-enable tree", r"^scan_en_tree_", BUFFER),
