@@ -31,8 +31,11 @@ help:
 	@echo "make layout-signoff   sign-off's routing and slack checks on each routed level"
 	@echo "make equivalence      the routed netlist of each level against the RTL"
 	@echo "make gate             scan shift, four-state and latency runs on the layout netlists"
-	@echo "make own-checks       flat timing, port budgets, threshold-voltage mix, layout checks"
+	@echo "make own-checks       flat timing, port budgets, threshold-voltage mix, crossing skew, cell kinds,"
+	@echo "                      layout checks, gate runs and the checks' fault cases"
 	@echo "make cell-kinds       cells of each routed level by kind, hold buffers by stage"
+	@echo "make crossing-skew    skew between axi_clk and clk at every crossing, SS and FF"
+	@echo "make hold-correlation the top's hold at FF on the flow's estimate and on sign-off's extraction"
 	@echo "make signoff          whole sign-off runs of the bank and the top, then the own checks"
 	@echo "make handoff          hand-off set: GDS, LEF, Liberty, netlist, SPEF, SDC, budgets, flat timing"
 	@echo "make ci               what CI runs, with a pass and fail count"
@@ -113,11 +116,11 @@ signoff-salu_bank: bank-final
 signoff-salu: top-final signoff-salu_bank
 	$(SIGNOFF) run signoff/salu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/salu
 
-own-checks: flat-timing port-budgets vt-share layout-check gate checks-faults
+own-checks: flat-timing port-budgets vt-share crossing-skew cell-kinds layout-check gate checks-faults
 layout-check layout-check-fault: bank-vars top-vars
 
-# layout-port-budgets joins the steps once the port budgets pass
-CI_STEPS ?= lock bench function synth place check-floorplan early layout layout-signoff equivalence gate
+CI_STEPS ?= lock bench function synth place check-floorplan early layout layout-signoff layout-port-budgets \
+  equivalence gate
 
 ci:
 	@mkdir -p build/ci; passed=0; failed=0; \

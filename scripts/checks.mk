@@ -116,6 +116,38 @@ KINDS_BANK_STAGES = floorplan placement clock-tree global-route
 KINDS_TOP_STAGES = $(KINDS_BANK_STAGES) hold-margin eco
 
 .PHONY: cell-kinds
+# skew between the top's two synchronous clocks at every crossing, at SS
+# and FF on sign-off's extraction
+SKEW_LIMIT ?= 40
+define crossing_session
+	cd $(CHECKS_ROOT) && SKEW_CORNER=$(1) SKEW_MACROS=fakeram7_64x256 \
+	  SKEW_VIEWS=build/salu_bank/views/salu_bank_$(if $(filter SS,$(1)),slow,fast).lib \
+	  SKEW_NETLIST=$(TOP_FINAL_NETLIST) SKEW_SPEF=$(TOP_SIGNOFF_DIR)/parasitics/$(1).spef \
+	  SKEW_SDC=constraints/salu_func.sdc SKEW_DESIGN=salu SKEW_LIMIT=$(2) SKEW_CLOCKS="axi_clk clk" \
+	  $(PNR_EXE) -no_splash -threads $(CHECK_THREADS) -exit scripts/crossing_skew.tcl
+endef
+
+.PHONY: crossing-skew crossing-skew-fault hold-correlation
+crossing-skew:
+	@mkdir -p $(CHECK_DIR); failed=0; \
+	for corner in SS FF; do \
+	  log=$(CHECK_DIR)/crossing_skew_$$corner.log; \
+	  $(call crossing_session,$$corner,$(SKEW_LIMIT)) > $$log 2>&1; \
+	  echo "$$corner:"; grep -E "^(PASS|FAIL|crossing skew)" $$log | sed 's/^/  /'; \
+	  grep -q "^crossing skew: PASS" $$log || failed=1; \
+	done; test $$failed -eq 0
+
+# the flow's hold estimate after global routing against sign-off's
+# extraction at FF, a report for the top
+hold-correlation:
+	@mkdir -p $(CHECK_DIR)
+	cd $(CHECKS_ROOT) && HOLD_DB=$(TOP_RESULTS)/5_1_grt.odb HOLD_ESTIMATE=global_routing HOLD_CORNER=FF \
+	  HOLD_MACROS=fakeram7_64x256 HOLD_VIEWS=build/salu_bank/views/salu_bank_fast.lib \
+	  HOLD_SDC=constraints/salu_func.sdc HOLD_CLOCK_LAYER=M5 HOLD_SPEF=$(TOP_SIGNOFF_DIR)/parasitics/FF.spef \
+	  HOLD_WINDOW=40 $(PNR_EXE) -no_splash -threads $(CHECK_THREADS) -exit scripts/hold_correlation.tcl \
+	  > $(CHECK_DIR)/hold_correlation.log 2>&1 || { tail -5 $(CHECK_DIR)/hold_correlation.log; exit 1; }
+	sed -n '/^PASS  endpoints/,/^worst/p' $(CHECK_DIR)/hold_correlation.log
+
 cell-kinds:
 	@cd $(CHECKS_ROOT); failed=0; \
 	python3 scripts/cell_kinds.py --level salu_bank --def $(KINDS_BANK_DEF) --lef $(KINDS_BANK_LEFS) \
@@ -129,7 +161,14 @@ cell-kinds:
 # check's own inputs with one fault put in, so it builds nothing.
 CHECK_FAULTS = $(CHECK_DIR)/faults
 .PHONY: checks-faults flat-timing-fault port-budgets-fault vt-share-fault layout-check-fault cell-kinds-case
-checks-faults: flat-timing-fault port-budgets-fault vt-share-fault layout-check-fault cell-kinds-case
+checks-faults: flat-timing-fault port-budgets-fault vt-share-fault layout-check-fault cell-kinds-case \
+  crossing-skew-fault
+
+# a skew limit of 1 ps, which no pair of trees meets
+crossing-skew-fault:
+	@mkdir -p $(CHECK_FAULTS)
+	! $(call crossing_session,FF,1) > $(CHECK_FAULTS)/crossing_skew.log 2>&1
+	grep "^FAIL  axi_clk to clk skew" $(CHECK_FAULTS)/crossing_skew.log
 
 # the core clock at 400 ps, which no layout of this design meets; then
 # the bank's parasitics cut down to their first net
