@@ -2,3 +2,10 @@
 # The flow's closing settings give the bounds in ps.
 CTS_ARGS += -max_skew $(CTS_MAX_SKEW)
 MACRO_CTS_ARGS += -max_skew $(MACRO_CTS_MAX_SKEW) -max_slew $(MACRO_CTS_MAX_SLEW)
+
+# A level that sets ROUTER_CROSSTALK_CURES has the router's own cures of
+# nets into and over hardened blocks set that way from global routing on.
+ifneq ($(ROUTER_CROSSTALK_CURES),)
+export ROUTER_CROSSTALK_CURES
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/tools/global_route.tcl
+endif
