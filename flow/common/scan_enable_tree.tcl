@@ -124,4 +124,25 @@ proc build_scan_enable_tree { } {
   }
 }
 
+# The repairs after the clock tree size every cell for slack and area
+# together, and took the tree's BUFx6f down to BUFx2 and BUFx3 of the
+# regular Vt at the top, and hung an INVx1 with nine INVx4 on a net of the
+# bank's tree: the scan-enable pins then came out over the slew limit in
+# sign-off at the slow corner. The tree keeps the cells it was built with.
+proc keep_scan_enable_tree { } {
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match scan_en_tree_* [$inst getName]] } {
+      $inst setDoNotTouch 1
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+          [$iterm getNet] setDoNotTouch 1
+        }
+      }
+      incr kept
+    }
+  }
+  utl::info FLW 934 "scan enable tree: $kept buffers and their nets kept as built"
+}
+
 build_scan_enable_tree

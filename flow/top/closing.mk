@@ -28,6 +28,9 @@ export CLOCK_BALANCE_BUFFER = BUFx4f_ASAP7_75t_L
 
 # scan chains taken leaf by leaf once the tree stands
 export SCAN_REORDER = 1
+
+# no buffers for crosstalk, which no limit asks for (tools/README.rst)
+ROUTER_CROSSTALK_CURES = 0
 include $(PROJECT_ROOT)/tools/layout.mk
 
 # timing repair after the tree, against the constraints read again
