@@ -9,3 +9,12 @@ ifneq ($(ROUTER_CROSSTALK_CURES),)
 export ROUTER_CROSSTALK_CURES
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/tools/global_route.tcl
 endif
+
+# A level that sets ROUTED_REPAIR_ROUNDS has the router repair the routed
+# wires after detailed routing, on their extraction.
+ifneq ($(ROUTED_REPAIR_ROUNDS),)
+export ROUTED_REPAIR_ROUNDS
+export ROUTED_REPAIR_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export ROUTED_REPAIR_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/detail_route.tcl
+endif
