@@ -181,7 +181,7 @@ $(eval $(call content_stamp,top-place,$(TOP_CONFIG) $(FLOW_HOOKS) \
   $(filter-out %/targets.tcl %/upper_layers.tcl %/clock_prepare.tcl %/eco.tcl %/global_route.tcl,$(wildcard $(FLOW_ROOT)/flow/top/*.tcl))))
 $(eval $(call content_stamp,top-cts,$(TOP_CLOSING) $(CLOSING_HOOKS) $(FLOW_ROOT)/flow/top/clock_prepare.tcl))
 $(eval $(call content_stamp,top-grt,$(FLOW_ROOT)/flow/top/global_route.tcl $(FLOW_ROOT)/tools/global_route.tcl))
-$(eval $(call content_stamp,top-route,$(ROUTE_HOOKS)))
+$(eval $(call content_stamp,top-route,$(ROUTE_HOOKS) $(FLOW_ROOT)/tools/detail_route.tcl))
 $(eval $(call content_stamp,top-eco,$(FLOW_ROOT)/flow/top/eco.tcl))
 $(eval $(call content_stamp,top-final,$(FLOW_ROOT)/flow/top/upper_layers.tcl build/salu_bank/final.gds))
 

@@ -19,6 +19,7 @@ RULES = [
     ("logic", "tie cells", r"\.", r"^TIE"),
     ("logic rebuilt by repair", "remap", r"^remap\d+$", ANY),
     ("repeaters", None, r"^(rebuffer|split|wire|max_cap|max_length|load_slew|input|output|place)\d+$", BUFFER),
+    ("repeaters", "port buffers (global route hook)", r"^port_buffer_\d+$", BUFFER),
     ("hold buffers", "repair", r"^hold\d+$", BUFFER),
     ("hold buffers", "margin (global route hook)", r"^hold_margin_\d+$", BUFFER),
     ("clock tree", "macro trees", r"^clkbuf_.*_clock$|^\w+_clock_root$", BUFFER),

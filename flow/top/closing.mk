@@ -29,8 +29,10 @@ export CLOCK_BALANCE_BUFFER = BUFx4f_ASAP7_75t_L
 # scan chains taken leaf by leaf once the tree stands
 export SCAN_REORDER = 1
 
-# no buffers for crosstalk, which no limit asks for (tools/README.rst)
+# no buffers for crosstalk, which no limit asks for, and a repair of the
+# routed wires on their extraction (tools/README.rst)
 ROUTER_CROSSTALK_CURES = 0
+ROUTED_REPAIR_ROUNDS = 3
 include $(PROJECT_ROOT)/tools/layout.mk
 
 # timing repair after the tree, against the constraints read again
@@ -53,6 +55,7 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/global_route.tcl
 export BANK_OUTPUT_SLEW = 300
 export HOLD_BUFFER_MARGIN = 16
 export HOLD_BUFFER_SETUP = 150
+export PORT_BUFFER_CELL = BUFx4f_ASAP7_75t_L
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 

@@ -98,3 +98,58 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_buffers.rpt
 estimate_parasitics -global_routing
 utl::info FLW 963 "$::hold_count register inputs under $::env(HOLD_BUFFER_MARGIN) ps of hold got a buffer"
+
+# Every input port drives one buffer alone, which sign-off asks for. The
+# repairs can take a port's buffer out and hang its loads on the port net
+# (req_valid drove a clock gate's enable directly in layout A5). Such a
+# port gets a buffer again, and every buffer on a port is then kept.
+proc ::port_buffers { } {
+  set block [ord::get_db_block]
+  set added 0
+  set kept 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"
+         || [$net isDoNotTouch] } {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    set first [[[lindex $loads 0] getInst] getMaster]
+    if { [llength $loads] > 1 || ![regexp {^BUF} [$first getName]] } {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      set pins [lmap iterm $loads { sta::db_to_sta_pin $iterm }]
+      set name port_buffer_[incr added]
+      insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -load_pins $pins \
+        -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+        -buffer_name $name -net_name $name
+      utl::info FLW 965 "[$bterm getName]: buffer $name put in before [llength $loads] loads"
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend loads $iterm
+        }
+      }
+    }
+    foreach iterm $loads {
+      [$iterm getInst] setDoNotTouch 1
+      incr kept
+    }
+  }
+  return [list $added $kept]
+}
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+lassign [::port_buffers] ::ports_added ::ports_kept
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_port_buffers.rpt
+estimate_parasitics -global_routing
+utl::info FLW 966 "$::ports_added input ports got a buffer again; $::ports_kept port buffers kept"
