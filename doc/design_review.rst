@@ -5,8 +5,9 @@ The plan of Bequia-SALU was checked against the requirements by working
 concrete cases through it: area and pin counts against the floorplan, timing
 budgets across the partition boundary and the corners, the clock and power
 plans, and the design's own hazards. Every row below is a fault shown with a
-failing case. Rows R1 to R16 come from the first review of the plan, and
-rows S1 to S5 from a second review of the plan as fixed. Each fix is part of
+failing case. Rows R1 to R16 come from the first review of the plan, rows
+S1 to S5 from a second review of the plan as fixed, and rows R17 to R21
+from a reading of the release 1.1 request against the release 1.0 records. Each fix is part of
 Bequia-SALU specification. Tests are named by their run of the top-level
 testbench (``test=`` name), and other checks by the script or run record
 that measures them. A check that has not run yet is marked so.
@@ -238,3 +239,46 @@ that measures them. A check that has not run yet is marked so.
        when idle. test=core_reset also releases the sender's credit counter
        with ``rst_n`` and 32 cycles later, and each time checks exactly 16
        credits and then full-rate traffic
+   * - R17
+     - The request blamed the failures of layouts Z6 to Z8 on paths from the
+       program table to the issue registers, which failed only in Z4 (hold
+       margin 16 ps). Z6 failed on detoured routes between the band and the
+       channel, Z7 on slews into bank 3's channel, Z8 on chains of repair
+       buffers at bank 0's pins.
+     - serious
+     - The request states these causes, and the capture registers are fixed
+       at the pins before placement instead of being moved after it.
+     - Run record Release 1.1 closure: the same top flow on two bank builds,
+       with router violations, sign-off slack and port budgets for each
+   * - R18
+     - A register stage before issue takes read data to 8 cycles of 8, and
+       a stage for banks 2 and 3 alone misaligns the predicate and the
+       commit by position.
+     - serious
+     - A pipeline change is the last resort, for all banks at once, with the
+       stage constants moved together. Release 1.1 makes none.
+     - test=latency on the RTL and the gate-level latency run on the routed
+       netlist of every bank: 7 and 10 cycles
+   * - R19
+     - Slice positions were given in the unit's frame. The data slices run
+       over x 28 to 146 um of the bank's own frame, so the same bit of banks
+       0 and 1 lies 68 to 300 um apart.
+     - moderate
+     - Distances are taken from the pin table and the origins.
+     - Bequia-SALU floorplan and placement, section Capture registers at
+       the pins
+   * - R20
+     - The return select is already split per bank, so splitting it gains
+       nothing; bank 3 must stay R0 to keep its reserved area on the
+       keep-out.
+     - moderate
+     - The capture registers stand at the pins, the select stays in the
+       band, and no bank is turned.
+     - ``make port-budgets`` in all four placements, and
+       ``layout-port-budgets`` in CI
+   * - R21
+     - The CI step was named ``port-budgets``, which reads the whole
+       sign-off runs that CI does not make.
+     - minor
+     - ``layout-port-budgets`` joins CI.
+     - CI_STEPS in the Makefile

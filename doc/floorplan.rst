@@ -546,16 +546,88 @@ delay of a repaired wire at SS, which on the bank's longest return path
 
 The figures of the bank are those of its sign-off layout, which is the same
 in all four placements. The top's distance before an input is the worst of
-its four placements. After an output the budget allows the top 140 um from
-a pin to its capture register, and both sides then sum to 635 ps of the
-718.7 ps after an output and 505 ps before an input, so the split stands
-as the plan gives it. The bank's figures are its own use of each port in
-a timer session on its sign-off layout, as the hand-off set's budget table
-gives them. The top's capture
-registers, which placement puts between the pins and the return select,
-stand up to 239 um from bank 0's pins and 136 um from bank 2's; those
-outputs miss their budget (see Open problems). Regions that keep them
-within 18 um met every budget on one netlist (run record Closure, run 1).
+its four placements. Both sides sum to 635 ps of the 718.7 ps after an
+output and 505 ps before an input, so the split stands as the plan gives
+it, for all four placements. The bank's figures are its own use of each
+port in a timer session on its sign-off layout, as the hand-off set's
+budget table gives them.
+
+Capture registers at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's part of a return path ends at its capture register (E7), one per
+bank output. The return select behind it is split per bank into a register
+at E8, so a capture register that stands at its pin leaves the whole next
+cycle to the wire and the select. Placement weighs the wire from the pin and
+the wire on to the select alike, and put the capture registers of bank 0 up
+to 239 um from their pins and those of bank 2 up to 136 um (release 1.0),
+over the 140 um that the budget allows. Moving them after placement (run
+record Closure, run 1, layouts Z1 to Z8) met the budgets on one netlist
+only, because the exclusive strips that held them also kept repeaters and
+logic out of the band's lowest rows, and the paths between the band and
+the channel lost 45 to 70 ps from one netlist to the next.
+
+The registers are therefore placed before the first global placement
+(``flow/top/capture_registers.tcl``), and fixed there, with no region around
+them. The rows they take are planned as follows.
+
+.. list-table:: Capture register rows (um)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - registers a bank
+     - 325 (``rtn_value`` and ``rtn_cond``), SDFHx1, 1.35 um wide
+   * - pin stretch
+     - 118 um (bank frame x 28 to 146), five return bits in every 1.84 um
+       slice, and the condition bits at the clock corner
+   * - rows (``CAPTURE_ROWS``)
+     - the 8 rows (2.16 um) nearest the pin edge: the band's lowest rows
+       over banks 0 and 1, the channel's lowest over banks 2 and 3
+   * - fill of those rows
+     - 439 um of registers in 944 um of row, 46%, with two sites
+       (``CAPTURE_GAP``) free on each side of every register for the
+       buffers that the repairs put at its input
+   * - worst distance from a register to its pin
+     - 2.5 um, against 140 um allowed
+
+The five registers of one slice then stand in the slice's column, so the
+wire from a pin to its register is a single stub, and the top's part of a
+return path is the register's setup, the bank output's slew and the
+capture clock's offset from the bank's mean arrival. None of these depends
+on where placement puts the rest of the top.
+
+The cost moves to the path from the capture register to the select's E8
+register, which has a whole period. The select of each bank is placed in
+the band. From bank 0's or bank 1's rows it is at most about 150 um across
+and 30 um up. From the channel it is 113 um over bank 0 or bank 1 on M7,
+where no repeater can stand, 12 um of channel, and up to 150 um across the
+band, about 300 um or 420 ps of repaired wire at SS, which leaves over 200
+ps of the period for clock to output, the select and setup.
+
+Wiring between the band and the channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every net between the band and the channel below it crosses a bank of the
+north row on M7, the only layer the top has over a bank, or uses the
+north-south channel. M7 runs north-south at a 64 nm pitch, 2,312 tracks over
+a bank's 148 um. The M7 straps of the grid (two of 0.544 um, 0.544 um apart,
+every 5.4 um) take about 31% of them, which leaves about 1,590 tracks over
+each bank. In layout A1 of Release 1.1 closure 1,075 nets crossed between
+the band and the west half of the channel and 1,064 the east half, 68% of
+those tracks: bank 2's or bank 3's 687 issue and commit inputs, 325 return
+outputs and the resets and clock-gate enables of their edge registers.
+
+With the capture registers at the pins, each bank's 325 return wires rise
+in the columns of their pins over the whole 118 um of the pin stretch,
+instead of gathering where placement drew the registers. The issue inputs
+come from the crossbar in the band to launch registers that placement keeps
+in the channel's exclusive region, near their pins. Both leave the band's
+and the channel's rows free for the repeaters at both ends of each M7
+crossing, so the global route has no reason to detour round crowded gcells
+between the band and the channel, as in layout Z6, or to drive a long
+crossing with slow edges, as in layout Z7.
 
 Placement repair at the top
 ---------------------------
@@ -615,17 +687,81 @@ insertion delay, the registers on both sides of a bank's edge are balanced.
 All four banks hang on one tree, so they differ from each other only by
 that tree's skew.
 
+``axi_clk`` is divided from the source of ``clk`` outside the unit, so the
+two are synchronous, and data cross between them on every control access.
+The tree builder balances each clock alone, and the tree of ``axi_clk``
+(about 700 registers) came out some 110 ps shorter at SS than that of
+``clk``. Every crossing from the control side then needed that much hold
+padding: at the top's clock-tree stage of release 1.0, 7,924 endpoints were
+under hold, the worst at -131 ps on ``control_program_word[434]``, and the
+repair stopped at its buffer limit after 9,731 hold buffers. Once both
+trees stand, ``flow/common/clock_balance.tcl`` puts a chain of
+``CLOCK_BALANCE_BUFFER`` (BUFx4f) ahead of the tree of each clock named in
+``CLOCK_BALANCE``, one buffer at a time, until its registers' mean early
+arrival at FF comes within half a stage of its reference clock's. At the
+top eight buffers take ``axi_clk`` from 87.7 to 157.4 ps against 158.1 ps
+for ``clk``. Skew between the two at every crossing is then the trees' own
+skew, which sign-off's crossing and slack checks read in both modes.
+
+The scan chains are stitched by location before the tree exists, so
+neighbours in a chain often hang on different leaves of it, and a link from
+one flop's QN to the next flop's SI, the shortest path in the design, then
+needs hold buffers for the skew and the derated branches between the
+leaves. ``flow/common/scan_reorder.tcl`` keeps each chain's flops and ports
+but takes them leaf by leaf, the leaves in the order of their flops' mean
+place in the chain and the flops of a leaf in their old order, at both
+levels. At the top the links across leaves fell from 10,057 to 1,348.
+
 At the top, ``flow/top/clock_prepare.tcl`` also takes the channel fences
 down before the tree (see Channels between the banks). After the trees,
 ``flow/common/cts_repair.tcl`` reads the constraints again, with the port
 budgets counted from the tree's mean arrival, and repairs setup with a
 margin of 10 ps and hold with a margin of 17 ps in the bank and 10 ps at the
-top. The bank's hold margin leaves room for the 5% OCV of sign-off, which
-the flow leaves out and which reads about 7 ps less on scan links between
-arrays, and for flat timing, which reads another 4 to 6 ps less. With it
-the bank's worst hold at FF in sign-off is +12.6 ps (run 2 of the bank).
-The functional constraints take the scan ports out of timing, but their
-hold does not depend on the period, so it is timed and repaired here too.
+top. The bank's hold margin leaves room for flat timing, which reads 4 to 6
+ps less hold inside a bank than the bank alone. The functional constraints
+take the scan ports out of timing, but their hold does not depend on the
+period, so it is timed and repaired here too.
+
+Hold in the flow and in sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow reads the same constraints as sign-off, derates included, and
+repairs hold at both corners on its estimate of the wires: from the
+placement at the clock-tree stage, from the global routes after global
+routing. Sign-off reads its own extraction, one corner a session.
+``scripts/hold_correlation.tcl`` times a level at one corner on both and
+compares the register inputs that sign-off reads under a given hold slack.
+On release 1.0's top at FF, with the global-route estimate of the flow's
+database after global routing, the data and the capture clocks both arrive
+about 55 ps earlier in sign-off, and the hold slack moves as follows.
+
+.. list-table:: Hold slack, sign-off less the flow's estimate (FF, ps)
+   :header-rows: 1
+   :widths: 46 18 12 12 12
+
+   * - Register inputs under 40 ps in sign-off
+     - Count
+     - 5th
+     - median
+     - 95th
+   * - launched from a register on the same clock leaf
+     - 4,561
+     - -2.3
+     - -0.5
+     - +0.7
+   * - launched from a register on another leaf
+     - 11,889
+     - -7.0
+     - +0.5
+     - +15.3
+
+The estimate errs by branch of the tree, not by path: where launch and
+capture share a leaf the error cancels, and between leaves it reaches 7 ps
+or more either way. Of the 4,480 inputs under 20 ps in sign-off, 4,158 were
+scan inputs, and all were launched from another leaf. Taking the chains leaf
+by leaf removes most of those links, and the remaining paths between leaves
+keep the repair's margin and the margin buffers after global routing (see
+Routing).
 
 Routing
 -------
@@ -637,6 +773,20 @@ layer first. A via dropped onto a macro's edge pin lands its metal inside
 the macro, one pitch from its supply rails, wherever a track of the layer
 above runs over the pin. Without the hook 1,257 violations stayed on M4 at
 the register files' pin edges (Bank clock tree and routing, run 1, trial B).
+
+The router's own repair after global routing also buffers nets into and
+over hardened blocks, and resets, against the slow edges that switching
+neighbours could give them. No limit asks for that, and sign-off does not
+time crosstalk. At the top it put 13,406 buffers on 11,564 nets into the
+band and the channels (layout B3 of Release 1.1 closure), and the
+incremental routes round them took a trunk net of the clock tree, whose
+first global route was 206 um, 50 um up the band and back in about 420 um
+of guides. Its 148 ps at FF clocked the issue registers of bank 1 130 ps
+after the program table's word register, and the repair put 7,837 hold
+buffers in, against 3,003 on the other bank build, some of them on paths
+that then missed setup by 21.8 ps. The top turns these cures off
+(``ROUTER_CROSSTALK_CURES``, see ``tools/README.rst``), and keeps the
+repairs that its slew, capacitance and timing limits ask for.
 
 The top's global route is allowed to end with congestion, which the
 detailed router is left to resolve. On the layout of Top grid, crossing and
@@ -671,6 +821,22 @@ misses, layout B3). Every D or SI input still under ``HOLD_BUFFER_MARGIN``
 (16 ps) of hold with over ``HOLD_BUFFER_SETUP`` (150 ps) of setup slack
 gets one BUFx2 in front of it, 4,080 in layout B5, and the changed nets are
 routed again.
+
+Last in that hook, every input port gets back a buffer of its own where
+the repairs had taken it out: in layout A5 the port ``req_valid`` drove a
+clock gate's enable directly, which sign-off's electrical check fails. Every
+buffer on an input port is then left alone by the later repairs.
+
+After detailed routing the router repairs the top on its extracted wires
+(``ROUTED_REPAIR_ROUNDS``, 3 rounds at most, with the flow's setup and hold
+margins; see ``tools/README.rst``), routes what it changed and takes back a
+round that makes things worse. Without the crosstalk buffers, two nets from
+bank 3's half of the channel to the band were routed in detail down over
+bank 3, along the die's south margin and up the north-south channel,
+about 350 um. The estimate after global routing saw the short routes (for
+bank 3's ``scan_in[6]``, through the corner of the closed crossing), and
+sign-off read 0.491 ns of slew at SS (layout A5). Only the extracted wires
+show such a detour.
 
 In the final stage ``flow/top/upper_layers.tcl`` gives M8 and M9 the
 resistance of the kit's extraction rules, which the platform leaves at
@@ -870,21 +1036,19 @@ threshold voltage and hold margin, run 2.
 Open problems
 -------------
 
-The top's return outputs of banks 0 and 2 miss their budget: the capture
-registers stand up to 239 um from bank 0's pins (449.8 ps of 259.2 ps) and
-136 um from bank 2's (302.3 ps), behind chains of repair buffers, on the
-layout of release 1.0. The same paths meet setup in flat timing, because
-the bank's own part is at least 83 ps inside its share. Exclusive regions at the
-pins with the capture registers moved under them met every budget on one
-top netlist and not on the next (run record Closure, run 1): they lengthen
-the paths from the capture registers to the return select, and the paths
-between the band and the channel below it, which then have less slack than
-the top's variation from one netlist to the next.
+The same top flow closes on two bank builds (run record Release 1.1
+closure, layouts A6 and B6), and the port budgets pass in all four
+placements on both, but two bank builds are a small sample. Before the
+crosstalk buffers were turned off, one clock trunk net detoured by the
+incremental routes after the repair moved the top from +15 ps to -22 ps.
+The trunk nets are not protected from such detours, and the repair on
+the extracted wires after detailed routing is the only place where a
+detour made in detailed routing is seen.
 
-The top is sensitive to its netlist. A change of the bank's layout that
-moved its views by a few picoseconds gave the same top flow 864 router
-violations, and the top's hold margin raised from 10 to 13 ps gave 1,009
-hold misses. Each change at the top is judged on a whole layout.
+Detailed routing can still take a net between the band and the channel
+far from its global route, round the die's south margin (layout A5). The
+cause, global routes through the corner of the closed crossing or a full
+M7 over a bank, was not settled.
 
 The bank's global route ends over the adjusted capacity above the reserved
 area (1,939 tracks in the final layout), where 19.8 um of rows carry the
