@@ -42,6 +42,11 @@ export SHIFT_HOLD_INPUTS = scan_in*
 export SHIFT_HOLD_OUTPUTS = scan_out*
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+# Slew is repaired to 10% under each limit from the tree on: a net into
+# bank 3's half of the channel read 0.3215 ns in sign-off at SS against
+# 0.32 ns, where the repair on the extracted wires read it under the limit
+# (layout B6 of Release 1.1 closure).
+export SLEW_MARGIN = 10
 
 # routing
 # Global routing may end with some tracks over capacity along the channel
