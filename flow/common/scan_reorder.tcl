@@ -50,6 +50,34 @@ proc reorder_next { net scan_out } {
   return ""
 }
 
+# The pin that moves to the new last flop's output: the input of the port's
+# own buffer, or the port itself. A buffer further up the path may also
+# drive functional loads, and moving it moved them with it: the program
+# table's write data came from a request buffer register in the first
+# release candidate of 1.1, and sign-off's equivalence and gate-level
+# runs failed.
+proc reorder_tail { scan_out } {
+  set net [$scan_out getNet]
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if { $driver eq "" || $loads > 0 || [llength [$net getBTerms]] != 1 || ![reorder_is_buffer $driver] } {
+    return $scan_out
+  }
+  foreach iterm [$driver getITerms] {
+    if { [$iterm isInputSignal] } {
+      return $iterm
+    }
+  }
+  return $scan_out
+}
+
 # the flops of a chain in order, and what takes the last flop's output on
 # the way to the scan output
 proc reorder_walk { index } {
@@ -68,7 +96,7 @@ proc reorder_walk { index } {
     }
     lassign $next flop tail
     if { $flop eq "" } {
-      return [list $flops $tail]
+      return [list $flops [reorder_tail $scan_out]]
     }
     if { $flop in $flops } {
       utl::error FLW 953 "scan chain $index loops at [$flop getName]"
