@@ -709,8 +709,12 @@ one flop's QN to the next flop's SI, the shortest path in the design, then
 needs hold buffers for the skew and the derated branches between the
 leaves. ``flow/common/scan_reorder.tcl`` keeps each chain's flops and ports
 but takes them leaf by leaf, the leaves in the order of their flops' mean
-place in the chain and the flops of a leaf in their old order, at both
-levels. At the top the links across leaves fell from 10,057 to 1,348.
+place in the chain and the flops of a leaf in their old order. At the top
+the links across leaves fell from 10,057 to 1,348. A level takes it with
+``SCAN_REORDER``. The bank so built (links across leaves 2,449 to 391, hold
+buffers of its clock-tree stage 4,828 to 3,822) passes sign-off, but the
+top's flow did not close on its views, so the bank of release 1.1 keeps
+release 1.0's order (run record Release 1.1 closure, bank B).
 
 At the top, ``flow/top/clock_prepare.tcl`` also takes the channel fences
 down before the tree (see Channels between the banks). After the trees,
@@ -1036,14 +1040,14 @@ threshold voltage and hold margin, run 2.
 Open problems
 -------------
 
-The same top flow closes on two bank builds (run record Release 1.1
-closure, layouts A6 and B6), and the port budgets pass in all four
-placements on both, but two bank builds are a small sample. Before the
-crosstalk buffers were turned off, one clock trunk net detoured by the
-incremental routes after the repair moved the top from +15 ps to -22 ps.
-The trunk nets are not protected from such detours, and the repair on
-the extracted wires after detailed routing is the only place where a
-detour made in detailed routing is seen.
+The top's flow of release 1.1 closes on release 1.0's bank (layout A8 of
+Release 1.1 closure) and not on the bank with its chains taken leaf by
+leaf (bank B): there two nets from the band into bank 3's half of the
+channel read 0.351 and 0.340 ns of slew at SS in sign-off, where the
+router's extraction read 0.301 and 0.291 ns (layouts B7 and B8). A tighter
+slew limit for the repair of the routed wires made it undo all its rounds
+and left five pins up to 0.735 ns (B9). The top is still sensitive to its
+netlist where wires cross the north row of banks on M7.
 
 Detailed routing can still take a net between the band and the channel
 far from its global route, round the die's south margin (layout A5). The

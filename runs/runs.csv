@@ -70,3 +70,19 @@ detailed route,salu,closure-1 trial B4,18.26,0,-0.04,,0,,"B2 with 3,805 SI hold 
 detailed route,salu,closure-1 trial B5,16.72,0,5.0,,0,,"B2 with 4,080 D and SI hold buffers (commit 6021d8c); sign-off setup +16.7 ps, hold +5.0 ps; release 1.0 layout"
 signoff,salu_bank,release-1.0,23.9,0,13.7,,0,4169.3,"whole run with --record from a fresh clone at 6021d8c: SIGNOFF PASS, 28 checks; IR 0.46% VDD"
 signoff,salu,release-1.0,16.7,0,5.0,,0,12039,"whole run with --record from a fresh clone at 6021d8c: SIGNOFF PASS, 29 checks; IR 2.06% VDD; port budgets fail for banks 0 and 2 (449.8, 302.3 ps)"
+detailed route,salu,closure-2 layout A1,15.16,0,10.9,428,0,,"bank A (release 1.0's); capture registers at the pins, axi_clk balanced, chains by leaf; sign-off setup +11.9 ps; parasitics failed on the balance chain's net names"
+detailed route,salu,closure-2 layout A2,15.16,0,10.9,428,0,,"A1 with the chain's nets renamed; routing, parasitics, slack, electrical pass; port budgets pass (outputs 224.7, inputs 235.2 ps at most)"
+detailed route,salu,closure-2 layout B2,19.49,0,,188,0,,"bank B1 (chains by leaf); bank failed electrical on a scan-enable net (0.371 ns)"
+detailed route,salu,closure-2 layout B3,-21.84,,,188,0,,"bank B; clock trunk detoured after 13,406 crosstalk buffers; 7,837 hold buffers after global routing"
+detailed route,salu,closure-2 layout A5,40.06,0,7.7,428,0,,"A2 with crosstalk cures off; sign-off setup +47.8 ps; electrical failed on three slews (0.491 ns) and req_valid's port buffer"
+detailed route,salu,closure-2 layout B5,21.71,0,,188,0,,"bank B, crosstalk cures off; electrical failed on req_valid's port buffer"
+detailed route,salu,closure-2 layout A6,45.31,0,10.1,,0,,"repair on routed wires, port buffers kept; sign-off setup +52.8 ps; routing, parasitics, slack, electrical, port budgets pass"
+detailed route,salu,closure-2 layout B6,25.50,0,,,0,,"bank B; whole top run: electrical failed on one pin, 0.3215 ns of 0.32"
+detailed route,salu,closure-2 layout A7,41.22,0,10.6,,0,,"slew margin 10%; sign-off setup +48.0 ps; routing, parasitics, slack, electrical, port budgets pass"
+detailed route,salu,closure-2 layout B7,35.94,0,7.5,,0,,"bank B; electrical failed on two pins, 0.351 and 0.348 ns"
+detailed route,salu,closure-2 layout A8,41.22,0,10.6,,0,,"routed repair priced exactly; routing, parasitics, slack, electrical pass; flow of release 1.1"
+detailed route,salu,closure-2 layout B8,35.94,0,,,0,,"bank B; electrical failed on two pins, 0.351 and 0.340 ns"
+detailed route,salu,closure-2 layout B9,-32.35,,,,0,,"275 ps limit for the routed repair; all rounds undone; five slews up to 0.735 ns, setup -37.7 ps; dropped"
+signoff,salu_bank,closure-2 bank B,40.7,0,14.0,,0,,"chains by leaf, scan-enable tree kept; whole run SIGNOFF PASS, 28 checks; not used by release 1.1"
+signoff,salu_bank,release-1.1 candidate 64745e6,23.9,0,13.7,,0,4169.3,"whole run with --record from a fresh clone: SIGNOFF PASS, 28 checks (release 1.0's bank)"
+signoff,salu,release-1.1 candidate 64745e6,48.0,0,10.6,,0,9024.8,"whole run from a fresh clone: SIGNOFF FAIL, 24 passed; equiv, rtl, gatesim, power, ir failed on a scan reorder fault (fixed in c85a927)"

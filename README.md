@@ -17,16 +17,32 @@ The routed top of release 1.0 (layout B5 of Closure, run 1, commit
 6021d8c): the band on the north with the program-table macros at its
 ends, banks 0 and 1 below it, banks 2 and 3 in the south row.
 
-**Release 1.0 is commit 6021d8c (tag `v1.0`).** From a fresh clone with an
-empty build folder, `make signoff SIGNOFF_FLAGS=--record` rebuilt both
-levels to GDS and made both whole sign-off runs: the bank says SIGNOFF PASS
-(28 checks) and the top says SIGNOFF PASS (29 checks), and their figures
-are recorded in `runs/signoff.csv`. Both levels are **signed off**. Of the
-project's own checks, the bank port budgets fail for the outputs of banks 0
-and 2, and every other own check passes; the miss stands in
-`signoff/pending`. The run is recorded in `runs/release-1.0.rst`. The RTL
-is frozen at commit 2701918, with one change since, the bank's test-mode
-reset (commit 6da4b43).
+**Release 1.0 is commit 6021d8c (tag `v1.0`), and it is the latest
+release.** From a fresh clone with an empty build folder, `make signoff
+SIGNOFF_FLAGS=--record` rebuilt both levels to GDS and made both whole
+sign-off runs: the bank says SIGNOFF PASS (28 checks) and the top says
+SIGNOFF PASS (29 checks), and their figures are recorded in
+`runs/signoff.csv`. Both levels pass sign-off, but the design is **not
+signed off**: one own check, the bank port budgets, fails for the outputs
+of banks 0 and 2, and it stands in `signoff/pending`. The run is recorded in
+`runs/release-1.0.rst`. The RTL is frozen at commit 2701918, with one
+change since, the bank's test-mode reset (commit 6da4b43).
+
+**Release 1.1 is in progress and not made.** Its flow (run record
+`runs/closure-2.rst`) fixes the top's capture registers at the banks' pins
+before placement, balances `axi_clk` to `clk`, takes the top's scan chains
+leaf by leaf after the clock tree, drops the router's crosstalk buffers and
+repairs the routed wires on their extraction. On release 1.0's bank the
+port budgets then pass in all four placements (outputs at most 129.5 ps of
+259.2 ps, inputs at most 202.9 ps of 296.3 ps), the hold buffers of the top
+fall from 26,769 to about 4,800 and its cells from 86,050 to about 53,000,
+and the skew between the two clocks at every crossing falls from up to
+194 ps to 13 ps (layouts A7 and A8). The release candidate at commit
+64745e6 failed the top's whole sign-off run on equivalence, `rtl`,
+`gatesim`, `power` and `ir`, all from one fault of the scan reordering,
+which commit c85a927 mends (`runs/release-1.1.rst`). Its own checks, the
+hand-off set and CI's equivalence step were not passed with it. The figures
+below are release 1.0's.
 
 ## Targets and measured results
 
@@ -87,6 +103,15 @@ a bank is about three times what the function synthesizes to, so
   three attempts, and the budget stays listed with its best figure.
 
 Weaknesses outside sign-off's list:
+
+- Release 1.1's top flow closed on one bank build, release 1.0's, and not
+  on the bank with its chains taken leaf by leaf: two slews into bank 3's
+  half of the channel read 0.351 and 0.340 ns at SS in sign-off, where the
+  router's extraction read about 0.30 ns (`runs/closure-2.rst`, B7 to B9).
+  The bank of release 1.1 therefore keeps release 1.0's scan order.
+- The top layouts of `runs/closure-2.rst` carry the scan reorder fault that
+  the release candidate found; their timing figures were read without a
+  check of their function.
 
 - The top's results swing with its netlist: a bank change of a few
   picoseconds in its views, or the hold margin raised from 10 to 13 ps,
@@ -160,7 +185,10 @@ threads (`NUM_CORES`); their results are repeatable at that count.
     make ci               # everything CI runs
 
 CI from a fresh clone with an empty HOME at commit 1abbfd5, the release
-with its recorded figures: 11 passed, 0 failed, in 29 minutes.
+with its recorded figures: 11 passed, 0 failed, in 29 minutes. At commit
+64745e6, the release 1.1 candidate with `layout-port-budgets` among the
+steps, 12 steps ran and 11 passed; the equivalence step failed on the scan
+reorder fault that commit c85a927 mends.
 
 The test command is `make ci`, which `.ci/run` calls after installing what
 it needs. It ends with a line of the form `N passed, N failed`.
