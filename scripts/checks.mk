@@ -167,7 +167,7 @@ checks-faults: flat-timing-fault port-budgets-fault vt-share-fault layout-check-
 # a skew limit of 1 ps, which no pair of trees meets
 crossing-skew-fault:
 	@mkdir -p $(CHECK_FAULTS)
-	! $(call crossing_session,FF,1) > $(CHECK_FAULTS)/crossing_skew.log 2>&1
+	! ( $(call crossing_session,FF,1) ) > $(CHECK_FAULTS)/crossing_skew.log 2>&1
 	grep "^FAIL  axi_clk to clk skew" $(CHECK_FAULTS)/crossing_skew.log
 
 # the core clock at 400 ps, which no layout of this design meets; then
