@@ -765,7 +765,9 @@ or more either way. Of the 4,480 inputs under 20 ps in sign-off, 4,158 were
 scan inputs, and all were launched from another leaf. Taking the chains leaf
 by leaf removes most of those links, and the remaining paths between leaves
 keep the repair's margin and the margin buffers after global routing (see
-Routing).
+Routing). On release 1.1's top (``make hold-correlation``), 12,666 of the
+16,341 inputs under 40 ps are launched from their own leaf, with changes of
+-2.6 to +0.6 ps, and 3,675 from another leaf, with -8.8 to +4.9 ps.
 
 Routing
 -------

@@ -214,6 +214,15 @@ the margin step after it.
      - A9 as A8. On B9 the repair undid all three rounds, each losing
        about 56 ps of setup, and the layout it left failed electrical on
        five pins up to 0.735 ns and setup by 37.7 ps; dropped
+   * - A10
+     - A
+     - A8 with the scan reorder fault mended (commit c85a927); the layout
+       of release 1.1
+     - 1,694, 2,345, 889
+     - +27.57 ps
+     - equivalence, routing, parasitics, slack and electrical pass: setup
+       +36.2 ps, hold +9.7 ps; port budgets pass (outputs at most 184.1
+       ps, inputs 215.8 ps); whole runs in run record Release 1.1
 
 Clock trunk detour (B3)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -249,48 +258,51 @@ short route. The repair of the routed wires on their extraction
 Outcome
 -------
 
-The top's flow of A8 (commit 45a9143) is the flow of release 1.1, on
-release 1.0's bank, which the release's bank flow builds again to the byte
-(commit 64745e6). On that bank it passes sign-off's routing, parasitics,
-slack and electrical checks with setup +48.0 ps at SS and hold +10.6 ps at
-FF, and the port budgets in all four placements with outputs at most 129.5
-ps and inputs at most 202.9 ps of their 259.2 and 296.3 ps. The same flow
+The top's flow of A10 is the flow of release 1.1, on release 1.0's bank,
+which the release's bank flow builds again to the byte. On that bank it
+passes sign-off's equivalence, routing, parasitics, slack and electrical
+checks with setup +36.2 ps at SS and hold +9.7 ps at FF, and the port
+budgets in all four placements with outputs at most 184.1 ps and inputs at
+most 215.8 ps of their 259.2 and 296.3 ps. The same flow
 did not close on bank B, the second bank build of this job: its top failed
 electrical on two slews into bank 3's half of the channel in every variant
 (B6 to B9), so the request's closure on two bank builds is not met.
 
-.. list-table:: Top, release 1.0 and layout A8
+.. list-table:: Top, release 1.0 and release 1.1 (A10), from the release runs
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Release 1.0 (B5 of Closure, run 1)
-     - A8
+     - Release 1.0
+     - Release 1.1
    * - hold buffers at the clock-tree stage
      - 9,731
-     - 1,702
+     - 1,694
    * - hold buffers after global routing, margin buffers
      - 12,958, 4,080
-     - 2,245, 889
+     - 2,345, 889
    * - repeaters, final netlist
      - 21,020
-     - about 9,700
+     - 8,591
+   * - clock-tree cells, final netlist
+     - 1,002
+     - 1,338
    * - cells, final netlist, banks and macros included
      - 86,050
-     - 52,981
+     - 52,151
    * - worst port budget, outputs, inputs
      - 449.8 ps, 247.2 ps
-     - 129.5 ps, 202.9 ps
+     - 184.1 ps, 215.8 ps
    * - crossing skew at SS, axi_clk to clk, clk to axi_clk
      - +171.2 to +194.0 ps, -191.2 to -181.4 ps
-     - -11.4 to +1.3 ps, +6.5 to +12.7 ps
+     - -8.2 to +4.2 ps, +3.2 to +9.3 ps
    * - sign-off setup at SS, hold at FF
      - +16.7 ps, +5.0 ps
-     - +48.0 ps, +10.6 ps
+     - +36.2 ps, +9.7 ps
 
-Not run on these layouts: the whole sign-off runs (drc, lvs, ir and the
-rest), which the release run makes (run record Release 1.1), and flat
-timing. Bank B's top layouts B7 to B9 were not read beyond the checks in
+Not run on the trial layouts: the whole sign-off runs (drc, lvs, ir and
+the rest) but for B6's, and flat timing; the release run makes them for
+A10's layout (run record Release 1.1). Bank B's top layouts B7 to B9 were not read beyond the checks in
 the table.
 
 Every top layout of this run has the scan order by leaf with the fault

@@ -86,3 +86,6 @@ detailed route,salu,closure-2 layout B9,-32.35,,,,0,,"275 ps limit for the route
 signoff,salu_bank,closure-2 bank B,40.7,0,14.0,,0,,"chains by leaf, scan-enable tree kept; whole run SIGNOFF PASS, 28 checks; not used by release 1.1"
 signoff,salu_bank,release-1.1 candidate 64745e6,23.9,0,13.7,,0,4169.3,"whole run with --record from a fresh clone: SIGNOFF PASS, 28 checks (release 1.0's bank)"
 signoff,salu,release-1.1 candidate 64745e6,48.0,0,10.6,,0,9024.8,"whole run from a fresh clone: SIGNOFF FAIL, 24 passed; equiv, rtl, gatesim, power, ir failed on a scan reorder fault (fixed in c85a927)"
+detailed route,salu,closure-2 layout A10,27.57,0,9.7,,0,,"A8 with the scan reorder fault mended; equiv, routing, parasitics, slack, electrical pass; port budgets pass; release 1.1 layout"
+signoff,salu_bank,release-1.1,23.9,0,13.7,,0,4169.3,"whole run with --record from a fresh clone at 11e68a4: SIGNOFF PASS, 28 checks; IR 0.46%"
+signoff,salu,release-1.1,36.2,0,9.7,,0,9072.1,"whole run with --record from a fresh clone at 11e68a4: SIGNOFF PASS, 29 checks; IR 2.06%; every own check passes (port budgets at most 184.1 and 215.8 ps)"

@@ -5,19 +5,19 @@ salu,bench_txn_per_kcycle,1000
 salu,bench_workload_end_ns,5755
 salu,bench_workload_start_ns,2795
 salu,bench_write_latency_cycles,14
-salu,cell_area_um2,12038.8
+salu,cell_area_um2,9072.13
 salu,core_area_um2,59868.5
 salu,die_area_um2,99856
 salu,excepted_endpoints,1444
 salu,exceptions,11
-salu,hold_slack_ns,0.005012
+salu,hold_slack_ns,0.009707
 salu,max_delays_ns,9.2221
 salu,period_ns,0.7407
-salu,power_mw,889.892
-salu,setup_slack_ns,0.016654
+salu,power_mw,884.533
+salu,setup_slack_ns,0.03621
 salu,synth_cells,36445
 salu,timed_endpoints,63494
-salu,wire_length_um,1.16186e+06
+salu,wire_length_um,1.1061e+06
 salu_bank,bench_cycles,37629
 salu_bank,bench_read_latency_cycles,7
 salu_bank,bench_txn_per_kcycle,1000

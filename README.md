@@ -13,137 +13,116 @@ arrays of four two-port register-file macros.
 
 <img src="doc/figures/top_routed.png" width="360" alt="salu routed: the band with the program table at its two ends on the north, four banks in two rows">
 
-The routed top of release 1.0 (layout B5 of Closure, run 1, commit
-6021d8c): the band on the north with the program-table macros at its
-ends, banks 0 and 1 below it, banks 2 and 3 in the south row.
+The routed top of release 1.1 (commit 0851d0c): the band on the north with
+the program-table macros at its ends, banks 0 and 1 below it, banks 2 and
+3 in the south row.
 
-**Release 1.0 is commit 6021d8c (tag `v1.0`), and it is the latest
-release.** From a fresh clone with an empty build folder, `make signoff
-SIGNOFF_FLAGS=--record` rebuilt both levels to GDS and made both whole
-sign-off runs: the bank says SIGNOFF PASS (28 checks) and the top says
-SIGNOFF PASS (29 checks), and their figures are recorded in
-`runs/signoff.csv`. Both levels pass sign-off, but the design is **not
-signed off**: one own check, the bank port budgets, fails for the outputs
-of banks 0 and 2, and it stands in `signoff/pending`. The run is recorded in
-`runs/release-1.0.rst`. The RTL is frozen at commit 2701918, with one
-change since, the bank's test-mode reset (commit 6da4b43).
+**Release 1.1 is commit 0851d0c (tag `v1.1`), and the design is signed
+off on its release run.** From a fresh clone with an empty build folder,
+`make signoff SIGNOFF_FLAGS=--record` at commit 11e68a4 rebuilt both levels
+to GDS and made both whole sign-off runs: the bank says SIGNOFF PASS (28
+checks) and the top says SIGNOFF PASS (29 checks), and every own check
+passed, the bank port budgets in all four placements among them. The run
+stopped in one own check's fault case, whose recipe never ran; commit
+0851d0c mends that recipe alone, and the own checks and the hand-off set
+were then made again in the same clone (`runs/release-1.1.rst`). The
+figures are recorded in `runs/signoff.csv`. Release 1.0 (commit 6021d8c,
+tag `v1.0`) passed sign-off at both levels but was not signed off, since
+its port budgets failed for banks 0 and 2.
 
-**Release 1.1 is in progress and not made.** Its flow (run record
-`runs/closure-2.rst`) fixes the top's capture registers at the banks' pins
-before placement, balances `axi_clk` to `clk`, takes the top's scan chains
-leaf by leaf after the clock tree, drops the router's crosstalk buffers and
-repairs the routed wires on their extraction. On release 1.0's bank the
-port budgets then pass in all four placements (outputs at most 129.5 ps of
-259.2 ps, inputs at most 202.9 ps of 296.3 ps), the hold buffers of the top
-fall from 26,769 to about 4,800 and its cells from 86,050 to about 53,000,
-and the skew between the two clocks at every crossing falls from up to
-194 ps to 13 ps (layouts A7 and A8). The release candidate at commit
-64745e6 failed the top's whole sign-off run on equivalence, `rtl`,
-`gatesim`, `power` and `ir`, all from one fault of the scan reordering,
-which commit c85a927 mends (`runs/release-1.1.rst`). Its own checks, the
-hand-off set and CI's equivalence step were not passed with it. The figures
-below are release 1.0's.
+Release 1.1 fixes the top's capture registers at the banks' pins before
+placement, balances `axi_clk` to `clk`, takes the top's scan chains leaf by
+leaf after the clock tree, leaves out the router's crosstalk buffers and
+repairs the routed wires on their extraction (`runs/closure-2.rst`,
+`doc/floorplan.rst`). The RTL is frozen at commit 2701918, with one change
+since, the bank's test-mode reset (commit 6da4b43).
 
 ## Targets and measured results
 
-All figures are from the release run at commit 6021d8c: sign-off's whole
+All figures are from the release run of release 1.1: sign-off's whole
 runs of both levels (`runs/signoff.csv`) and the project's own scripts on
-their outputs (`make own-checks`), except the bench figures, which are
-sign-off's bench on the same commit. Paths through the memories rest on
+their outputs (`make own-checks`). Paths through the memories rest on
 their typical-only views, derated by 10%, and power and drop on the
 memories' estimated power, so those figures are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS at each level | bank: PASS, 28 checks; top: PASS, 29 checks | whole runs |
-| Setup at SS, hold at FF, both modes | no negative slack | bank +23.9 ps, +13.7 ps; top +16.7 ps, +5.0 ps; TNS 0 at both | sign-off slack |
-| Flat timing, top and four banks | no negative slack | setup +9.1 ps at SS and +220.1 ps at FF, hold +11.0 ps at SS and +4.9 ps at FF, TNS 0, both modes | `make flat-timing` |
-| Bank port budgets, all four placements | inputs 40% (296.3 ps), outputs 35% (259.2 ps) | **not met** for the outputs of bank 0 (449.8 ps) and bank 2 (302.3 ps); banks 1 and 3 (208.7, 214.4 ps) and every input (at most 247.2 ps) within | `make port-budgets` |
-| Clock tree | skew and port skew within limits | bank port skew 6.3 ps, clock slew 54.4 ps; top port skew 10.1 ps (`clk`), 3.9 ps (`axi_clk`), clock slew 33.9 ps | sign-off clocks |
-| Routing | no router violation | 0 at both levels after detailed routing, 0 after the top's ECO stage; sign-off 0 violations, 0 shorts | flow, sign-off routing |
+| Setup at SS, hold at FF, both modes | no negative slack | bank +23.9 ps, +13.7 ps; top +36.2 ps, +9.7 ps; TNS 0 at both | sign-off slack |
+| Flat timing, top and four banks | no negative slack | setup +23.4 ps at SS and +234.6 ps at FF, hold +25.2 ps at SS and +9.5 ps at FF (func), +5.0 ps at FF (shift), TNS 0 | `make flat-timing` |
+| Bank port budgets, all four placements | inputs 40% (296.3 ps), outputs 35% (259.2 ps) | inputs at most 215.8 ps (bank 0), outputs at most 184.1 ps (bank 1) | `make port-budgets` |
+| Skew between `axi_clk` and `clk` at crossings | within 40 ps (own target) | -8.2 to +9.3 ps at SS, -4.4 to +4.7 ps at FF | `make crossing-skew` |
+| Clock tree | skew and port skew within limits | top: skew 26.3 ps, port skew 7.1 ps, clock slew 30.9 ps; bank: port skew 6.3 ps, clock slew 54.4 ps | sign-off clocks |
+| Routing | no router violation | 0 at both levels, 0 after the top's ECO stage; sign-off routing passes | flow, sign-off routing |
 | Routing layers | bank M1 to M6, top M1 to M7, only M7 over a bank | as specified | `make layout-check` |
-| Static IR drop | bank 0.75%, top 2.25% of the supply | bank 0.46% (VDD), 0.37% (VSS); top 2.06% (VDD), 1.98% (VSS) | sign-off ir |
-| Slew | cells' limits | top: worst at SS `u_bank0/scan_en` 0.1127 ns of 0.1949 ns; bank outputs held to 200 ps | sign-off electrical |
+| Static IR drop | bank 0.75%, top 2.25% of the supply | bank 0.46%, top 2.06% | sign-off ir |
 | Partition utilization | 62% | 66.0% routed (bank 148 x 112.86 um) | `make layout-check` |
-| Outlines | bank 16,703.3 um², top 99,856 um² (goals) | 16,703 um², 99,856 um² (316 x 316 um) | sign-off goals |
+| Outlines | bank 16,703.3 um², top 99,856 um² (goals) | 16,703 um², 99,856 um² | sign-off goals |
 | Channels between partitions | 12 um at most | 12.000 um | `make layout-check` |
 | Monitor keep-out | no cells, no M1 to M7 wiring | none at either level | `make layout-check` |
-| SLVT share | 35% of cells at most | bank 18.3% of 31,747, top 10.7% of 86,044 (final netlists) | `make vt-share` |
+| SLVT share | 35% of cells at most | bank 18.3% of 31,747, top 10.0% of 52,145 (final netlists) | `make vt-share` |
 | Flops and clock buffers | LVT | all LVT at both levels | `make vt-share` |
 | Throughput | one transaction a cycle | 1,000 results per 1,000 cycles | bench, test=workload |
 | Read data to predicate | within 8 cycles | 7 cycles at the ports; 7 in every bank by instance name | bench; `make gate-latency` |
 | Committed write lands | within 16 cycles | 14 bounded at the ports; 10 in every bank by instance name | bench; `make gate-latency` |
 | Scan | at most 2,000 flops a chain | 40 chains, longest 1,905 flops; every chain shifts on the routed netlists | `make gate-scan-bank`, `gate-scan-top` |
 | Four-state start | no control output unknown after reset | none, on the routed netlists | `make gate-four-state` |
-| Coverage | 90% of lines and branches | top 99.4% and 98.6%, bank 100% and 100% | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | bank 90% and 100%, top 100% and 100% | sign-off mutants |
+| Mutants | 85% of 30, 70% of 20 in control | bank 93.3% and 100%, top 100% and 100% | sign-off mutants |
 | Equivalence | routed netlist equal to the RTL | proved at both levels, with scan_en and test_mode at 0 | sign-off equiv |
-| Power | estimate | bank 206.8 mW, top 889.9 mW at TT on the workload | sign-off power |
+| Power | estimate | bank 206.8 mW, top 884.5 mW at TT on the workload | sign-off power |
 
 Sizes: the bank has 20,991 cells at synthesis and 31,747 in its final
-netlist; the top 36,445 at synthesis and 86,044 in its final netlist, with
-the banks as blocks; 82 macros in all. The plan's estimate of 58,000 cells
-a bank is about three times what the function synthesizes to, so
-`ARRAYS_PER_BANK` is 5, the nearest value in its range (`runs/sizing.rst`).
+netlist; the top 36,445 at synthesis and 52,145 in its final netlist (86,044
+in release 1.0), with the banks as blocks; 82 macros in all. The top's hold
+buffers fell from 26,769 in release 1.0 to 4,929 (`make cell-kinds`).
+`ARRAYS_PER_BANK` is 5 (`runs/sizing.rst`).
 
 ## Open items
 
-`signoff/pending` lists the one miss, an own check's:
+`signoff/pending` is empty: nothing that sign-off or an own check judges is
+unmet on the release run. Weaknesses outside that list:
 
-- Bank port budgets (`make port-budgets`): the top's part of the return
-  paths of bank 0 takes 449.8 ps and of bank 2 302.3 ps of the 259.2 ps
-  that the bank's constraints leave it, because the top's capture
-  registers stand up to 239 um and 136 um from those pins, behind chains
-  of repair buffers. The paths meet setup in flat timing, since the bank's
-  own part is at least 83 ps inside its share. The split itself is derived in
-  `doc/floorplan.rst` (Bank port budgets) and stands. Exclusive regions at
-  the pins, with the capture registers moved under them, met every budget
-  on one top netlist (layout Z5) and did not hold on the next (Z6 to Z8,
-  `runs/closure-1.rst`); with this, X and Y of `runs/top-route-3.rst` make
-  three attempts, and the budget stays listed with its best figure.
-
-Weaknesses outside sign-off's list:
-
-- Release 1.1's top flow closed on one bank build, release 1.0's, and not
-  on the bank with its chains taken leaf by leaf: two slews into bank 3's
-  half of the channel read 0.351 and 0.340 ns at SS in sign-off, where the
-  router's extraction read about 0.30 ns (`runs/closure-2.rst`, B7 to B9).
-  The bank of release 1.1 therefore keeps release 1.0's scan order.
-- The top layouts of `runs/closure-2.rst` carry the scan reorder fault that
-  the release candidate found; their timing figures were read without a
-  check of their function.
-
-- The top's results swing with its netlist: a bank change of a few
-  picoseconds in its views, or the hold margin raised from 10 to 13 ps,
-  turned a clean layout into one with hundreds of router violations or
-  1,009 hold misses (`runs/closure-1.rst`). Sign-off's margins at the top
-  are 16.7 ps of setup and 5.0 ps of hold at FF; the hold figure includes
-  8 ps of hold uncertainty and 5% OCV.
-- 4,080 hold buffers stand before register inputs with hold under 16 ps in
-  the flow's estimate, because sign-off at FF reads up to 11 ps less on
-  short paths than the flow.
-- Two of the bank's mutants survive sign-off's draw and no port-level test
-  can reach them: a register-file read enable without its macro select.
-  The testbench's bound checker stops such a fault in `make bench`, but
-  sign-off's testbench may not reach inside the design, so its runs leave
-  the checker out. The specification gives the argument (Verification,
-  Faults that no port can show). The third survivor of release 1.0, an
-  inverted write clock, is caught by the register-file model from the
-  next release on.
+- The top's flow closed on one bank build, release 1.0's, and not on the
+  bank with its chains taken leaf by leaf, which passes its own sign-off:
+  two slews into bank 3's half of the channel read 0.351 and 0.340 ns at SS
+  in sign-off, where the router's extraction read about 0.30 ns
+  (`runs/closure-2.rst`, B7 to B9). So the release 1.1 request's closure
+  on two bank builds is not met, and the bank keeps release 1.0's scan
+  order. The top is still sensitive to its netlist where wires cross the
+  north row of banks on M7, and detailed routing can take such a net far
+  from its global route.
+- The layouts of `runs/closure-2.rst` before A10 carry a scan reorder fault
+  (a repair buffer shared with functional loads was moved), found by the
+  release candidate's sign-off (`runs/release-1.1.rst`); their timing
+  figures were read without a check of their function.
+- The hold margin at the top is 9.7 ps at FF in sign-off and 5.0 ps in
+  flat timing in shift mode, with 8 ps of hold uncertainty and 5% OCV on
+  top. The flow's estimate and sign-off's extraction differ by -7 to +15 ps
+  on paths between clock leaves (`make hold-correlation`), so 889 margin
+  buffers stand before register inputs under 16 ps of hold in the flow.
+- The router's crosstalk buffers are off at the top; sign-off times no
+  crosstalk, so its effect on the nets over the banks is not known.
+- Two of the bank's mutants survive sign-off's draw (93.3% caught): a
+  register-file read enable without its macro select. The testbench's
+  bound checker stops such a fault in `make bench`, but sign-off's
+  testbench may not reach inside the design. The specification gives the
+  argument (Verification, Faults that no port can show).
 - The equivalence checks hold `scan_en` and `test_mode` at 0, so test-mode
-  behaviour is covered by simulation only, and neither timed mode covers
-  `test_mode` at 1 with `scan_en` at 0 at speed.
+  behaviour is covered by simulation only.
 - The bank's global route ends 1,939 tracks over its adjusted capacity
   above the reserved area; detailed routing ends clean.
 - The macro count is 82 (80 register files and 2 program-table macros),
   not the 66 that the requirements' introduction gives; see
   `runs/sizing.rst`.
+- The integration notes and the floorplan note are brought to release
+  1.1's figures where the release run gives them; see their own notes on
+  what was not refreshed.
 
-Closed in this release: the bank output slew at the top (the bank holds
-its returns to 200 ps), the floorplan repair's barred sizes and Vt swaps
-(none in either final netlist), the test-mode reset skew (both levels leave
-reset on one edge), the bank's drop above its reserved area, and bank 0's
-input budget.
+Closed in this release: the bank port budgets in all four placements, the
+hold buffers of the top (26,769 to 4,929), the skew between the two clocks
+at their crossings (up to 194 ps to 9.3 ps), the control-reset check's
+blind spot for a late test-mode bypass, and the surviving mutant with an
+inverted write clock.
 
 ## Layout of the repository
 
@@ -184,11 +163,9 @@ threads (`NUM_CORES`); their results are repeatable at that count.
     make handoff          # hand-off set: GDS, LEF, Liberty, netlist, SPEF, SDC, budgets, flat timing
     make ci               # everything CI runs
 
-CI from a fresh clone with an empty HOME at commit 1abbfd5, the release
-with its recorded figures: 11 passed, 0 failed, in 29 minutes. At commit
-64745e6, the release 1.1 candidate with `layout-port-budgets` among the
-steps, 12 steps ran and 11 passed; the equivalence step failed on the scan
-reorder fault that commit c85a927 mends.
+CI from a fresh clone with an empty HOME at commit 11e68a4, the commit of
+release 1.1's run, whose layouts and CI steps equal the release's: 12
+passed, 0 failed, in about 28 minutes, `layout-port-budgets` among them.
 
 The test command is `make ci`, which `.ci/run` calls after installing what
 it needs. It ends with a line of the form `N passed, N failed`.
