@@ -5,13 +5,13 @@ The unit ``salu`` is a 316 x 316 um square. Four copies of the hardened
 bank ``salu_bank`` stand in two rows, and the top's own logic fills a band
 along the north edge. Figures are in um, in the unit's frame with its origin
 at the lower-left corner unless a bank's own frame is named, and describe
-the layout of release 1.0 (commit 6021d8c). Their derivations are in
+the layout of release 1.1 (commit 11e68a4). Their derivations are in
 Bequia-SALU floorplan and placement.
 
 .. figure:: figures/top_routed.png
    :width: 50%
 
-   The routed top of release 1.0 at commit 6021d8c. The band with a
+   The routed top of release 1.1 at commit 11e68a4. The band with a
    program-table macro at each end lies on the north, banks 0 and 1 below
    it and banks 2 and 3 in the south row, whose reserved areas show as
    lighter squares.
@@ -53,13 +53,18 @@ center line. Each bank stands within one M5 track of its planned origin (x
 The band spans y 241.72 to 316. The north-south channel (x 152.04 to
 163.968, 11.928 wide) has no rows and a placement blockage from the core's
 south edge up to the band, and it carries the clock trunk and wires. The
-channel between the rows spans y 116.86 to 128.86. During placement the
-top's edge registers of banks 2 and 3 are fenced to the two halves of that
-channel, and those of banks 0 and 1 are placed in the band without a
-region. While the top is
-routed, M2, M4 and M6 are closed over the east half of the channels'
-crossing (x 158 to 164), and the ECO stage removes these obstructions from
-the routed database.
+channel between the rows spans y 116.86 to 128.86.
+
+Before the first global placement, each of the 325 registers that take a
+bank's outputs is fixed at the free site nearest its pin, in the eight rows
+(2.16) outside the bank's pin edge, with two sites kept free on each side.
+These are the band's lowest rows over banks 0 and 1 and the channel's lowest
+rows over banks 2 and 3. No capture register stands more than 2.5 from its
+pin. During placement the other edge registers of banks 2 and 3 are fenced
+to the two halves of the channel, and those of banks 0 and 1 are placed in
+the band without a region. While the top is routed, M2, M4 and M6 are
+closed over the east half of the channels' crossing (x 158 to 164), and the
+ECO stage removes these obstructions from the routed database.
 
 Monitor keep-out
 ----------------
@@ -91,11 +96,11 @@ tracks apart.
      - Layers
    * - west
      - request link ``req_*`` (305 pins)
-     - y 245.58 to 265.26
+     - y 248.21 to 265.26
      - M4, M6
    * - east
      - result link ``res_*`` (290 pins)
-     - y 243.95 to 265.26
+     - y 244.14 to 265.26
      - M4, M6
    * - north
      - ``scan_en``, ``test_mode``, ``scan_in[39:0]``, ``scan_out[39:0]``
@@ -103,8 +108,8 @@ tracks apart.
      - M5, M7
    * - north
      - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``
-     - x 154.64 to 161.30
-     - M7
+     - x 154.76 to 163.98
+     - M5, M7
    * - north
      - control port ``s_axi_*`` (114 pins)
      - x 166.03 to 276.68
@@ -140,6 +145,8 @@ Layers and power grid
 The bank routes signals on M2 to M6 and has its supply pins on its M6
 straps, 67 shapes a rail. The top routes signals on M2 to M7, crosses a bank
 only on M7 and has its supply pins on its M9 straps (51 of VDD, 52 of VSS).
+The router puts no buffers against crosstalk on the top's nets into and over
+the banks, and the top's routed wires are repaired on their own extraction.
 Straps of the two rails stand in pairs, and the pitch below is that of one
 rail.
 
@@ -244,16 +251,23 @@ placement, section Register files.
 Clocks
 ------
 
-``clk`` and ``axi_clk`` enter the north edge at the band's center. The
-register tree of ``clk`` is rooted beside its pin, and that of ``axi_clk``
-stays in the band. The banks' clock pins hang on a tree of their own, whose
-root beside the ``clk`` pin drives a BUFx12f at the foot of the band (154.7,
-243.5). From there the trunk runs down the north-south channel to one leaf
-buffer for each bank, two at the foot of the band for banks 0 and 1 and two
-in the channel between the rows for banks 2 and 3. A bank's clock pin is at
-its north-west corner, at (144.06, 241.68) for bank 0, (171.948, 241.68) for
-bank 1, (144.06, 116.818) for bank 2 and (171.948, 116.818) for bank 3. The
-banks' tree leads the top's registers by the bank's insertion delay at the
-fast corner (97.6 ps in the bank's fast view), so that the registers on
-both sides of each pin edge are balanced. The program-table macros have a
-tree of their own that leads the registers by 25 ps, for their hold.
+``clk`` and ``axi_clk`` enter the north edge at the band's center. The root
+buffer of the register tree of ``clk`` stands in the band at (144.2, 262.2),
+and the tree of ``axi_clk`` stays in the band. The ``axi_clk`` port drives a
+chain of eight BUFx4f beside that tree's root (214.8, 302.7), which delays
+the tree to the mean arrival of ``clk`` (157.4 against 158.1 ps at FF in the
+flow's estimate). The banks' clock pins hang on a tree of their own. Its
+root, a BUFx12f beside the register tree's root, is driven by the ``clk``
+port and drives one leaf buffer for each bank, two at the foot of the band
+for banks 0 and 1 and two in the channel between the rows for banks 2 and 3,
+whose wires run down along the north-south channel on M7. A bank's clock pin
+is at its north-west corner, at (144.06, 241.68) for bank 0, (171.948,
+241.68) for bank 1, (144.06, 116.818) for bank 2 and (171.948, 116.818) for
+bank 3. The banks' tree should lead the top's registers by the bank's
+insertion delay at the fast corner (96.8 ps in the bank's fast view), so
+that the registers on both sides of each pin edge are balanced. Tapped at
+the port itself, it leads them by 94 ps at banks 0 and 1 and by 76 to 77 ps
+at banks 2 and 3 (early arrivals on sign-off's extraction at FF), so the
+banks' registers are clocked 22 and 38 ps after the top's. The program-table
+macros have a tree of their own that leads the registers by 25 ps, for their
+hold.

@@ -51,20 +51,21 @@ without it is incomplete.
    * - ``timing/view_against_flat.tsv``, ``.rst``
      - the unit's slow view against flat timing, port by port
 
-``LEVEL`` is ``salu`` or ``salu_bank``. Each view is written from the
-routed database in a session that reads one corner's libraries, on
-sign-off's parasitics for the unit and on the flow's for the bank, without
-the input drivers of the constraints. The views carry no on-chip variation,
-so the chip applies its own derates to them. Read with the unit's 5%, the
-slow view gives the same arrivals and requirements at the ports as flat
-timing within a few picoseconds, except at the reset inputs, whose bound
-ignores the clock latency that the view's arcs include. The view also has
-arcs to the scan outputs, which the functional mode declares false. A view
-has no registers from which the mode files could take the mean clock
-arrival, so with the view those files count the port delays from the clock
-port, and port slack is then off by the unit's clock latency. The run
-record Hand-off views against flat timing gives the figures. ASAP7 has one
-set of extraction rules, so the three SPEF files of a level are equal.
+``LEVEL`` is ``salu`` or ``salu_bank``. Each view is written from the routed
+database in a session that reads one corner's libraries, on sign-off's
+parasitics for the unit and on the flow's for the bank, without the input
+drivers of the constraints. The views carry no on-chip variation, so the
+chip applies its own derates to them. Read with the unit's 5%, the slow view
+gives the same arrivals and requirements at the ports as flat timing within
+14 ps (the request operands' hold) and 5 ps at every other data port, except
+at the reset inputs, whose bound ignores the clock latency that the view's
+arcs include. The view also has arcs to the scan outputs, which the
+functional mode declares false. A view has no registers from which the mode
+files could take the mean clock arrival, so with the view those files count
+the port delays from the clock port, and port slack is then off by the
+unit's clock latency. The run record Hand-off views against flat timing
+gives the figures. ASAP7 has one set of extraction rules, so the three SPEF
+files of a level are equal.
 
 The mode files source ``/opt/signoff/sdc.tcl`` of the installed sign-off
 command for their port budgets. The ``_timed`` files need no such file,
@@ -106,13 +107,16 @@ none.
      - M5, M7
    * - north
      - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, at the band's center
-     - M7
+     - M5, M7
    * - north
      - control port, ``s_axi_*`` (114 pins)
      - M5, M7
 
 The request pins face the match logic that abuts the west edge, and the
-result pins face the channel to the next stage on the east edge.
+result pins face the channel to the next stage on the east edge. Inside the
+unit each input port drives one buffer of its own, except ``clk``, which
+drives the root buffers (BUFx12f) of two clock trees, and
+``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]``, which are not connected.
 
 Clocks
 ------
@@ -142,11 +146,11 @@ Paths between the two clocks have no synchronizer, and each is timed from
 its launching edge to the next capturing edge, one ``clk`` period in either
 direction. A skew between the two ports comes out of these paths. With the
 ports aligned, a flat timing session on the sign-off netlists and
-extraction of release 1.0 read the following worst slacks on them, so
-``axi_clk`` may reach its port at most 61.1 ps before ``clk`` and at most
-57.7 ps after it.
+extraction of release 1.1 read the following worst slacks on them, so
+``axi_clk`` may reach its port at most 30.2 ps before ``clk`` and at most
+29.5 ps after it. Hold at FF sets both bounds.
 
-.. list-table:: Paths between the clocks, release 1.0
+.. list-table:: Paths between the clocks, release 1.1
    :header-rows: 1
    :widths: 30 35 35
 
@@ -154,18 +158,20 @@ extraction of release 1.0 read the following worst slacks on them, so
      - Setup at SS (ps)
      - Hold at FF (ps)
    * - ``clk`` to ``axi_clk``
-     - +132.5
-     - +155.4
+     - +226.9
+     - +29.5
    * - ``axi_clk`` to ``clk``
-     - +57.7
-     - +61.1
+     - +182.2
+     - +30.2
 
-Each clock drives its own tree inside the unit. Port budgets count from the
-mean arrival of the clock at the unit's registers. Sign-off's clock check
-reported that mean on release 1.0 as follows, with the port skew, the largest
-distance of a port register's clock from it.
+Each clock drives its own tree inside the unit. A chain of eight BUFx4f
+after the ``axi_clk`` port delays that tree to the mean arrival of ``clk``,
+so that paths between the clocks see only the trees' own skew. Port budgets
+count from the mean arrival of the clock at the unit's registers. Sign-off's
+clock check reported that mean on release 1.1 as follows, with the port
+skew, the largest distance of a port register's clock from it.
 
-.. list-table:: Mean clock arrival, release 1.0 (ps)
+.. list-table:: Mean clock arrival, release 1.1 (ps)
    :header-rows: 1
    :widths: 19 16 16 16 33
 
@@ -175,15 +181,15 @@ distance of a port register's clock from it.
      - FF
      - Port skew at SS
    * - ``clk``
-     - 343.7
-     - 264.8
-     - 220.5
-     - 10.1 (595 registers)
+     - 290.8
+     - 212.9
+     - 169.3
+     - 7.1 (595 registers)
    * - ``axi_clk``
-     - 180.8
-     - 132.4
-     - 104.8
-     - 3.9 (95 registers)
+     - 294.2
+     - 213.9
+     - 167.4
+     - 2.2 (95 registers)
 
 Resets
 ------
@@ -326,7 +332,40 @@ hold in all four placements, and each counts from the mean arrival of
 The bank's constraints drive its inputs from a BUFx4_ASAP7_75t_L and load its
 outputs with 5 fF. The top's share of these paths, measured by ``make
 port-budgets`` at SS in each of the four placements, is listed in the budget
-table of the hand-off set.
+table of the hand-off set. On release 1.1 the worst ports of each bank used
+the following.
+
+.. list-table:: Top's use of the bank port budgets, release 1.1 (SS, ps)
+   :header-rows: 1
+   :widths: 16 14 30 14 26
+
+   * - Bank
+     - Inputs
+     - Worst input
+     - Outputs
+     - Worst output
+   * - ``u_bank0``
+     - 215.8
+     - ``iss_operand[252]``
+     - 164.3
+     - ``rtn_value[315]``
+   * - ``u_bank1``
+     - 194.4
+     - ``iss_enable[3]``
+     - 184.1
+     - ``rtn_value[149]``
+   * - ``u_bank2``
+     - 151.9
+     - ``iss_operand[52]``
+     - 109.7
+     - ``rtn_value[71]``
+   * - ``u_bank3``
+     - 151.5
+     - ``iss_operand[139]``
+     - 104.6
+     - ``rtn_value[71]``
+
+Every bank is within its 296.3 ps of input and 259.2 ps of output budget.
 
 Test and scan
 -------------
@@ -338,10 +377,12 @@ and stays within one clock. The banks' chains reach the top's scan ports
 directly. Every scan flop passes its inverted output to the next, so a
 chain of even length delivers its data true and one of odd length inverted.
 The lengths below are those that the gate-level scan runs (``make
-gate-scan-bank``, ``make gate-scan-top``) found and shifted on release 1.0's
-routed netlists.
+gate-scan-bank``, ``make gate-scan-top``) found and shifted on release 1.1's
+routed netlists. The top's chains are taken again leaf by leaf of the clock
+tree once it is built, so their order must be read from the routed netlist,
+not from the placed one. The bank's chains keep their order from placement.
 
-.. list-table:: Scan chains, release 1.0
+.. list-table:: Scan chains, release 1.1
    :header-rows: 1
    :widths: 30 25 15 15 15
 
@@ -399,7 +440,7 @@ The unit needs 8 x 8 of the chip's bumps over it on a 36 um pitch with 20
 um pads, placed as described in Bequia-SALU floorplan note, section Layers
 and power grid. ``make bump-plan`` writes the feed points that sign-off
 uses under each pad from the routed top (``signoff/salu.bumps.toml``). The
-banks draw 0.83 W of the unit's 0.89 W at TT, so a coarser bump plan raises
+banks draw 0.83 W of the unit's 0.88 W at TT, so a coarser bump plan raises
 the top's drop at once.
 
 The static drop below the bumps is limited to 3% per rail. Because the drops
@@ -408,7 +449,7 @@ from ideal supplies at the bank's M6 pins, and 2.25% in the top, measured
 from the feed points to the banks' pins and the top's own cells. The chip's
 drop above the bumps is not part of these figures.
 
-.. list-table:: Static IR drop, whole sign-off runs of release 1.0
+.. list-table:: Static IR drop, whole sign-off runs of release 1.1
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -426,7 +467,7 @@ drop above the bumps is not part of these figures.
      - 1.98%
 
 The two worst VDD figures add up to 2.52%, inside the 3%. The
-power behind these figures, at TT, is 206.8 mW a bank and 889.9 mW for the
+power behind these figures, at TT, is 206.8 mW a bank and 884.5 mW for the
 unit.
 
 Monitor keep-out
