@@ -114,9 +114,11 @@ unmet on the release run. Weaknesses outside that list:
 - The macro count is 82 (80 register files and 2 program-table macros),
   not the 66 that the requirements' introduction gives; see
   `runs/sizing.rst`.
-- The integration notes and the floorplan note are brought to release
-  1.1's figures where the release run gives them; see their own notes on
-  what was not refreshed.
+- The banks' clock pins lead the top's registers by less than the banks'
+  insertion delay in release 1.1, since the top's tree is shorter: the
+  banks' registers are clocked 22 ps (banks 0 and 1) and 38 ps (banks 2
+  and 3) after the top's at FF (`doc/integration.rst`). The port budgets
+  pass with it.
 
 Closed in this release: the bank port budgets in all four placements, the
 hold buffers of the top (26,769 to 4,929), the skew between the two clocks
