@@ -182,7 +182,9 @@ $(eval $(call content_stamp,top-place,$(TOP_CONFIG) $(FLOW_HOOKS) \
 $(eval $(call content_stamp,top-cts,$(TOP_CLOSING) $(CLOSING_HOOKS) $(FLOW_ROOT)/flow/top/clock_prepare.tcl))
 $(eval $(call content_stamp,top-grt,$(FLOW_ROOT)/flow/top/global_route.tcl $(FLOW_ROOT)/tools/global_route.tcl))
 $(eval $(call content_stamp,top-route,$(ROUTE_HOOKS) $(FLOW_ROOT)/tools/detail_route.tcl))
-$(eval $(call content_stamp,top-eco,$(FLOW_ROOT)/flow/top/eco.tcl))
+include $(FLOW_ROOT)/flow/top/eco.mk
+$(eval $(call content_stamp,top-eco,$(FLOW_ROOT)/flow/top/eco.tcl $(FLOW_ROOT)/flow/top/eco.mk \
+  $(FLOW_ROOT)/flow/common/eco_slew.tcl $(FLOW_ROOT)/flow/common/open_extract.tcl $(FLOW_ROOT)/tools/eco_route.tcl))
 $(eval $(call content_stamp,top-final,$(FLOW_ROOT)/flow/top/upper_layers.tcl build/salu_bank/final.gds))
 
 $(TOP_RESULTS)/1_synth.odb: $(call stamp,top-netlist)
@@ -240,13 +242,48 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,top-grt)
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamp,top-route)
 	$(call stock_flow,$(TOP_WORK),$(TOP_CLOSING),$(TOP_RESULTS),do-5_2_route do-5_3_fillcell do-5_route.sdc)
 
-# the ECO stage on the routed database (flow/top/eco.tcl), in place of the
-# stock flow's copy of it
+# the ECO stage on the routed database, in place of the stock flow's copy of
+# it: flow/top/eco.tcl, then rounds of flow/common/eco_slew.tcl on
+# OpenROAD's extraction (settings in flow/top/eco.mk)
+TOP_ECO = $(TOP_RESULTS)/5_5_eco_slew
+TOP_LOGS = $(TOP_WORK)/logs/asap7/salu/base
+TOP_FLOW_RUN = $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_CLOSING) WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) \
+  OPENROAD_EXE=$(shell command -v $(PNR_EXE)) \
+  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc run
+
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(call stamp,top-eco)
-	cd $(FLOW_ROOT) && ECO_IN=$< ECO_OUT=$@.new ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/salu/base/5_4_eco_drc.rpt \
+	cd $(FLOW_ROOT) && ECO_IN=$< ECO_OUT=$(TOP_ECO)_0.odb ECO_DEF_OUT=$(TOP_ECO)_0.def \
+	  ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/salu/base/5_4_eco_drc.rpt \
 	  $(shell command -v $(PNR_EXE)) -no_splash -threads $(NUM_CORES) -exit flow/top/eco.tcl \
-	  > $(TOP_WORK)/logs/asap7/salu/base/5_4_eco.log 2>&1 || { tail -5 $(TOP_WORK)/logs/asap7/salu/base/5_4_eco.log; exit 1; }
-	grep "FLW-098" $(TOP_WORK)/logs/asap7/salu/base/5_4_eco.log
+	  > $(TOP_LOGS)/5_4_eco.log 2>&1 || { tail -5 $(TOP_LOGS)/5_4_eco.log; exit 1; }
+	grep "FLW-098" $(TOP_LOGS)/5_4_eco.log
+	rm -f $(TOP_ECO)_*.status
+	round=0; while :; do \
+	  check=0; if [ $$round -ge $(TOP_ECO_SLEW_ROUNDS) ]; then check=1; fi; \
+	  cd $(FLOW_ROOT) && EXTRACT_LEFS="$(TOP_LEFS)" EXTRACT_DEF=$(TOP_ECO)_$$round.def \
+	    EXTRACT_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules EXTRACT_RC=$(FLOW_PLATFORM)/setRC.tcl \
+	    EXTRACT_SPEF=$(TOP_ECO)_$$round.spef \
+	    openroad -no_splash -threads $(NUM_CORES) -exit flow/common/open_extract.tcl \
+	    > $(TOP_LOGS)/5_5_extract_$$round.log 2>&1 || { tail -5 $(TOP_LOGS)/5_5_extract_$$round.log; exit 1; }; \
+	  $(TOP_FLOW_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=5_5_eco_slew_$$round \
+	    ECO_SLEW_IN=$(notdir $(TOP_ECO))_$$round.odb ECO_SLEW_SDC=5_route.sdc \
+	    ECO_SLEW_SPEF=$(TOP_ECO)_$$round.spef ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) \
+	    ECO_SLEW_CHECK=$$check ECO_ROUTE_TCL=$(FLOW_ROOT)/tools/eco_route.tcl \
+	    ECO_SLEW_OUT=$(TOP_ECO)_$$((round + 1)).odb ECO_SLEW_DEF=$(TOP_ECO)_$$((round + 1)).def \
+	    ECO_SLEW_STATUS=$(TOP_ECO)_$$round.status \
+	    ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/salu/base/5_5_eco_drc_$$round.rpt \
+	    > /dev/null || { tail -5 $(TOP_LOGS)/5_5_eco_slew_$$round.log; exit 1; }; \
+	  grep -h "FLW-099" $(TOP_LOGS)/5_5_eco_slew_$$round.log; \
+	  status=$$(cat $(TOP_ECO)_$$round.status); \
+	  case $$status in \
+	    clean) break ;; \
+	    repaired) round=$$((round + 1)) ;; \
+	    *) echo "slew or load still over the limits after ECO round $$round"; exit 1 ;; \
+	  esac; \
+	done; \
+	echo "slew ECO: clean on OpenROAD's extraction after $$round repair rounds"; \
+	cp $(TOP_ECO)_$$round.odb $@.new
 	mv $@.new $@
 
 # the DEF, netlist and GDS with the banks' layout merged in

@@ -71,3 +71,5 @@ if { $violations > 0 } {
 utl::info FLW 983 "no router violation is left after the ECO"
 
 write_db $::env(ECO_OUT)
+# the DEF from which OpenROAD extracts the wires for the slew ECO's first round
+write_def $::env(ECO_DEF_OUT)
