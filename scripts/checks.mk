@@ -127,7 +127,7 @@ define crossing_session
 	  $(PNR_EXE) -no_splash -threads $(CHECK_THREADS) -exit scripts/crossing_skew.tcl
 endef
 
-.PHONY: crossing-skew crossing-skew-fault hold-correlation
+.PHONY: crossing-skew crossing-skew-fault hold-correlation extraction-correlation
 crossing-skew:
 	@mkdir -p $(CHECK_DIR); failed=0; \
 	for corner in SS FF; do \
@@ -147,6 +147,16 @@ hold-correlation:
 	  HOLD_WINDOW=40 $(PNR_EXE) -no_splash -threads $(CHECK_THREADS) -exit scripts/hold_correlation.tcl \
 	  > $(CHECK_DIR)/hold_correlation.log 2>&1 || { tail -5 $(CHECK_DIR)/hold_correlation.log; exit 1; }
 	sed -n '/^PASS  endpoints/,/^worst/p' $(CHECK_DIR)/hold_correlation.log
+
+# the router's extraction of the routed top (the final stage's) against
+# sign-off's, net by net and per layer, a report
+extraction-correlation:
+	@mkdir -p $(CHECK_DIR)
+	cd $(CHECKS_ROOT) && LENGTH_LEFS="$(TOP_LEFS)" LENGTH_DEF=build/salu/final.def \
+	  LENGTH_OUT=$(CHECK_DIR)/wire_lengths.txt openroad -no_splash -exit scripts/wire_lengths.tcl \
+	  > $(CHECK_DIR)/wire_lengths.log 2>&1 || { tail -5 $(CHECK_DIR)/wire_lengths.log; exit 1; }
+	cd $(CHECKS_ROOT) && python3 scripts/spef_compare.py $(TOP_RESULTS)/6_final.spef \
+	  $(TOP_SIGNOFF_DIR)/parasitics/SS.spef $(CHECK_DIR)/wire_lengths.txt | tee $(CHECK_DIR)/extraction_correlation.txt
 
 cell-kinds:
 	@cd $(CHECKS_ROOT); failed=0; \

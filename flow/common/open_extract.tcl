@@ -3,7 +3,7 @@
 #
 # The router's extraction and OpenROAD's, run with the same rules on the same
 # routed top, disagree net by net. Fitted over 28,000 nets, their capacitance
-# per micron agrees within 1% on M5 to M7 and the router's reads 8 to 20%
+# per micron agrees within 3% on M5 to M7 and the router's reads 7 to 20%
 # more on M2 to M4; but on long parallel runs OpenROAD's reads up to 22%
 # more, since it counts more coupling to the neighbours and between
 # branches of the same net (run record Closure on a second bank build). Two
