@@ -27,6 +27,9 @@ export SETUP_SLACK_MARGIN = 10
 # 6 ps less than the bank alone.
 export HOLD_SLACK_MARGIN = 17
 
+# scan chains taken leaf by leaf once the tree stands
+export SCAN_REORDER = 1
+
 # routing
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/macro_pin_access.tcl
 export SKIP_ANTENNA_REPAIR = 1

@@ -65,7 +65,7 @@ export SCAN_ENABLE_FANOUT = 48
 # timer read 171 ps and left the net alone.
 export SCAN_ENABLE_BUFFER = BUFx6f_ASAP7_75t_L
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_enable_tree.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 
 # placement
 export PLACE_DENSITY ?= 0.62
