@@ -89,3 +89,7 @@ signoff,salu,release-1.1 candidate 64745e6,48.0,0,10.6,,0,9024.8,"whole run from
 detailed route,salu,closure-2 layout A10,27.57,0,9.7,,0,,"A8 with the scan reorder fault mended; equiv, routing, parasitics, slack, electrical pass; port budgets pass; release 1.1 layout"
 signoff,salu_bank,release-1.1,23.9,0,13.7,,0,4169.3,"whole run with --record from a fresh clone at 11e68a4: SIGNOFF PASS, 28 checks; IR 0.46%"
 signoff,salu,release-1.1,36.2,0,9.7,,0,9072.1,"whole run with --record from a fresh clone at 11e68a4: SIGNOFF PASS, 29 checks; IR 2.06%; every own check passes (port budgets at most 184.1 and 215.8 ps)"
+signoff,salu_bank,closure-3 bank C,37.4,0,14.6,,0,4071.2,"chains leaf by leaf after the tree, scan-enable tree kept; whole run: 28 checks pass, record fails on cell area against release 1.1"
+detailed route,salu,closure-3 layout C1,37.7,0,,,0,,"bank C, release 1.1's flow; not run through sign-off; one pin at 345.7 ps of slew on OpenROAD's extraction (router's timer at SS)"
+signoff,salu,closure-3 layout C2,38.1,0,10.1,,0,,"bank C, slew ECO (two drivers sized up); equiv, routing, parasitics, slack, electrical pass; port budgets pass (at most 229.3 and 201.4 ps); own checks pass"
+signoff,salu,closure-3 layout A11,36.2,0,9.7,,0,,"bank A, slew ECO (one driver sized up); equiv, routing, parasitics, slack, electrical pass; port budgets pass (at most 215.8 and 184.1 ps)"
