@@ -249,7 +249,10 @@ that measures them. A check that has not run yet is marked so.
      - The request states these causes, and the capture registers are fixed
        at the pins before placement instead of being moved after it.
      - Run record Release 1.1 closure: the same top flow on two bank builds,
-       with router violations, sign-off slack and port budgets for each
+       with router violations, sign-off slack and port budgets for each.
+       Release 1.1's flow closed on one (bank A); the flow with the slew
+       ECO closes on bank A and bank C (run record Closure on a second bank
+       build, layouts A11 and C2)
    * - R18
      - A register stage before issue takes read data to 8 cycles of 8, and
        a stage for banks 2 and 3 alone misaligns the predicate and the

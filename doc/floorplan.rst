@@ -711,10 +711,12 @@ leaves. ``flow/common/scan_reorder.tcl`` keeps each chain's flops and ports
 but takes them leaf by leaf, the leaves in the order of their flops' mean
 place in the chain and the flops of a leaf in their old order. At the top
 the links across leaves fell from 10,057 to 1,348. A level takes it with
-``SCAN_REORDER``. The bank so built (links across leaves 2,449 to 391, hold
-buffers of its clock-tree stage 4,828 to 3,822) passes sign-off, but the
-top's flow did not close on its views, so the bank of release 1.1 keeps
-release 1.0's order (run record Release 1.1 closure, bank B).
+``SCAN_REORDER``, and both levels take it from release 1.2 on. In the bank
+the links across leaves fell from 2,449 to 391 and the hold buffers of its
+clock-tree stage from 4,828 to 3,829 (bank C of run record Closure on a
+second bank build). Release 1.1's top flow did not close on such a bank
+(bank B of Release 1.1 closure), for the slews that the next section's ECO
+mends.
 
 At the top, ``flow/top/clock_prepare.tcl`` also takes the channel fences
 down before the tree (see Channels between the banks). After the trees,
@@ -803,6 +805,23 @@ ECO stage after routing (``flow/top/eco.tcl``) takes them out of the routed
 database, joins the supply pins of the macro clock trees' root buffers, and
 runs the router's own check over the whole layout, which must find no
 violation; the stage fails otherwise.
+
+After that stage, rounds of a slew ECO (``flow/common/eco_slew.tcl``,
+settings in ``flow/top/eco.mk``) repair slew on the extraction that
+sign-off reads. The router's extraction and OpenROAD's agree within 3% per
+micron on M5 to M7 on average, but on nets from the band over the north
+banks to the south banks' pins, long M7 runs in bundles of parallel wires,
+OpenROAD's reads up to 22% more capacitance (run record Closure on a second
+bank build). Such nets passed the repair of the routed wires at 10% under
+the limit and failed sign-off's 0.32 ns at SS (layouts B7 and B8 of Release
+1.1 closure). Each round extracts the routed top with OpenROAD
+(``flow/common/open_extract.tcl``), sizes up the driver of every net with a
+load over 304 ps (5% under the limit), and places and routes the change; the
+next round extracts again, and the flow stops if a pin is over its limit
+after the last. The wire from the band's edge to a south bank's pin is about
+120 um over a bank, where no repeater can stand, so a larger driver is the
+only repair there: a BUFx5 became a BUFx24 on bank C's layout (345.7 to
+299.8 ps), and a BUFx12f a BUFx24 on bank A's (312.7 to 300.2 ps).
 
 Each bank output's timing view starts from the 22 to 31 fF of wire inside
 the bank up to its pin: ``rtn_value[83]`` switches in 265 ps at SS with
@@ -1042,14 +1061,13 @@ threshold voltage and hold margin, run 2.
 Open problems
 -------------
 
-The top's flow of release 1.1 closes on release 1.0's bank (layout A8 of
-Release 1.1 closure) and not on the bank with its chains taken leaf by
-leaf (bank B): there two nets from the band into bank 3's half of the
-channel read 0.351 and 0.340 ns of slew at SS in sign-off, where the
-router's extraction read 0.301 and 0.291 ns (layouts B7 and B8). A tighter
-slew limit for the repair of the routed wires made it undo all its rounds
-and left five pins up to 0.735 ns (B9). The top is still sensitive to its
-netlist where wires cross the north row of banks on M7.
+The flow's repairs read the router's extraction, and sign-off reads
+OpenROAD's, which sees up to 22% more capacitance on long parallel runs
+over the north banks (run record Closure on a second bank build). The slew
+ECO after routing closes that gap for slew only: setup and hold are still
+repaired on the router's extraction, with the margins above, and the top
+is still sensitive to its netlist where wires cross the north row of banks
+on M7.
 
 Detailed routing can still take a net between the band and the channel
 far from its global route, round the die's south margin (layout A5). The
