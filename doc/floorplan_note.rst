@@ -5,13 +5,15 @@ The unit ``salu`` is a 316 x 316 um square. Four copies of the hardened
 bank ``salu_bank`` stand in two rows, and the top's own logic fills a band
 along the north edge. Figures are in um, in the unit's frame with its origin
 at the lower-left corner unless a bank's own frame is named, and describe
-the layout of release 1.1 (commit 11e68a4). Their derivations are in
+the layout of release 1.2 (commit d4c681a), whose floorplan, pins and grid
+equal release 1.1's; the clock figures in the section Clocks are release
+1.1's (commit 11e68a4) and were not measured again. Their derivations are in
 Bequia-SALU floorplan and placement.
 
 .. figure:: figures/top_routed.png
    :width: 50%
 
-   The routed top of release 1.1 at commit 11e68a4. The band with a
+   The routed top of release 1.2 at commit d4c681a. The band with a
    program-table macro at each end lies on the north, banks 0 and 1 below
    it and banks 2 and 3 in the south row, whose reserved areas show as
    lighter squares.

@@ -148,7 +148,8 @@ direction. A skew between the two ports comes out of these paths. With the
 ports aligned, a flat timing session on the sign-off netlists and
 extraction of release 1.1 read the following worst slacks on them, so
 ``axi_clk`` may reach its port at most 30.2 ps before ``clk`` and at most
-29.5 ps after it. Hold at FF sets both bounds.
+29.5 ps after it. Hold at FF sets both bounds. These bounds were not
+measured again on release 1.2's netlists.
 
 .. list-table:: Paths between the clocks, release 1.1
    :header-rows: 1
@@ -168,10 +169,10 @@ Each clock drives its own tree inside the unit. A chain of eight BUFx4f
 after the ``axi_clk`` port delays that tree to the mean arrival of ``clk``,
 so that paths between the clocks see only the trees' own skew. Port budgets
 count from the mean arrival of the clock at the unit's registers. Sign-off's
-clock check reported that mean on release 1.1 as follows, with the port
+clock check reported that mean on release 1.2 as follows, with the port
 skew, the largest distance of a port register's clock from it.
 
-.. list-table:: Mean clock arrival, release 1.1 (ps)
+.. list-table:: Mean clock arrival, release 1.2 (ps)
    :header-rows: 1
    :widths: 19 16 16 16 33
 
@@ -181,15 +182,15 @@ skew, the largest distance of a port register's clock from it.
      - FF
      - Port skew at SS
    * - ``clk``
-     - 290.8
-     - 212.9
-     - 169.3
-     - 7.1 (595 registers)
+     - 292.3
+     - 217.4
+     - 175.4
+     - 8.2 (595 registers)
    * - ``axi_clk``
-     - 294.2
-     - 213.9
-     - 167.4
-     - 2.2 (95 registers)
+     - 299.9
+     - 217.5
+     - 170.9
+     - 1.9 (95 registers)
 
 Resets
 ------
@@ -332,10 +333,10 @@ hold in all four placements, and each counts from the mean arrival of
 The bank's constraints drive its inputs from a BUFx4_ASAP7_75t_L and load its
 outputs with 5 fF. The top's share of these paths, measured by ``make
 port-budgets`` at SS in each of the four placements, is listed in the budget
-table of the hand-off set. On release 1.1 the worst ports of each bank used
+table of the hand-off set. On release 1.2 the worst ports of each bank used
 the following.
 
-.. list-table:: Top's use of the bank port budgets, release 1.1 (SS, ps)
+.. list-table:: Top's use of the bank port budgets, release 1.2 (SS, ps)
    :header-rows: 1
    :widths: 16 14 30 14 26
 
@@ -345,25 +346,25 @@ the following.
      - Outputs
      - Worst output
    * - ``u_bank0``
-     - 215.8
-     - ``iss_operand[252]``
-     - 164.3
-     - ``rtn_value[315]``
+     - 198.5
+     - ``iss_op[94]``
+     - 201.4
+     - ``rtn_value[316]``
    * - ``u_bank1``
-     - 194.4
-     - ``iss_enable[3]``
-     - 184.1
-     - ``rtn_value[149]``
+     - 229.3
+     - ``iss_operand[168]``
+     - 176.3
+     - ``rtn_value[317]``
    * - ``u_bank2``
-     - 151.9
-     - ``iss_operand[52]``
-     - 109.7
-     - ``rtn_value[71]``
+     - 177.0
+     - ``iss_operand[28]``
+     - 104.8
+     - ``rtn_value[37]``
    * - ``u_bank3``
-     - 151.5
-     - ``iss_operand[139]``
-     - 104.6
-     - ``rtn_value[71]``
+     - 173.6
+     - ``iss_operand[212]``
+     - 103.8
+     - ``rtn_value[37]``
 
 Every bank is within its 296.3 ps of input and 259.2 ps of output budget.
 
@@ -377,12 +378,13 @@ and stays within one clock. The banks' chains reach the top's scan ports
 directly. Every scan flop passes its inverted output to the next, so a
 chain of even length delivers its data true and one of odd length inverted.
 The lengths below are those that the gate-level scan runs (``make
-gate-scan-bank``, ``make gate-scan-top``) found and shifted on release 1.1's
-routed netlists. The top's chains are taken again leaf by leaf of the clock
-tree once it is built, so their order must be read from the routed netlist,
-not from the placed one. The bank's chains keep their order from placement.
+gate-scan-bank``, ``make gate-scan-top``) found and shifted on release 1.2's
+routed netlists. From release 1.2 the chains of both levels are taken again
+leaf by leaf of the clock tree once it is built, so their order must be read
+from the routed netlist, not from the placed one; each chain keeps its
+flops and its length.
 
-.. list-table:: Scan chains, release 1.1
+.. list-table:: Scan chains, release 1.2
    :header-rows: 1
    :widths: 30 25 15 15 15
 
@@ -449,7 +451,7 @@ from ideal supplies at the bank's M6 pins, and 2.25% in the top, measured
 from the feed points to the banks' pins and the top's own cells. The chip's
 drop above the bumps is not part of these figures.
 
-.. list-table:: Static IR drop, whole sign-off runs of release 1.1
+.. list-table:: Static IR drop, whole sign-off runs of release 1.2
    :header-rows: 1
    :widths: 25 25 25 25
 

@@ -93,3 +93,5 @@ signoff,salu_bank,closure-3 bank C,37.4,0,14.6,,0,4071.2,"chains leaf by leaf af
 detailed route,salu,closure-3 layout C1,37.7,0,,,0,,"bank C, release 1.1's flow; not run through sign-off; one pin at 345.7 ps of slew on OpenROAD's extraction (router's timer at SS)"
 signoff,salu,closure-3 layout C2,38.1,0,10.1,,0,,"bank C, slew ECO (two drivers sized up); equiv, routing, parasitics, slack, electrical pass; port budgets pass (at most 229.3 and 201.4 ps); own checks pass"
 signoff,salu,closure-3 layout A11,36.2,0,9.7,,0,,"bank A, slew ECO (one driver sized up); equiv, routing, parasitics, slack, electrical pass; port budgets pass (at most 215.8 and 184.1 ps)"
+signoff,salu_bank,release-1.2,37.4,0,14.6,,0,4071.2,"whole run with --record from a fresh clone at d4c681a: SIGNOFF PASS, 28 checks; IR 0.46%; chains leaf by leaf (bank C)"
+signoff,salu,release-1.2,38.1,0,10.1,,0,8990.0,"whole run with --record from a fresh clone at d4c681a: SIGNOFF PASS, 29 checks; IR 2.06%; slew ECO sized up 2 drivers; every own check passes (port budgets at most 201.4 and 229.3 ps)"

@@ -5,34 +5,34 @@ salu,bench_txn_per_kcycle,1000
 salu,bench_workload_end_ns,5755
 salu,bench_workload_start_ns,2795
 salu,bench_write_latency_cycles,14
-salu,cell_area_um2,9072.13
+salu,cell_area_um2,8989.96
 salu,core_area_um2,59868.5
 salu,die_area_um2,99856
-salu,excepted_endpoints,1444
+salu,excepted_endpoints,1442
 salu,exceptions,11
-salu,hold_slack_ns,0.009707
+salu,hold_slack_ns,0.010104
 salu,max_delays_ns,9.2221
 salu,period_ns,0.7407
-salu,power_mw,884.533
-salu,setup_slack_ns,0.03621
-salu,synth_cells,36445
+salu,power_mw,883.635
+salu,setup_slack_ns,0.03805
+salu,synth_cells,36285
 salu,timed_endpoints,63494
-salu,wire_length_um,1.1061e+06
+salu,wire_length_um,1.1186e+06
 salu_bank,bench_cycles,37629
 salu_bank,bench_read_latency_cycles,7
 salu_bank,bench_txn_per_kcycle,1000
 salu_bank,bench_workload_end_ns,5755
 salu_bank,bench_workload_start_ns,2795
 salu_bank,bench_write_latency_cycles,14
-salu_bank,cell_area_um2,4169.31
+salu_bank,cell_area_um2,4071.25
 salu_bank,core_area_um2,16140.1
 salu_bank,die_area_um2,16703.3
 salu_bank,excepted_endpoints,16
 salu_bank,exceptions,6
-salu_bank,hold_slack_ns,0.013696
+salu_bank,hold_slack_ns,0.014567
 salu_bank,period_ns,0.7407
-salu_bank,power_mw,206.844
-salu_bank,setup_slack_ns,0.023865
+salu_bank,power_mw,206.781
+salu_bank,setup_slack_ns,0.037433
 salu_bank,synth_cells,20991
 salu_bank,timed_endpoints,21210
-salu_bank,wire_length_um,266786
+salu_bank,wire_length_um,270369
