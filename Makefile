@@ -7,6 +7,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include model/model.mk
+include eco/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
