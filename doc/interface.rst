@@ -710,3 +710,25 @@ specification, sections Transactions and Program format.
      - 31:0
      - ``immediate``
      - immediate bits 63:32
+
+ECO 1 on release 1.2 assigns update code 13 in ``true_op`` and ``false_op``,
+which was unassigned and kept S. The full list of codes is in Bequia-SALU
+specification, section Transactions.
+
+.. list-table:: Update code 13
+   :header-rows: 1
+   :widths: 10 20 25 45
+
+   * - Code
+     - Name
+     - Up to release 1.2
+     - From ECO 1 on release 1.2
+   * - 13
+     - ``SUB_SAT``
+     - S
+     - S - A, unsigned, saturated at 0
+
+A program written with code 13 before the change now gets the saturating
+subtract. Codes 14 and 15 still keep S, and the condition codes are
+unchanged. The top passes both update codes to the banks in ``iss_op`` as
+they stand in the program word.

@@ -266,9 +266,18 @@ slot has c\ :sub:`k` = 0. All values are 64 bits wide.
    * - 12
      - ``ADD_SAT``
      - S + A, unsigned, saturated at 2\ :sup:`64` - 1
-   * - 13 to 15
+   * - 13
+     - ``SUB_SAT``
+     - S - A, unsigned, saturated at 0 (ECO 1 on release 1.2)
+   * - 14 and 15
      -
      - S
+
+``SUB_SAT`` gives 0 whenever S < A. Up to release 1.2 code 13 was
+unassigned and kept S, and ECO 1 on release 1.2 assigns it. A program
+written with code 13 before the change therefore now gets the saturating
+subtract. Codes 14 and 15 still keep S. The top passes the codes to the
+banks unchanged, so the change lies in the bank's update unit alone.
 
 The predicate is bit 8c\ :sub:`3` + 4c\ :sub:`2` + 2c\ :sub:`1` +
 c\ :sub:`0` of the 16-bit truth table in slot 0, which is used whether or not
@@ -989,7 +998,10 @@ checked against it in grant order. A predictor replays the scheduler's rules
 nine cycles behind the unit and checks every grant. A run is chosen with
 ``+test=`` and ``+seed=`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 ``make bench`` and sign-off run the same eleven runs, sign-off also with the
-bank's mutants inside all four banks.
+bank's mutants inside all four banks. ECO 1 is applied as patches to a copy
+of the RTL and testbench in ``build/eco``, because the released sources are
+frozen. ``make eco-bench`` runs the eleven runs and ``sub_sat`` on that
+copy, and its sign-off configurations run the same twelve.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -1020,6 +1032,11 @@ bank's mutants inside all four banks.
        bit 14
    * - ``latency``
      - both latency bounds for every bank
+   * - ``sub_sat``
+     - ECO 1: ``SUB_SAT`` in every array on both outcomes, with S = A,
+       S = A - 1, S = A + 1, S = 0, A = 0, A = 2\ :sup:`64` - 1,
+       S = 2\ :sup:`64` - 1, a drawn difference and its inverse, and eight
+       subtracts on one index that reach 0 and stay there
    * - ``four_state``
      - a short run in the four-state simulator, with no output unknown after
        reset (``make bench-4state`` and the gate-level runs)
@@ -1056,6 +1073,15 @@ named error.
    * - every macro's ``wclk`` inverted
      - ``latency``
      - the model sees the write clock rise apart from the read clock
+
+``make eco-bench-faults`` runs ``sub_sat`` with the patched testbench on
+three banks, each of which must give a named error. Release 1.2's bank keeps
+S, so S = A returns S where 0 is expected. A copy of the new case arm with
+its compare inverted returns 0 for S = A + 1, and one that saturates at all
+ones returns 2\ :sup:`64` - 1 for S = A - 1. The gate-level run
+``make gate-sub-sat`` runs ``sub_sat`` on the routed top with four copies of
+the ECO bank, and ``make gate-sub-sat-fault`` requires it to fail on release
+1.2's bank.
 
 Faults that no port can show
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
