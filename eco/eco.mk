@@ -21,12 +21,12 @@ $(ECO_DIR)/bench.f: $(call stamp,eco-copy)
 	mkdir -p $(ECO_DIR)/tb
 	cp -r rtl $(ECO_DIR)/rtl
 	cp -r tb/*.sv tb/gate $(ECO_DIR)/tb/
-	for patch in $(ECO_PATCHES); do \
+	@for patch in $(ECO_PATCHES); do \
 	  patch -p1 -d $(ECO_DIR) --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
 	    < $$patch >> $(ECO_DIR)/patch.log 2>&1 || { cat $(ECO_DIR)/patch.log; echo "FAIL  $$patch does not apply"; exit 1; }; \
 	done
 	cat $(ECO_DIR)/patch.log
-	! grep -E "offset|fuzz|FAILED|malformed" $(ECO_DIR)/patch.log
+	@if grep -E "offset|fuzz" $(ECO_DIR)/patch.log; then echo "FAIL  a patch applies only with an offset or fuzz"; exit 1; fi
 	sed 's#^rtl/#$(ECO_DIR)/rtl/#; s#^-y rtl/#-y $(ECO_DIR)/rtl/#; s#^tb/#$(ECO_DIR)/tb/#' tb/bench.f > $@.new
 	mv $@.new $@
 
