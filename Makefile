@@ -121,7 +121,7 @@ signoff-salu: top-final signoff-salu_bank
 own-checks: flat-timing port-budgets vt-share crossing-skew cell-kinds layout-check gate checks-faults
 layout-check layout-check-fault: bank-vars top-vars
 
-CI_STEPS ?= lock bench function synth place check-floorplan early layout layout-signoff layout-port-budgets \
+CI_STEPS ?= lock bench eco-function function synth place check-floorplan early layout layout-signoff layout-port-budgets \
   equivalence gate
 
 ci:
