@@ -41,6 +41,7 @@ endef
 # a run passes when its last line, ahead of the simulator's own report, is BENCH PASS
 $(ECO_BENCH_DIR)/obj/salu_tb: $(ECO_DIR)/bench.f $(wildcard models/*.sv models/cells/*.sv)
 	$(call eco_bench_build,$(ECO_BENCH_DIR),$(ECO_DIR)/bench.f)
+	@touch $@
 
 eco-bench: $(ECO_BENCH_DIR)/obj/salu_tb
 	@failed=0; \
