@@ -4,6 +4,7 @@ include tools/tools.mk
 include tb/bench.mk
 include tb/gate.mk
 include flow/flow.mk
+include flow/eco/eco.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include model/model.mk

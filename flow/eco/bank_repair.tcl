@@ -1,0 +1,62 @@
+# A repair round of the bank's ECO on OpenROAD's extraction, which sign-off
+# reads: slew and load, then setup and hold, with the flow's margins. Only
+# what changes is placed and routed again.
+source $::env(ECO_ROUTE_TCL)
+source $::env(ECO_REPAIR_TCL)
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_REPAIR_IN) $::env(ECO_SDC)
+
+set ::clock_tree_built 1
+source $::env(TIMING_SDC_FILE)
+set_multicycle_path 0 -hold -reset_path -from [get_ports $::env(SHIFT_HOLD_INPUTS)]
+set_multicycle_path 0 -hold -reset_path -to [get_ports $::env(SHIFT_HOLD_OUTPUTS)]
+set_propagated_clock [all_clocks]
+read_spef $::env(ECO_REPAIR_SPEF)
+
+proc write_status { word } {
+  set channel [open $::env(ECO_REPAIR_STATUS) w]
+  puts $channel $word
+  close $channel
+}
+
+# Misses against the round's aims: setup slack of ECO_SETUP_AIM, hold slack
+# of the flow's margin, which flat timing needs, and no slew or load miss.
+proc misses {} {
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  set slews [sta::max_slew_violation_count]
+  set loads [sta::max_capacitance_violation_count]
+  utl::info FLW 970 [format "setup %.1f ps, hold %.1f ps, %d slew and %d load misses" $setup $hold $slews $loads]
+  return [expr {$setup < $::env(ECO_SETUP_AIM) || $hold < $::env(HOLD_SLACK_MARGIN) || $slews + $loads > 0}]
+}
+
+foreach corner $::env(CORNERS) {
+  report_check_types -corner $corner -max_delay -min_delay -digits 1
+}
+report_tns -max -digits 1
+report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 1
+
+if { ![misses] } {
+  write_status clean
+  exit 0
+}
+if { $::env(ECO_REPAIR_CHECK) } {
+  write_status over
+  exit 0
+}
+
+eco_repair_settings
+eco_route_begin
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+set result [eco_route_finish $::env(ECO_RULES)]
+utl::info FLW 971 "repair round placed and routed: $result"
+if { [dict get $result violations] > 0 } {
+  utl::error FLW 972 "[dict get $result violations] router violations after the repair round"
+}
+
+write_db $::env(ECO_REPAIR_OUT)
+write_def $::env(ECO_REPAIR_DEF)
+write_status repaired
