@@ -16,7 +16,8 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 LEVELS := salu_bank salu
 
 .PHONY: help synth floorplan place layout check-floorplan early function equivalence ci signoff lock \
-  layout-signoff layout-port-budgets handoff own-checks
+  layout-signoff layout-port-budgets handoff own-checks signoff-base \
+  signoff-salu_bank signoff-salu signoff-salu_bank_eco signoff-salu_eco
 
 help:
 	@echo "make bench            testbench runs on the RTL"
@@ -39,7 +40,8 @@ help:
 	@echo "make crossing-skew    skew between axi_clk and clk at every crossing, SS and FF"
 	@echo "make hold-correlation the top's hold at FF on the flow's estimate and on sign-off's extraction"
 	@echo "make extraction-correlation the router's extraction of the routed top against sign-off's"
-	@echo "make signoff          whole sign-off runs of the bank and the top, then the own checks"
+	@echo "make signoff          ECO 1 at both levels, whole sign-off runs of the ECO bank and top, own checks"
+	@echo "make signoff-base     release 1.2's whole sign-off runs and own checks"
 	@echo "make handoff          hand-off set: GDS, LEF, Liberty, netlist, SPEF, SDC, budgets, flat timing"
 	@echo "make ci               what CI runs, with a pass and fail count"
 
@@ -108,9 +110,11 @@ equivalence: bank-final top-final
 	$(MAKE) --no-print-directory equivalence-salu NETLIST=build/salu/final.v
 
 # Whole sign-off runs, the bank's first, since the top's levels check reads
-# it from its default folder. The own checks read both runs' netlists and
-# parasitics.
-signoff: signoff-salu_bank signoff-salu own-checks
+# it from its own folder. The own checks read both runs' netlists and
+# parasitics. signoff takes ECO 1 (release 1.3) on release 1.2's databases,
+# signoff-base release 1.2 itself.
+signoff: signoff-salu_bank_eco signoff-salu_eco eco-own-checks
+signoff-base: signoff-salu_bank signoff-salu own-checks
 # SIGNOFF_FLAGS=--record writes a run's figures to runs/signoff.csv in
 # place of comparing them, for a release or a changed level.
 SIGNOFF_FLAGS ?=
@@ -118,6 +122,10 @@ signoff-salu_bank: bank-final
 	$(SIGNOFF) run signoff/salu_bank.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/salu_bank
 signoff-salu: top-final signoff-salu_bank
 	$(SIGNOFF) run signoff/salu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/salu
+signoff-salu_bank_eco: eco-bank-views eco-bank-except
+	$(SIGNOFF) run signoff/salu_bank_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/salu_bank_eco
+signoff-salu_eco: eco-top signoff-salu_bank_eco
+	$(SIGNOFF) run signoff/salu_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/salu_eco
 
 own-checks: flat-timing port-budgets vt-share crossing-skew cell-kinds layout-check gate checks-faults
 layout-check layout-check-fault: bank-vars top-vars

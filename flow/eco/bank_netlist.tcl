@@ -12,12 +12,36 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 set start {}
+set start_ids {}
+set start_places {}
 foreach inst [$block getInsts] {
-  dict set start [$inst getName] [[$inst getMaster] getName]
+  if { [[$inst getMaster] getType] ne "CORE_SPACER" } {
+    dict set start [$inst getName] [[$inst getMaster] getName]
+    dict set start_ids [$inst getName] [$inst getId]
+    dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  }
 }
 
 eco_route_begin
 set changed_nets [eco_take_netlist $::env(ECO_NETLIST)]
+
+# start cells that the update removed, or replaced by a new cell of the
+# same name, for the frozen placement's exceptions
+set replaced {}
+dict for {name id} $start_ids {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" || [$inst getId] != $id || [[$inst getMaster] getName] ne [dict get $start $name] } {
+    lappend replaced $name
+  }
+}
+set channel [open $::env(ECO_REPLACED) w]
+puts $channel [join [lsort $replaced] "\n"]
+close $channel
+set channel [open $::env(ECO_START_CELLS) w]
+foreach name [lsort [dict keys $start]] {
+  puts $channel [join [list $name {*}[dict get $start_places $name]] "\t"]
+}
+close $channel
 
 # New cells, and cells that kept their name but changed kind, are placed,
 # and the rest stay where they are. Fillers give way where a new cell needs

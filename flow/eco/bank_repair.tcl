@@ -46,13 +46,59 @@ if { $::env(ECO_REPAIR_CHECK) } {
   exit 0
 }
 
+set block [ord::get_db_block]
+set places {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] ne "CORE_SPACER" } {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
+      [$inst getPlacementStatus]]
+  }
+}
+
 eco_repair_settings
 eco_route_begin
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
+
+# Only new and resized cells are placed. The repair legalizes as it goes
+# and shifts neighbours of a grown cell, or leaves a cell moved after
+# sizing it up and back: the unchanged cells go back to their places and
+# stay locked while the changes are placed.
+set resized {}
+set removed {}
+set returned 0
+dict for {name place} $places {
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    lappend removed $name
+    continue
+  }
+  lassign $place master x y orient status
+  if { [[$inst getMaster] getName] ne $master } {
+    lappend resized $name
+    continue
+  }
+  if { [$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient } {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr returned
+  }
+  $inst setPlacementStatus LOCKED
+}
+utl::info FLW 973 "$returned unchanged cells returned to their places"
+set channel [open $::env(ECO_REPAIR_RESIZED) w]
+puts $channel [join [lsort [concat $resized $removed]] "\n"]
+close $channel
+
 set result [eco_route_finish $::env(ECO_RULES)]
-utl::info FLW 971 "repair round placed and routed: $result"
+dict for {name place} $places {
+  set inst [$block findInst $name]
+  if { $inst ne "NULL" } {
+    $inst setPlacementStatus [lindex $place end]
+  }
+}
+utl::info FLW 971 "repair round placed and routed: $result, [llength $resized] cells resized, [llength $removed] removed"
 if { [dict get $result violations] > 0 } {
   utl::error FLW 972 "[dict get $result violations] router violations after the repair round"
 }

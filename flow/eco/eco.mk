@@ -11,12 +11,15 @@ ECO_BANK_RESULTS = $(ECO_BANK_WORK)/results/asap7/salu_bank/base
 ECO_BANK_LOGS = $(ECO_BANK_WORK)/logs/asap7/salu_bank/base
 ECO_BANK_VIEWS = $(ECO_BANK)/views
 
-# Repair rounds on OpenROAD's extraction; the round after the last only
-# counts. Each round's repair aims at the flow's setup margin of 10 ps, and
-# the rounds end once setup slack is 5 ps: rounds 3 to 5 of the first ECO
-# read 5.4, 5.1 and 4.8 ps and gained nothing more.
-ECO_REPAIR_ROUNDS = 3
-ECO_SETUP_AIM = 5
+# Repair rounds on OpenROAD's extraction, at most ECO_REPAIR_ROUNDS; the
+# rounds end at the first extraction with setup slack of ECO_SETUP_AIM and
+# no hold, slew or load miss. Each round aims at the flow's setup margin of
+# 10 ps, and past round 2 gains a few ps a round at most (0.2, 3.9, 2.9 and
+# 4.0 ps in the first ECO). Sign-off read release 1.2's bank 1.4 ps better
+# than this extraction, and flat timing 1.4 ps worse than sign-off, so 3 ps
+# here leaves about 3 ps in flat timing.
+ECO_REPAIR_ROUNDS = 5
+ECO_SETUP_AIM = 3
 
 $(eval $(call content_stamp,eco-bank,$(FLOW_ROOT)/flow/eco/eco.mk $(FLOW_ROOT)/flow/eco/scan_view.py \
   $(FLOW_ROOT)/flow/eco/bank_netlist.tcl $(FLOW_ROOT)/flow/eco/bank_repair.tcl \
@@ -51,14 +54,17 @@ $(ECO_BANK_RESULTS)/5_4_eco_netlist.odb: build/eco/salu_bank/synth_scan.v $(FLOW
 	  ECO_START=5_3_start.odb ECO_SDC=1_2_yosys.sdc ECO_NETLIST=$(FLOW_ROOT)/build/eco/salu_bank/synth_scan.v \
 	  ECO_ROUTE_TCL=$(FLOW_ROOT)/tools/eco_route.tcl ECO_NETLIST_TCL=$(FLOW_ROOT)/tools/eco_netlist.tcl \
 	  ECO_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules ECO_ADDED=$(ECO_BANK)/added_cells.txt \
+	  ECO_REPLACED=$(ECO_BANK)/replaced_netlist.txt ECO_START_CELLS=$(ECO_BANK)/start_cells.txt \
 	  ECO_OUT=$(ECO_BANK_RESULTS)/5_5_eco_repair_0.odb ECO_DEF_OUT=$(ECO_BANK_RESULTS)/5_5_eco_repair_0.def \
 	  > /dev/null || { tail -5 $(ECO_BANK_LOGS)/5_4_eco_netlist.log; exit 1; }
 	grep -h "ECO-002\|FLW-096" $(ECO_BANK_LOGS)/5_4_eco_netlist.log
 	cp $(ECO_BANK_RESULTS)/5_5_eco_repair_0.odb $@
 
-# repair rounds, each on OpenROAD's extraction of the round before
+# repair rounds, each on OpenROAD's extraction of the round before; the
+# fillers go in once the last round has placed its cells, since the repair
+# takes sites under fillers for used ones
 $(ECO_BANK_RESULTS)/5_route.odb: $(ECO_BANK_RESULTS)/5_4_eco_netlist.odb
-	rm -f $(ECO_BANK_RESULTS)/5_5_eco_repair_*.status
+	rm -f $(ECO_BANK_RESULTS)/5_5_eco_repair_*.status $(ECO_BANK_RESULTS)/5_5_eco_repair_*.resized
 	round=0; while :; do \
 	  check=0; if [ $$round -ge $(ECO_REPAIR_ROUNDS) ]; then check=1; fi; \
 	  cd $(FLOW_ROOT) && EXTRACT_LEFS="$(BANK_LEFS)" EXTRACT_DEF=$(ECO_BANK_RESULTS)/5_5_eco_repair_$$round.def \
@@ -74,6 +80,7 @@ $(ECO_BANK_RESULTS)/5_route.odb: $(ECO_BANK_RESULTS)/5_4_eco_netlist.odb
 	    ECO_REPAIR_OUT=$(ECO_BANK_RESULTS)/5_5_eco_repair_$$((round + 1)).odb \
 	    ECO_REPAIR_DEF=$(ECO_BANK_RESULTS)/5_5_eco_repair_$$((round + 1)).def \
 	    ECO_REPAIR_STATUS=$(ECO_BANK_RESULTS)/5_5_eco_repair_$$round.status \
+	    ECO_REPAIR_RESIZED=$(ECO_BANK_RESULTS)/5_5_eco_repair_$$round.resized \
 	    > /dev/null || { tail -5 $(ECO_BANK_LOGS)/5_5_eco_repair_$$round.log; exit 1; }; \
 	  grep -h "FLW-097" $(ECO_BANK_LOGS)/5_5_eco_repair_$$round.log; \
 	  status=$$(cat $(ECO_BANK_RESULTS)/5_5_eco_repair_$$round.status); \
@@ -84,9 +91,21 @@ $(ECO_BANK_RESULTS)/5_route.odb: $(ECO_BANK_RESULTS)/5_4_eco_netlist.odb
 	  esac; \
 	done; \
 	echo "bank ECO: within the margins on OpenROAD's extraction after $$round repair rounds"; \
-	cp $(ECO_BANK_RESULTS)/5_5_eco_repair_$$round.odb $@.new
-	cp $(BANK_RESULTS)/5_route.sdc $(ECO_BANK_RESULTS)/5_route.sdc
-	mv $@.new $@
+	cp $(ECO_BANK_RESULTS)/5_5_eco_repair_$$round.odb $(ECO_BANK_RESULTS)/5_2_route.odb
+	cat $(ECO_BANK)/replaced_netlist.txt $(ECO_BANK_RESULTS)/5_5_eco_repair_*.resized | LC_ALL=C sort -u \
+	  > $(ECO_BANK)/replaced_cells.txt
+	cp $(BANK_RESULTS)/5_1_grt.sdc $(BANK_RESULTS)/5_route.sdc $(ECO_BANK_RESULTS)/
+	rm -f $@ $(ECO_BANK_RESULTS)/5_3_fillcell.odb
+	$(ECO_BANK_FLOW) do-5_3_fillcell do-5_route
+
+# The frozen placement's exceptions: the start cells that the ECO removed,
+# replaced, or resized where the larger cell had to move. The list is
+# generated and committed, as sign-off reads it from signoff/.
+.PHONY: eco-bank-except
+eco-bank-except: $(ECO_BANK)/final.gds
+	python3 flow/eco/except_toml.py --start $(ECO_BANK)/start_cells.txt --changed $(ECO_BANK)/replaced_cells.txt \
+	  --def $(ECO_BANK)/final.def > $(ECO_BANK)/except.toml
+	cmp -s $(ECO_BANK)/except.toml signoff/salu_bank_eco.except.toml || cp $(ECO_BANK)/except.toml signoff/salu_bank_eco.except.toml
 
 # the final stage as the release's, on the ECO database
 $(ECO_BANK)/final.gds: $(ECO_BANK_RESULTS)/5_route.odb
