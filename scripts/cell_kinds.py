@@ -11,6 +11,10 @@ ANY = r"."
 # kind, part, instance name, master. An instance must match the rules of
 # exactly one kind, and its master must fit the name, so that a repair
 # buffer that turns out to be a gate is reported rather than counted.
+# The ECO's netlist update keeps a new gate's synthesized name where the
+# database has no such name yet, so those gates count as logic; a taken
+# name gets _eco and a number, and cells of the update's own are eco and a
+# number.
 RULES = [
     ("macros and banks", None, ANY, r"^(?!.*_ASAP7_75t_)"),
     ("logic", "registers, scan", r"\$_", r"^SDF"),
@@ -18,6 +22,10 @@ RULES = [
     ("logic", "gates", r"^_\d+_$", ANY),
     ("logic", "tie cells", r"\.", r"^TIE"),
     ("logic rebuilt by repair", "remap", r"^remap\d+$", ANY),
+    ("ECO netlist update", "new gates, renamed", r"^_\d+__eco\d+$", ANY),
+    ("ECO netlist update", "tie cells", r"^eco\d+$", r"^TIE"),
+    ("ECO netlist update", "inverters and buffers", r"^eco\d+$", BUFFER),
+    ("ECO netlist update", "buffer groups", r"^eco_tree\d+$", BUFFER),
     ("repeaters", None, r"^(rebuffer|split|wire|max_cap|max_length|load_slew|input|output|place)\d+$", BUFFER),
     ("repeaters", "port buffers (global route hook)", r"^port_buffer_\d+$", BUFFER),
     ("hold buffers", "repair", r"^hold\d+$", BUFFER),
@@ -46,9 +54,15 @@ STAGES = {
     "global-route": ("global route", ["5_1_grt.log"]),
     "hold-margin": ("margin buffers after global route", ["5_1_grt.log"]),
     "eco": ("ECO", ["5_4_eco.log"]),
+    "eco-netlist": ("ECO netlist update", ["5_4_eco_netlist.log"]),
+    "eco-repair": ("ECO repair rounds", []),
 }
 FLOW_END = re.compile(r"^Elapsed time:", re.M)
-LOG_END = {"5_4_eco.log": re.compile(r"FLW-0983")}
+LOG_END = {"5_4_eco.log": re.compile(r"FLW-0983"), "5_4_eco_netlist.log": re.compile(r"FLW-0961")}
+ECO_GROUPS = re.compile(r"FLW-0964\] (\d+) buffers split")
+ROUND_LOG = re.compile(r"^5_5_eco_repair_(\d+)\.log$")
+ROUND_REPAIRED = re.compile(r"FLW-0971\]")
+ROUND_CLEAN = re.compile(r"FLW-0970\] [^\n]*\s*\Z")
 HOLD_REPAIR = re.compile(r"Inserted (\d+) hold buffers")
 HOLD_MARGIN = re.compile(r"FLW-0963\] (\d+) register inputs under .* got a buffer")
 HOOK = re.compile(r"^source \S*/flow/top/global_route\.tcl$", re.M)
@@ -168,31 +182,62 @@ def cell_table(report, components, sizes):
     report.verdict(unsorted == 0, "cell kinds",
                    "%d unclassified, %d matched by two kinds, of %d instances"
                    % (len(strays["unclassified"]), len(strays["matched by two kinds"]), len(components)))
-    return parts["hold buffers"]
+    return parts
 
 
-def hold_table(report, folder, stages, in_layout):
+def stage_logs(stage, folders):
+    logs = STAGES[stage][1]
+    if stage == "eco-repair":
+        rounds = [int(match.group(1)) for folder in folders for match in map(ROUND_LOG.match, os.listdir(folder))
+                  if match]
+        logs = ["5_5_eco_repair_%d.log" % number for number in range(max(rounds, default=0) + 1)]
+    return logs
+
+
+def log_end(stage, logs, log, text):
+    if stage != "eco-repair":
+        return None if LOG_END.get(log, FLOW_END).search(text) else "%s stops before the stage's end" % log
+    if ROUND_REPAIRED.search(text):
+        return None
+    if not ROUND_CLEAN.search(text):
+        return "%s stops before the round's end" % log
+    # a round that finds nothing to repair is the last one, so later round
+    # logs are left from another run
+    if log != logs[-1]:
+        return "%s found nothing to repair, yet later rounds have logs" % log
+    return None
+
+
+def hold_table(report, folders, stages, in_layout):
     print("  %-34s %-20s %8s" % ("stage", "log", "inserted"))
     read = set()
     repair_total = 0
     margin_total = None
+    groups_total = None
     problems = []
     for stage in stages:
-        label, logs = STAGES[stage]
+        label = STAGES[stage][0]
+        logs = stage_logs(stage, folders)
         inserted = 0
         in_hook = 0
+        groups = 0
         missing = []
         for log in logs:
-            path = os.path.join(folder, log)
-            if not os.path.isfile(path):
+            paths = [os.path.join(folder, log) for folder in folders if os.path.isfile(os.path.join(folder, log))]
+            if not paths:
                 missing.append("no log %s" % log)
                 continue
+            if len(paths) > 1:
+                missing.append("%s in more than one log folder" % log)
+                continue
+            path = paths[0]
             if stage != "hold-margin":
-                read.add(log)
+                read.add(path)
             with open(path, errors="replace") as source:
                 text = source.read()
-            if not LOG_END.get(log, FLOW_END).search(text):
-                missing.append("%s stops before the stage's end" % log)
+            end = log_end(stage, logs, log, text)
+            if end:
+                missing.append(end)
                 continue
             if stage == "hold-margin":
                 found = [int(count) for count in HOLD_MARGIN.findall(text)]
@@ -200,11 +245,19 @@ def hold_table(report, folder, stages, in_layout):
                     missing.append("no margin buffer message (FLW-0963) in %s" % log)
                 inserted += sum(found)
                 continue
+            if stage == "eco-netlist":
+                found = [int(count) for count in ECO_GROUPS.findall(text)]
+                if not found:
+                    missing.append("no buffer group message (FLW-0964) in %s" % log)
+                groups += sum(found)
             inserted += sum(int(count) for count in HOLD_REPAIR.findall(text))
             hook = HOOK.search(text)
             if hook:
                 in_hook += sum(int(count) for count in HOLD_REPAIR.findall(text[hook.end():]))
-        shown = logs[0] if len(logs) == 1 else "%s to %s" % (logs[0][:3], logs[-1][:3])
+        if stage == "eco-repair":
+            shown = "%s..%d" % (logs[0][:-4], len(logs) - 1)
+        else:
+            shown = logs[0] if len(logs) == 1 else "%s to %s" % (logs[0][:3], logs[-1][:3])
         if missing:
             print("  %-34s %-20s %8s" % (label, shown, "missing"))
             problems.append("%s: %s" % (label, "; ".join(missing)))
@@ -212,22 +265,28 @@ def hold_table(report, folder, stages, in_layout):
         print("  %-34s %-20s %8d" % (label, shown, inserted))
         if in_hook:
             print("  %-34s %-20s %8d" % ("  by repairs in the hook", "", in_hook))
+        if stage == "eco-netlist":
+            print("  %-34s %-20s %8d" % ("  buffer groups (not hold)", "", groups))
+            groups_total = groups
         if stage == "hold-margin":
             margin_total = inserted
         else:
             repair_total += inserted
 
-    for log in sorted(os.listdir(folder)):
-        if not log.endswith(".log") or log in read:
-            continue
-        with open(os.path.join(folder, log), errors="replace") as source:
-            extra = sum(int(count) for count in HOLD_REPAIR.findall(source.read()))
-        if extra:
-            print("  %-34s %-20s %8d" % ("outside the stages listed", log, extra))
-            repair_total += extra
+    for folder in folders:
+        for log in sorted(os.listdir(folder)):
+            path = os.path.join(folder, log)
+            if not log.endswith(".log") or path in read:
+                continue
+            with open(path, errors="replace") as source:
+                extra = sum(int(count) for count in HOLD_REPAIR.findall(source.read()))
+            if extra:
+                print("  %-34s %-20s %8d" % ("outside the stages listed", log, extra))
+                repair_total += extra
 
-    repair_kept = in_layout.get("repair", 0)
-    margin_kept = in_layout.get("margin (global route hook)", 0)
+    repair_kept = in_layout["hold buffers"].get("repair", 0)
+    margin_kept = in_layout["hold buffers"].get("margin (global route hook)", 0)
+    groups_kept = in_layout["ECO netlist update"].get("buffer groups", 0)
     if problems:
         print("  in the layout: %d repair hold buffers, %d margin buffers" % (repair_kept, margin_kept))
         for problem in problems:
@@ -242,6 +301,12 @@ def hold_table(report, folder, stages, in_layout):
                        "%d in the layout, %d inserted" % (margin_kept, margin_total))
     else:
         report.verdict(margin_kept == 0, "margin buffers", "%d in the layout, no margin stage listed" % margin_kept)
+    # repair may take a group's buffer out again
+    if groups_total is not None:
+        report.verdict(groups_kept <= groups_total, "ECO buffer groups",
+                       "%d in the layout, %d inserted by the netlist update" % (groups_kept, groups_total))
+    elif groups_kept:
+        report.verdict(False, "ECO buffer groups", "%d in the layout, no ECO netlist stage listed" % groups_kept)
 
 
 def main():
@@ -249,7 +314,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="*", default=[])
-    parser.add_argument("--logs")
+    parser.add_argument("--logs", nargs="+")
     parser.add_argument("--stages", nargs="*", default=[], choices=sorted(STAGES))
     args = parser.parse_args()
     report = Report(args.level)
@@ -271,9 +336,10 @@ def main():
         report.verdict(False, "hold buffers", "stages listed without a log folder")
     if args.logs is not None:
         print()
-        print("%s hold buffers by stage (%s)" % (args.level, args.logs))
-        if not os.path.isdir(args.logs):
-            report.verdict(False, "hold buffers", "no log folder %s" % args.logs)
+        print("%s hold buffers by stage (%s)" % (args.level, " ".join(args.logs)))
+        absent = [folder for folder in args.logs if not os.path.isdir(folder)]
+        if absent:
+            report.verdict(False, "hold buffers", "no log folder %s" % " ".join(absent))
         elif not args.stages:
             report.verdict(False, "hold buffers", "no stages listed")
         else:

@@ -104,16 +104,19 @@ layout-check:
 	echo "layout check: PASS"
 
 # cells of each level by kind, and the hold buffers that each stage of its
-# flow inserted; KINDS_BUILD points the target at another build
+# flow inserted; KINDS_BUILD points the target at another build, and a
+# level's logs may lie in several folders
 KINDS_BUILD ?= build
 KINDS_BANK_DEF ?= $(KINDS_BUILD)/salu_bank/final.def
 KINDS_TOP_DEF ?= $(KINDS_BUILD)/salu/final.def
 KINDS_BANK_LOGS ?= $(KINDS_BUILD)/salu_bank/flow/logs/asap7/salu_bank/base
 KINDS_TOP_LOGS ?= $(KINDS_BUILD)/salu/flow/logs/asap7/salu/base
+KINDS_BANK_VIEWS ?= $(KINDS_BUILD)/salu_bank/views
 KINDS_BANK_LEFS ?= $(CHECK_CELL_LEFS) $(CHECK_PLATFORM)/lef/fakeregfile_128x64.lef
-KINDS_TOP_LEFS ?= $(CHECK_CELL_LEFS) $(CHECK_PLATFORM)/lef/fakeram7_64x256.lef $(KINDS_BUILD)/salu_bank/views/salu_bank.lef
-KINDS_BANK_STAGES = floorplan placement clock-tree global-route
-KINDS_TOP_STAGES = $(KINDS_BANK_STAGES) hold-margin eco
+KINDS_TOP_LEFS ?= $(CHECK_CELL_LEFS) $(CHECK_PLATFORM)/lef/fakeram7_64x256.lef $(KINDS_BANK_VIEWS)/salu_bank.lef
+KINDS_FLOW_STAGES = floorplan placement clock-tree global-route
+KINDS_BANK_STAGES ?= $(KINDS_FLOW_STAGES)
+KINDS_TOP_STAGES ?= $(KINDS_FLOW_STAGES) hold-margin eco
 
 .PHONY: cell-kinds
 # skew between the top's two synchronous clocks at every crossing, at SS
@@ -245,8 +248,12 @@ layout-check-fault:
 # A small layout with one cell of a name that no rule knows (spare_17), and
 # the logs of two stages: the layout must fail, the layout without that cell
 # must pass on the stages it has logs for, and fail once the clock tree stage
-# is asked for.
+# is asked for. The same layout with cells of an ECO's netlist update and
+# four more hold buffers must pass with the ECO's logs in a second folder,
+# and fail without them or with a repair round cut short.
 KINDS_CASE = $(CHECKS_ROOT)/tests/cases/cell_kinds
+KINDS_ECO_CASE = $(KINDS_CASE)/eco
+KINDS_ECO_CASE_STAGES = floorplan global-route eco-netlist eco-repair
 
 cell-kinds-case:
 	@mkdir -p $(CHECK_FAULTS)
@@ -261,6 +268,20 @@ cell-kinds-case:
 	! python3 $(CHECKS_ROOT)/scripts/cell_kinds.py --level case --def $(CHECK_FAULTS)/kinds_known.def \
 	  --logs $(KINDS_CASE)/logs --stages floorplan clock-tree global-route > $(CHECK_FAULTS)/kinds_no_log.log 2>&1
 	grep "^FAIL  case hold buffers: clock tree: no log 4_1_cts.log" $(CHECK_FAULTS)/kinds_no_log.log
+	python3 $(CHECKS_ROOT)/scripts/cell_kinds.py --level case --def $(KINDS_ECO_CASE)/layout.def \
+	  --logs $(KINDS_CASE)/logs $(KINDS_ECO_CASE)/logs --stages $(KINDS_ECO_CASE_STAGES) > $(CHECK_FAULTS)/kinds_eco.log 2>&1
+	grep "^PASS  case hold buffers by repair: 6 in the layout, 9 inserted" $(CHECK_FAULTS)/kinds_eco.log
+	grep "^PASS  case ECO buffer groups: 1 in the layout, 2 inserted" $(CHECK_FAULTS)/kinds_eco.log
+	! python3 $(CHECKS_ROOT)/scripts/cell_kinds.py --level case --def $(KINDS_ECO_CASE)/layout.def \
+	  --logs $(KINDS_CASE)/logs --stages floorplan global-route > $(CHECK_FAULTS)/kinds_eco_no_logs.log 2>&1
+	grep "^FAIL  case hold buffers by repair: 6 in the layout, 5 inserted" $(CHECK_FAULTS)/kinds_eco_no_logs.log
+	rm -rf $(CHECK_FAULTS)/kinds_eco_cut; mkdir -p $(CHECK_FAULTS)/kinds_eco_cut
+	cp $(KINDS_ECO_CASE)/logs/*.log $(CHECK_FAULTS)/kinds_eco_cut/
+	sed '/FLW-0971/d' $(KINDS_ECO_CASE)/logs/5_5_eco_repair_0.log > $(CHECK_FAULTS)/kinds_eco_cut/5_5_eco_repair_0.log
+	! python3 $(CHECKS_ROOT)/scripts/cell_kinds.py --level case --def $(KINDS_ECO_CASE)/layout.def \
+	  --logs $(KINDS_CASE)/logs $(CHECK_FAULTS)/kinds_eco_cut --stages $(KINDS_ECO_CASE_STAGES) > $(CHECK_FAULTS)/kinds_eco_cut.log 2>&1
+	grep "^FAIL  case hold buffers: ECO repair rounds: 5_5_eco_repair_0.log stops before the round's end" \
+	  $(CHECK_FAULTS)/kinds_eco_cut.log
 
 # The top's supply is fed at the chip's bumps over it: 8 x 8 on a 36 um
 # pitch with 20 um pads, VDD and VSS in a checkerboard. The feed points for
