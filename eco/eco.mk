@@ -7,7 +7,7 @@ ECO_FUNCTION_CHECKS ?= lock,design,bench
 ECO_LEVELS = salu_bank_eco salu_eco
 
 .PHONY: eco-copy eco-bench eco-bench-faults eco-bench-fault eco-bench-fault-sense eco-bench-fault-saturation \
-        eco-function gate-sub-sat gate-sub-sat-fault
+        eco-function gate-eco-files gate-sub-sat gate-sub-sat-fault gate-eco-latency gate-eco-latency-fault
 
 # patched copy of the frozen RTL and testbench
 $(eval $(call content_stamp,eco-copy,$(ECO_SOURCES)))
@@ -108,12 +108,13 @@ eco-function: $(ECO_DIR)/bench.f
 	  --out build/signoff/eco-function-salu_eco
 
 # The directed test on the routed top with four copies of the ECO bank, through the
-# patched testbench, whose package carries the new code.
+# patched testbench, whose package carries the new code; its latency run measures
+# at the ports on the same files.
 ECO_BANK_NETLIST ?= build/eco/salu_bank/final.v
 ECO_GATE_DIR ?= $(ECO_DIR)/gate
-gate-sub-sat: BANK_NETLIST = $(ECO_BANK_NETLIST)
+gate-eco-files gate-sub-sat gate-eco-latency: BANK_NETLIST = $(ECO_BANK_NETLIST)
 
-gate-sub-sat: $(ECO_DIR)/bench.f
+gate-eco-files: $(ECO_DIR)/bench.f
 	@for netlist in $(BANK_NETLIST) $(TOP_NETLIST); do \
 	  test -s $$netlist || { echo "FAIL  netlist $$netlist is missing"; exit 1; }; \
 	done
@@ -122,7 +123,36 @@ gate-sub-sat: $(ECO_DIR)/bench.f
 	  for file in $(GATE_MODELS) $(BANK_NETLIST) $(TOP_NETLIST) $(ECO_DIR)/tb/salu_model.sv $(ECO_DIR)/tb/salu_tb.sv; do \
 	    echo $$file; \
 	  done; } > $(ECO_GATE_DIR)/bench.f
+
+gate-sub-sat: gate-eco-files
 	$(call gate_run,$(ECO_GATE_DIR)/bench.f,salu_tb,+test=sub_sat +seed=1 +period_ns=$(GATE_PERIOD_NS),$(ECO_GATE_DIR)/sub_sat.log)
+
+# The testbench bounds the latencies by the specification's limits, and the
+# ECO must keep release 1.2's.
+ECO_READ_CYCLES ?= 7
+ECO_WRITE_CYCLES ?= 14
+
+# latencies of a run at the ports: log, read and write cycles expected
+define eco_port_latency
+read=$$(sed -n 's/^FIGURE read_latency_cycles //p' $(1)); write=$$(sed -n 's/^FIGURE write_latency_cycles //p' $(1)); \
+	if [ "$$read" = "$(2)" ] && [ "$$write" = "$(3)" ]; then \
+	  echo "PASS  latency at the ports: read $$read and write $$write cycles"; \
+	else \
+	  echo "FAIL  latency at the ports: read $${read:-missing} and write $${write:-missing} cycles, expected $(2) and $(3)"; \
+	  exit 1; \
+	fi
+endef
+
+gate-eco-latency: gate-eco-files
+	$(call gate_run,$(ECO_GATE_DIR)/bench.f,salu_tb,+test=latency +seed=1 +period_ns=$(GATE_PERIOD_NS),$(ECO_GATE_DIR)/latency.log)
+	@$(call eco_port_latency,$(ECO_GATE_DIR)/latency.log,$(ECO_READ_CYCLES),$(ECO_WRITE_CYCLES))
+
+# a write one cycle shorter than the run's
+gate-eco-latency-fault: gate-eco-latency
+	! ( $(call eco_port_latency,$(ECO_GATE_DIR)/latency.log,$(ECO_READ_CYCLES),$(shell expr $(ECO_WRITE_CYCLES) - 1)) ) \
+	  > $(ECO_GATE_DIR)/latency_fault.log
+	grep "^FAIL  latency at the ports: read $(ECO_READ_CYCLES) and write $(ECO_WRITE_CYCLES) cycles, expected" \
+	  $(ECO_GATE_DIR)/latency_fault.log
 
 # release 1.2's bank keeps S for code 13, so the run must fail on it
 ECO_FAULT_BANK_NETLIST ?= build/salu_bank/final.v
