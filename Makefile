@@ -9,6 +9,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include model/model.mk
 include eco/eco.mk
+include scripts/eco_checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8

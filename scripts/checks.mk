@@ -15,6 +15,9 @@ TOP_FINAL_NETLIST ?= $(TOP_SIGNOFF_DIR)/layout/final.v
 BANK_FINAL_NETLIST ?= $(BANK_SIGNOFF_DIR)/layout/final.v
 BANK_INSTANCES = u_bank0 u_bank1 u_bank2 u_bank3
 
+# the bank's views that the top's checks read
+CHECK_BANK_VIEWS ?= build/salu_bank/views
+
 .PHONY: flat-timing port-budgets vt-share layout-check
 
 # one timer session for a mode and corner: mode, corner, constraints,
@@ -61,10 +64,11 @@ port-budgets:
 
 # threshold-voltage mix of each level, synthesized and final
 SLVT_LIMIT_PERCENT = 35
+VT_BANK_SYNTH ?= build/salu_bank/synth.v
 
 vt-share:
 	@cd $(CHECKS_ROOT) && tclsh scripts/vt_share.tcl $(SLVT_LIMIT_PERCENT) \
-	  "bank synthesized" build/salu_bank/synth.v "bank final" $(BANK_FINAL_NETLIST) \
+	  "bank synthesized" $(VT_BANK_SYNTH) "bank final" $(BANK_FINAL_NETLIST) \
 	  "top synthesized" build/salu/synth.v "top final" $(TOP_FINAL_NETLIST)
 
 # the floorplan check on the routed layouts, which adds their wires
@@ -73,7 +77,7 @@ CHECK_CELL_LEFS = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 LAYOUT_BANK_DEF ?= build/salu_bank/final.def
 LAYOUT_TOP_DEF ?= build/salu/final.def
 LAYOUT_BANK_LEFS ?= $(CHECK_CELL_LEFS) $(CHECK_PLATFORM)/lef/fakeregfile_128x64.lef
-LAYOUT_TOP_LEFS ?= $(CHECK_CELL_LEFS) $(CHECK_PLATFORM)/lef/fakeram7_64x256.lef build/salu_bank/views/salu_bank.lef
+LAYOUT_TOP_LEFS ?= $(CHECK_CELL_LEFS) $(CHECK_PLATFORM)/lef/fakeram7_64x256.lef $(CHECK_BANK_VIEWS)/salu_bank.lef
 LAYOUT_BANK_VARS ?= build/salu_bank/flow/objects/asap7/salu_bank/base/vars.tcl
 LAYOUT_TOP_VARS ?= build/salu/flow/objects/asap7/salu/base/vars.tcl
 
@@ -124,7 +128,7 @@ KINDS_TOP_STAGES ?= $(KINDS_FLOW_STAGES) hold-margin eco
 SKEW_LIMIT ?= 40
 define crossing_session
 	cd $(CHECKS_ROOT) && SKEW_CORNER=$(1) SKEW_MACROS=fakeram7_64x256 \
-	  SKEW_VIEWS=build/salu_bank/views/salu_bank_$(if $(filter SS,$(1)),slow,fast).lib \
+	  SKEW_VIEWS=$(CHECK_BANK_VIEWS)/salu_bank_$(if $(filter SS,$(1)),slow,fast).lib \
 	  SKEW_NETLIST=$(TOP_FINAL_NETLIST) SKEW_SPEF=$(TOP_SIGNOFF_DIR)/parasitics/$(1).spef \
 	  SKEW_SDC=constraints/salu_func.sdc SKEW_DESIGN=salu SKEW_LIMIT=$(2) SKEW_CLOCKS="axi_clk clk" \
 	  $(PNR_EXE) -no_splash -threads $(CHECK_THREADS) -exit scripts/crossing_skew.tcl
@@ -216,7 +220,7 @@ port-budgets-fault:
 # the synthesized bank with every cell turned SLVT
 vt-share-fault:
 	@mkdir -p $(CHECK_FAULTS)
-	sed -E 's/_ASAP7_75t_(L|R)([[:space:]])/_ASAP7_75t_SL\2/g' build/salu_bank/synth.v > $(CHECK_FAULTS)/all_slvt.v
+	sed -E 's/_ASAP7_75t_(L|R)([[:space:]])/_ASAP7_75t_SL\2/g' $(VT_BANK_SYNTH) > $(CHECK_FAULTS)/all_slvt.v
 	! tclsh scripts/vt_share.tcl $(SLVT_LIMIT_PERCENT) "bank all SLVT" $(CHECK_FAULTS)/all_slvt.v > $(CHECK_FAULTS)/all_slvt.log 2>&1
 	grep "^FAIL  bank all SLVT SLVT share: 100.0%" $(CHECK_FAULTS)/all_slvt.log
 
