@@ -15,6 +15,9 @@ TOP_FINAL_NETLIST ?= $(TOP_SIGNOFF_DIR)/layout/final.v
 BANK_FINAL_NETLIST ?= $(BANK_SIGNOFF_DIR)/layout/final.v
 BANK_INSTANCES = u_bank0 u_bank1 u_bank2 u_bank3
 
+# the bank's views that the top's checks read
+CHECK_BANK_VIEWS ?= build/salu_bank/views
+
 .PHONY: flat-timing port-budgets vt-share layout-check
 
 # one timer session for a mode and corner: mode, corner, constraints,
@@ -61,10 +64,11 @@ port-budgets:
 
 # threshold-voltage mix of each level, synthesized and final
 SLVT_LIMIT_PERCENT = 35
+VT_BANK_SYNTH ?= build/salu_bank/synth.v
 
 vt-share:
 	@cd $(CHECKS_ROOT) && tclsh scripts/vt_share.tcl $(SLVT_LIMIT_PERCENT) \
-	  "bank synthesized" build/salu_bank/synth.v "bank final" $(BANK_FINAL_NETLIST) \
+	  "bank synthesized" $(VT_BANK_SYNTH) "bank final" $(BANK_FINAL_NETLIST) \
 	  "top synthesized" build/salu/synth.v "top final" $(TOP_FINAL_NETLIST)
 
 # the floorplan check on the routed layouts, which adds their wires
@@ -73,7 +77,7 @@ CHECK_CELL_LEFS = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 LAYOUT_BANK_DEF ?= build/salu_bank/final.def
 LAYOUT_TOP_DEF ?= build/salu/final.def
 LAYOUT_BANK_LEFS ?= $(CHECK_CELL_LEFS) $(CHECK_PLATFORM)/lef/fakeregfile_128x64.lef
-LAYOUT_TOP_LEFS ?= $(CHECK_CELL_LEFS) $(CHECK_PLATFORM)/lef/fakeram7_64x256.lef build/salu_bank/views/salu_bank.lef
+LAYOUT_TOP_LEFS ?= $(CHECK_CELL_LEFS) $(CHECK_PLATFORM)/lef/fakeram7_64x256.lef $(CHECK_BANK_VIEWS)/salu_bank.lef
 LAYOUT_BANK_VARS ?= build/salu_bank/flow/objects/asap7/salu_bank/base/vars.tcl
 LAYOUT_TOP_VARS ?= build/salu/flow/objects/asap7/salu/base/vars.tcl
 
@@ -104,16 +108,19 @@ layout-check:
 	echo "layout check: PASS"
 
 # cells of each level by kind, and the hold buffers that each stage of its
-# flow inserted; KINDS_BUILD points the target at another build
+# flow inserted; KINDS_BUILD points the target at another build, and a
+# level's logs may lie in several folders
 KINDS_BUILD ?= build
 KINDS_BANK_DEF ?= $(KINDS_BUILD)/salu_bank/final.def
 KINDS_TOP_DEF ?= $(KINDS_BUILD)/salu/final.def
 KINDS_BANK_LOGS ?= $(KINDS_BUILD)/salu_bank/flow/logs/asap7/salu_bank/base
 KINDS_TOP_LOGS ?= $(KINDS_BUILD)/salu/flow/logs/asap7/salu/base
+KINDS_BANK_VIEWS ?= $(KINDS_BUILD)/salu_bank/views
 KINDS_BANK_LEFS ?= $(CHECK_CELL_LEFS) $(CHECK_PLATFORM)/lef/fakeregfile_128x64.lef
-KINDS_TOP_LEFS ?= $(CHECK_CELL_LEFS) $(CHECK_PLATFORM)/lef/fakeram7_64x256.lef $(KINDS_BUILD)/salu_bank/views/salu_bank.lef
-KINDS_BANK_STAGES = floorplan placement clock-tree global-route
-KINDS_TOP_STAGES = $(KINDS_BANK_STAGES) hold-margin eco
+KINDS_TOP_LEFS ?= $(CHECK_CELL_LEFS) $(CHECK_PLATFORM)/lef/fakeram7_64x256.lef $(KINDS_BANK_VIEWS)/salu_bank.lef
+KINDS_FLOW_STAGES = floorplan placement clock-tree global-route
+KINDS_BANK_STAGES ?= $(KINDS_FLOW_STAGES)
+KINDS_TOP_STAGES ?= $(KINDS_FLOW_STAGES) hold-margin eco
 
 .PHONY: cell-kinds
 # skew between the top's two synchronous clocks at every crossing, at SS
@@ -121,7 +128,7 @@ KINDS_TOP_STAGES = $(KINDS_BANK_STAGES) hold-margin eco
 SKEW_LIMIT ?= 40
 define crossing_session
 	cd $(CHECKS_ROOT) && SKEW_CORNER=$(1) SKEW_MACROS=fakeram7_64x256 \
-	  SKEW_VIEWS=build/salu_bank/views/salu_bank_$(if $(filter SS,$(1)),slow,fast).lib \
+	  SKEW_VIEWS=$(CHECK_BANK_VIEWS)/salu_bank_$(if $(filter SS,$(1)),slow,fast).lib \
 	  SKEW_NETLIST=$(TOP_FINAL_NETLIST) SKEW_SPEF=$(TOP_SIGNOFF_DIR)/parasitics/$(1).spef \
 	  SKEW_SDC=constraints/salu_func.sdc SKEW_DESIGN=salu SKEW_LIMIT=$(2) SKEW_CLOCKS="axi_clk clk" \
 	  $(PNR_EXE) -no_splash -threads $(CHECK_THREADS) -exit scripts/crossing_skew.tcl
@@ -213,7 +220,7 @@ port-budgets-fault:
 # the synthesized bank with every cell turned SLVT
 vt-share-fault:
 	@mkdir -p $(CHECK_FAULTS)
-	sed -E 's/_ASAP7_75t_(L|R)([[:space:]])/_ASAP7_75t_SL\2/g' build/salu_bank/synth.v > $(CHECK_FAULTS)/all_slvt.v
+	sed -E 's/_ASAP7_75t_(L|R)([[:space:]])/_ASAP7_75t_SL\2/g' $(VT_BANK_SYNTH) > $(CHECK_FAULTS)/all_slvt.v
 	! tclsh scripts/vt_share.tcl $(SLVT_LIMIT_PERCENT) "bank all SLVT" $(CHECK_FAULTS)/all_slvt.v > $(CHECK_FAULTS)/all_slvt.log 2>&1
 	grep "^FAIL  bank all SLVT SLVT share: 100.0%" $(CHECK_FAULTS)/all_slvt.log
 
@@ -245,8 +252,12 @@ layout-check-fault:
 # A small layout with one cell of a name that no rule knows (spare_17), and
 # the logs of two stages: the layout must fail, the layout without that cell
 # must pass on the stages it has logs for, and fail once the clock tree stage
-# is asked for.
+# is asked for. The same layout with cells of an ECO's netlist update and
+# four more hold buffers must pass with the ECO's logs in a second folder,
+# and fail without them or with a repair round cut short.
 KINDS_CASE = $(CHECKS_ROOT)/tests/cases/cell_kinds
+KINDS_ECO_CASE = $(KINDS_CASE)/eco
+KINDS_ECO_CASE_STAGES = floorplan global-route eco-netlist eco-repair
 
 cell-kinds-case:
 	@mkdir -p $(CHECK_FAULTS)
@@ -261,6 +272,20 @@ cell-kinds-case:
 	! python3 $(CHECKS_ROOT)/scripts/cell_kinds.py --level case --def $(CHECK_FAULTS)/kinds_known.def \
 	  --logs $(KINDS_CASE)/logs --stages floorplan clock-tree global-route > $(CHECK_FAULTS)/kinds_no_log.log 2>&1
 	grep "^FAIL  case hold buffers: clock tree: no log 4_1_cts.log" $(CHECK_FAULTS)/kinds_no_log.log
+	python3 $(CHECKS_ROOT)/scripts/cell_kinds.py --level case --def $(KINDS_ECO_CASE)/layout.def \
+	  --logs $(KINDS_CASE)/logs $(KINDS_ECO_CASE)/logs --stages $(KINDS_ECO_CASE_STAGES) > $(CHECK_FAULTS)/kinds_eco.log 2>&1
+	grep "^PASS  case hold buffers by repair: 6 in the layout, 9 inserted" $(CHECK_FAULTS)/kinds_eco.log
+	grep "^PASS  case ECO buffer groups: 1 in the layout, 2 inserted" $(CHECK_FAULTS)/kinds_eco.log
+	! python3 $(CHECKS_ROOT)/scripts/cell_kinds.py --level case --def $(KINDS_ECO_CASE)/layout.def \
+	  --logs $(KINDS_CASE)/logs --stages floorplan global-route > $(CHECK_FAULTS)/kinds_eco_no_logs.log 2>&1
+	grep "^FAIL  case hold buffers by repair: 6 in the layout, 5 inserted" $(CHECK_FAULTS)/kinds_eco_no_logs.log
+	rm -rf $(CHECK_FAULTS)/kinds_eco_cut; mkdir -p $(CHECK_FAULTS)/kinds_eco_cut
+	cp $(KINDS_ECO_CASE)/logs/*.log $(CHECK_FAULTS)/kinds_eco_cut/
+	sed '/FLW-0971/d' $(KINDS_ECO_CASE)/logs/5_5_eco_repair_0.log > $(CHECK_FAULTS)/kinds_eco_cut/5_5_eco_repair_0.log
+	! python3 $(CHECKS_ROOT)/scripts/cell_kinds.py --level case --def $(KINDS_ECO_CASE)/layout.def \
+	  --logs $(KINDS_CASE)/logs $(CHECK_FAULTS)/kinds_eco_cut --stages $(KINDS_ECO_CASE_STAGES) > $(CHECK_FAULTS)/kinds_eco_cut.log 2>&1
+	grep "^FAIL  case hold buffers: ECO repair rounds: 5_5_eco_repair_0.log stops before the round's end" \
+	  $(CHECK_FAULTS)/kinds_eco_cut.log
 
 # The top's supply is fed at the chip's bumps over it: 8 x 8 on a 36 um
 # pitch with 20 um pads, VDD and VSS in a checkerboard. The feed points for
