@@ -6,6 +6,7 @@ include tb/gate.mk
 include flow/flow.mk
 include flow/eco/eco.mk
 include scripts/checks.mk
+include scripts/integration.mk
 include scripts/handoff.mk
 include model/model.mk
 include eco/eco.mk
@@ -39,6 +40,7 @@ help:
 	@echo "make crossing-skew    skew between axi_clk and clk at every crossing, SS and FF"
 	@echo "make hold-correlation the top's hold at FF on the flow's estimate and on sign-off's extraction"
 	@echo "make extraction-correlation the router's extraction of the routed top against sign-off's"
+	@echo "make integration-figures the skew the crossings allow at the clock ports, the banks' clock lead"
 	@echo "make signoff          whole sign-off runs of the bank and the top, then the own checks"
 	@echo "make handoff          hand-off set: GDS, LEF, Liberty, netlist, SPEF, SDC, budgets, flat timing"
 	@echo "make ci               what CI runs, with a pass and fail count"

@@ -82,3 +82,39 @@ proc unannotated_loads {} {
   }
   return [list $bare $unconnected]
 }
+
+proc mean { values } {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Early arrivals of a clock's rising edge at register clock pins, by owner:
+# a register under one of the instances counts for that instance, any
+# other for the top (""). Clock gates and macros are left out, as the
+# flow's macro trees leave them out.
+proc early_clock_arrivals { clock instances } {
+  set arrivals [dict create]
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    set arrival [get_property $pin arrival_min_rise]
+    if { [string match fake* $master] || [string match ICG* $master] || ![string is double -strict $arrival] } {
+      continue
+    }
+    set owner ""
+    foreach instance $instances {
+      if { [string match $instance/* [get_full_name $pin]] } {
+        set owner $instance
+      }
+    }
+    dict lappend arrivals $owner $arrival
+  }
+  return $arrivals
+}
+
+# a figure in ps, or a failure where there is none
+proc figure { name value detail } {
+  if { ![string is double -strict $value] || abs($value) > 1e9 } {
+    verdict 0 $name "no figure"
+    return
+  }
+  puts [format "INFO  %s: %+.1f ps%s" $name $value [expr {$detail eq "" ? "" : ", $detail"}]]
+}
