@@ -6,6 +6,7 @@ include tb/gate.mk
 include flow/flow.mk
 include flow/eco/eco.mk
 include scripts/checks.mk
+include scripts/integration.mk
 include scripts/handoff.mk
 include model/model.mk
 include eco/eco.mk
@@ -41,6 +42,7 @@ help:
 	@echo "make crossing-skew    skew between axi_clk and clk at every crossing, SS and FF"
 	@echo "make hold-correlation the top's hold at FF on the flow's estimate and on sign-off's extraction"
 	@echo "make extraction-correlation the router's extraction of the routed top against sign-off's"
+	@echo "make integration-figures the skew the crossings allow at the clock ports, the banks' clock lead"
 	@echo "make signoff          ECO 1 at both levels, whole sign-off runs of the ECO bank and top, own checks"
 	@echo "make signoff-base     release 1.2's whole sign-off runs and own checks"
 	@echo "make handoff          hand-off set: GDS, LEF, Liberty, netlist, SPEF, SDC, budgets, flat timing"
