@@ -149,7 +149,7 @@ crossing-skew:
 hold-correlation:
 	@mkdir -p $(CHECK_DIR)
 	cd $(CHECKS_ROOT) && HOLD_DB=$(TOP_RESULTS)/5_1_grt.odb HOLD_ESTIMATE=global_routing HOLD_CORNER=FF \
-	  HOLD_MACROS=fakeram7_64x256 HOLD_VIEWS=build/salu_bank/views/salu_bank_fast.lib \
+	  HOLD_MACROS=fakeram7_64x256 HOLD_VIEWS=$(CHECK_BANK_VIEWS)/salu_bank_fast.lib \
 	  HOLD_SDC=constraints/salu_func.sdc HOLD_CLOCK_LAYER=M5 HOLD_SPEF=$(TOP_SIGNOFF_DIR)/parasitics/FF.spef \
 	  HOLD_WINDOW=40 $(PNR_EXE) -no_splash -threads $(CHECK_THREADS) -exit scripts/hold_correlation.tcl \
 	  > $(CHECK_DIR)/hold_correlation.log 2>&1 || { tail -5 $(CHECK_DIR)/hold_correlation.log; exit 1; }

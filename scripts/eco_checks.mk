@@ -15,9 +15,37 @@ ECO_CHECK_SETTINGS = CHECK_DIR=$(CHECKS_ROOT)/build/checks-eco GATE_DIR=build/ga
   BANK_NETLIST=$(ECO_CHECK_BANK)/final.v TOP_NETLIST=$(ECO_CHECK_TOP)/final.v \
   ECO_GATE_DIR=build/gate-eco/eco
 
-# the directed test and the latency at the ports with the patched testbench
-ECO_GATE_CHECKS = gate-sub-sat gate-eco-latency gate-sub-sat-fault gate-eco-latency-fault
+# the directed test and the latency at the ports with the patched
+# testbench, the integration figures, and the top's layout against
+# release 1.2's
+ECO_EXTRA_CHECKS = gate-sub-sat gate-eco-latency gate-sub-sat-fault gate-eco-latency-fault \
+  integration-figures integration-figures-fault eco-top-unchanged eco-top-unchanged-fault
 
-.PHONY: eco-own-checks
+.PHONY: eco-own-checks eco-top-unchanged eco-top-unchanged-fault
 eco-own-checks:
-	$(MAKE) --no-print-directory own-checks $(ECO_GATE_CHECKS) $(ECO_CHECK_SETTINGS)
+	$(MAKE) --no-print-directory own-checks $(ECO_EXTRA_CHECKS) $(ECO_CHECK_SETTINGS)
+
+# Sign-off's frozen check refuses a layout that equals its start, which the
+# ECO top's does, so the top's netlist and layout are compared here: the
+# routed DEF and netlist must equal release 1.2's but for comment lines.
+define same_layout
+	if [ ! -s $(1) ] || [ ! -s $(2) ]; then echo "FAIL  $(3): cannot read '$(1)' or '$(2)'"; exit 1; fi; \
+	if [ "$$(grep -v '^#' $(1) | sha256sum)" = "$$(grep -v '^#' $(2) | sha256sum)" ]; then \
+	  echo "PASS  $(3): $(2) equals $(1)"; \
+	else \
+	  echo "FAIL  $(3): $(2) differs from $(1)"; exit 1; \
+	fi
+endef
+
+eco-top-unchanged:
+	@$(call same_layout,build/salu/final.def,$(ECO_CHECK_TOP)/final.def,top layout); \
+	$(call same_layout,build/salu/final.v,$(ECO_CHECK_TOP)/final.v,top netlist)
+
+# one cell of the ECO top moved by a site
+eco-top-unchanged-fault:
+	@mkdir -p $(CHECK_DIR)/faults
+	awk '!done && /^ *- .* \+ PLACED \( [0-9]+ [0-9]+ \)/ { sub(/\( [0-9]+ /, "( 54 "); done = 1 } { print }' \
+	  $(ECO_CHECK_TOP)/final.def > $(CHECK_DIR)/faults/top_moved.def
+	! ( $(call same_layout,build/salu/final.def,$(CHECK_DIR)/faults/top_moved.def,top layout) ) \
+	  > $(CHECK_DIR)/faults/top_moved.log 2>&1
+	grep "^FAIL  top layout: .* differs from" $(CHECK_DIR)/faults/top_moved.log

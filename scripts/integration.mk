@@ -1,5 +1,3 @@
-# the banks' views that the top's sign-off read
-CHECK_BANK_VIEWS ?= build/salu_bank/views
 FIGURES_DIR = $(CHECK_DIR)/integration
 FIGURES_FAULTS = $(CHECK_DIR)/faults/integration
 
