@@ -5,6 +5,7 @@ include tb/bench.mk
 include tb/gate.mk
 include flow/flow.mk
 include flow/eco/eco.mk
+include flow/eco/eco_views.mk
 include scripts/checks.mk
 include scripts/integration.mk
 include scripts/handoff.mk
@@ -125,7 +126,7 @@ signoff-salu_bank: bank-final
 	$(SIGNOFF) run signoff/salu_bank.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/salu_bank
 signoff-salu: top-final signoff-salu_bank
 	$(SIGNOFF) run signoff/salu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/salu
-signoff-salu_bank_eco: eco-bank-views eco-bank-except
+signoff-salu_bank_eco: eco-bank eco-bank-except
 	$(SIGNOFF) run signoff/salu_bank_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/salu_bank_eco
 signoff-salu_eco: eco-top signoff-salu_bank_eco
 	$(SIGNOFF) run signoff/salu_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/salu_eco

@@ -31,12 +31,10 @@ ECO_BANK_FLOW = $(MAKE) --no-print-directory -C $(ECO_BANK_WORK) -f $(FLOW_HOME)
   OPENROAD_EXE=$(shell command -v $(PNR_EXE)) \
   -o $(ECO_BANK_RESULTS)/1_2_yosys.v -o $(ECO_BANK_RESULTS)/1_2_yosys.sdc
 
-.PHONY: eco eco-bank eco-bank-netlist eco-bank-route eco-bank-views eco-top eco-bank-image
-eco: eco-bank-views eco-top
+.PHONY: eco-bank eco-bank-netlist eco-bank-route
 eco-bank: $(ECO_BANK)/final.gds
 eco-bank-netlist: $(ECO_BANK_RESULTS)/5_4_eco_netlist.odb
 eco-bank-route: $(ECO_BANK_RESULTS)/5_route.odb
-eco-bank-views: $(ECO_BANK_VIEWS)/salu_bank.lef
 
 # the patched RTL's netlist, with the scan connections of the routed bank
 build/eco/salu_bank/synth.v: tools/synth.tcl build/eco/bench.f $(BANK_SDC)
@@ -113,37 +111,3 @@ $(ECO_BANK)/final.gds: $(ECO_BANK_RESULTS)/5_route.odb
 	cp $(ECO_BANK_RESULTS)/6_final.def $(ECO_BANK)/final.def
 	cp $(ECO_BANK_RESULTS)/6_final.v $(ECO_BANK)/final.v
 	cp $(ECO_BANK_RESULTS)/6_final.gds $@
-
-eco-bank-image: eco-bank
-	$(call layout_image,$(ECO_BANK)/final.def,$(BANK_LEFS),$(ECO_BANK)/final.png)
-
-$(ECO_BANK_VIEWS)/salu_bank.lef: $(ECO_BANK)/final.gds $(FLOW_ROOT)/flow/common/write_views.tcl
-	mkdir -p $(ECO_BANK_VIEWS)
-	for corner in slow typical fast; do \
-	  cd $(FLOW_ROOT) && VIEW_CORNER=$$corner VIEW_DB=$(ECO_BANK_RESULTS)/6_final.odb \
-	    VIEW_SPEF=$(ECO_BANK_RESULTS)/6_final.spef \
-	    VIEW_SDC=$(BANK_FLOW_SDC) VIEW_DIR=$(ECO_BANK_VIEWS) VIEW_DESIGN=salu_bank \
-	    VIEW_MACRO_LIBS=$(FLOW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib \
-	    $(shell command -v $(PNR_EXE)) -no_splash -exit flow/common/write_views.tcl \
-	    > $(ECO_BANK_VIEWS)/$$corner.log 2>&1 || exit 1; \
-	done
-
-# The top keeps release 1.2's netlist, placement and wiring. Only its GDS is
-# merged again, with the ECO bank's layout.
-ECO_TOP = $(ECO_ROOT)/salu
-ECO_TOP_WORK = $(ECO_TOP)/flow
-ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/asap7/salu/base
-
-eco-top: $(ECO_TOP)/final.gds
-
-$(ECO_TOP)/final.gds: $(FLOW_ROOT)/build/salu/final.gds $(ECO_BANK)/final.gds $(ECO_BANK_VIEWS)/salu_bank.lef
-	rm -rf $(ECO_TOP_WORK)
-	$(call flow_inputs,build/salu/synth.v,$(TOP_FLOW_SDC),$(ECO_TOP_RESULTS))
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/
-	$(MAKE) --no-print-directory -C $(ECO_TOP_WORK) -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(TOP_CLOSING) WORK_HOME=$(ECO_TOP_WORK) NUM_CORES=$(NUM_CORES) \
-	  OPENROAD_EXE=$(shell command -v $(PNR_EXE)) BANK_VIEWS=$(ECO_BANK_VIEWS) ADDITIONAL_GDS=$(ECO_BANK)/final.gds \
-	  -o $(ECO_TOP_RESULTS)/1_2_yosys.v -o $(ECO_TOP_RESULTS)/1_2_yosys.sdc do-gds
-	cp $(ECO_TOP_RESULTS)/6_final.def $(ECO_TOP)/final.def
-	cp $(ECO_TOP_RESULTS)/6_final.v $(ECO_TOP)/final.v
-	cp $(ECO_TOP_RESULTS)/6_final.gds $@
