@@ -300,16 +300,21 @@ TOP_SIGNOFF_DIR ?= $(FLOW_ROOT)/build/signoff/salu
 .PHONY: top-views
 top-views: $(TOP_VIEWS)/salu.lef
 
-$(TOP_VIEWS)/salu.lef: $(FLOW_ROOT)/build/salu/final.gds $(FLOW_ROOT)/flow/common/write_views.tcl
-	mkdir -p $(TOP_VIEWS)
+# views folder, top database, sign-off run, bank views
+define top_views
+	mkdir -p $(1)
 	for corner in slow typical fast; do \
-	  cd $(FLOW_ROOT) && VIEW_CORNER=$$corner VIEW_DB=$(TOP_RESULTS)/6_final.odb \
-	    VIEW_SPEF=$(TOP_SIGNOFF_DIR)/parasitics/%p.spef \
-	    VIEW_SDC=$(TOP_FLOW_SDC) VIEW_DIR=$(TOP_VIEWS) VIEW_DESIGN=salu \
-	    VIEW_MACRO_LIBS="$(FLOW_PLATFORM)/lib/NLDM/fakeram7_64x256.lib $(BANK_VIEWS)/salu_bank_%c.lib" \
+	  cd $(FLOW_ROOT) && VIEW_CORNER=$$corner VIEW_DB=$(2) \
+	    VIEW_SPEF=$(3)/parasitics/%p.spef \
+	    VIEW_SDC=$(TOP_FLOW_SDC) VIEW_DIR=$(1) VIEW_DESIGN=salu \
+	    VIEW_MACRO_LIBS="$(FLOW_PLATFORM)/lib/NLDM/fakeram7_64x256.lib $(4)/salu_bank_%c.lib" \
 	    $(shell command -v $(PNR_EXE)) -no_splash -exit flow/common/write_views.tcl \
-	    > $(TOP_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	    > $(1)/$$corner.log 2>&1 || exit 1; \
 	done
+endef
+
+$(TOP_VIEWS)/salu.lef: $(FLOW_ROOT)/build/salu/final.gds $(FLOW_ROOT)/flow/common/write_views.tcl
+	$(call top_views,$(TOP_VIEWS),$(TOP_RESULTS)/6_final.odb,$(TOP_SIGNOFF_DIR),$(BANK_VIEWS))
 
 top-final-image: top-final
 	$(call layout_image,$(FLOW_ROOT)/build/salu/final.def,$(TOP_LEFS),$(FLOW_ROOT)/build/salu/final.png)

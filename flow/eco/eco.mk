@@ -128,3 +128,15 @@ $(ECO_TOP)/final.gds: $(FLOW_ROOT)/build/salu/final.gds $(ECO_BANK)/final.gds $(
 	cp $(ECO_TOP_RESULTS)/6_final.def $(ECO_TOP)/final.def
 	cp $(ECO_TOP_RESULTS)/6_final.v $(ECO_TOP)/final.v
 	cp $(ECO_TOP_RESULTS)/6_final.gds $@
+
+# Timing views and abstract of the ECO top, on the ECO bank's views. They are
+# written again after a new sign-off run of the top, on its parasitics.
+ECO_TOP_VIEWS = $(ECO_TOP)/views
+ECO_TOP_SIGNOFF_DIR = $(FLOW_ROOT)/build/signoff/salu_eco
+
+.PHONY: eco-top-views
+eco-top-views: $(ECO_TOP_VIEWS)/salu.lef
+
+$(ECO_TOP_VIEWS)/salu.lef: $(ECO_TOP)/final.gds $(FLOW_ROOT)/flow/common/write_views.tcl \
+  $(addprefix $(ECO_TOP_SIGNOFF_DIR)/parasitics/,SS.spef TT.spef FF.spef)
+	$(call top_views,$(ECO_TOP_VIEWS),$(ECO_TOP_RESULTS)/6_final.odb,$(ECO_TOP_SIGNOFF_DIR),$(ECO_BANK_VIEWS))
