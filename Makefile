@@ -40,7 +40,9 @@ help:
 	@echo "make hold-correlation the top's hold at FF on the flow's estimate and on sign-off's extraction"
 	@echo "make extraction-correlation the router's extraction of the routed top against sign-off's"
 	@echo "make signoff          whole sign-off runs of the bank and the top, then the own checks"
-	@echo "make handoff          hand-off set: GDS, LEF, Liberty, netlist, SPEF, SDC, budgets, flat timing"
+	@echo "make handoff          hand-off set of release 1.3 (ECO 1): GDS, LEF, Liberty, netlist, SPEF, SDC,"
+	@echo "                      budgets, flat timing"
+	@echo "make handoff-base     hand-off set of release 1.2"
 	@echo "make ci               what CI runs, with a pass and fail count"
 
 synth: build/salu_bank/synth.v build/salu/synth.v

@@ -12,13 +12,18 @@ the chip needs to place the unit, connect it, time it and test it.
 Hand-off views
 --------------
 
-``make handoff`` builds the routed levels and their views where they are
-out of date, and then assembles the set in ``build/handoff`` from them, from
-the whole sign-off runs of both levels and from ``make flat-timing`` and
-``make port-budgets``. It remakes neither the sign-off runs nor the checks,
-and it stops at the first input that is missing, older than the sign-off
-run it rests on, or failing. ``SHA256SUMS`` is written last, so a set
-without it is incomplete.
+``make handoff`` writes the set of release 1.3, which is ECO 1 on release
+1.2. It builds the ECO layouts of both levels and their views where they
+are out of date, and then assembles the set in ``build/handoff`` from them,
+from the whole ECO sign-off runs (``build/signoff/salu_bank_eco`` and
+``build/signoff/salu_eco``) and from the flat timing and port budgets on
+those runs in ``build/checks-eco``. ``make handoff-base`` assembles release
+1.2's set in the same way in ``build/handoff-base``, from release 1.2's
+layouts, views and sign-off runs and from ``make flat-timing`` and ``make
+port-budgets``. Neither remakes the sign-off runs or the checks, and each
+stops at the first input that is missing, older than the sign-off run it
+rests on, or failing. ``SHA256SUMS`` is written last, so a set without it
+is incomplete.
 
 .. list-table::
    :header-rows: 1
@@ -50,22 +55,26 @@ without it is incomplete.
      - flat timing reports at SS and FF in both modes
    * - ``timing/view_against_flat.tsv``, ``.rst``
      - the unit's slow view against flat timing, port by port
+   * - ``RELEASE``
+     - the release of the set, in release 1.3's set only
 
 ``LEVEL`` is ``salu`` or ``salu_bank``. Each view is written from the routed
 database in a session that reads one corner's libraries, on sign-off's
 parasitics for the unit and on the flow's for the bank, without the input
-drivers of the constraints. The views carry no on-chip variation, so the
-chip applies its own derates to them. Read with the unit's 5%, the slow view
-gives the same arrivals and requirements at the ports as flat timing within
-14 ps (the request operands' hold) and 5 ps at every other data port, except
-at the reset inputs, whose bound ignores the clock latency that the view's
-arcs include. The view also has arcs to the scan outputs, which the
-functional mode declares false. A view has no registers from which the mode
-files could take the mean clock arrival, so with the view those files count
-the port delays from the clock port, and port slack is then off by the
-unit's clock latency. The run record Hand-off views against flat timing
-gives the figures. ASAP7 has one set of extraction rules, so the three SPEF
-files of a level are equal.
+drivers of the constraints. In release 1.3 the unit's views are written from
+release 1.2's database, whose netlist, placement and wiring the ECO keeps,
+with the ECO bank's views in place of release 1.2's. The views carry no
+on-chip variation, so the chip applies its own derates to them. Read with
+the unit's 5%, the slow view gives the same arrivals and requirements at the
+ports as flat timing within 14 ps (the request operands' hold) and 5 ps at
+every other data port, except at the reset inputs, whose bound ignores the
+clock latency that the view's arcs include. The view also has arcs to the
+scan outputs, which the functional mode declares false. A view has no
+registers from which the mode files could take the mean clock arrival, so
+with the view those files count the port delays from the clock port, and
+port slack is then off by the unit's clock latency. The run record Hand-off
+views against flat timing gives the figures. ASAP7 has one set of extraction
+rules, so the three SPEF files of a level are equal.
 
 The mode files source ``/opt/signoff/sdc.tcl`` of the installed sign-off
 command for their port budgets. The ``_timed`` files need no such file,

@@ -7,15 +7,29 @@ HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 # so a missing or stale one stops it.
 HANDOFF = $(HANDOFF_ROOT)/build/handoff
 HANDOFF_WORK = $(HANDOFF_ROOT)/build/handoff_work
+HANDOFF_LAYOUTS = build
+HANDOFF_BANK_VIEWS = $(BANK_VIEWS)
+HANDOFF_TOP_VIEWS = $(TOP_VIEWS)
+HANDOFF_RELEASE =
 HANDOFF_PROCESSES = SS TT FF
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 PYTHON_EXE ?= python3
 
-.PHONY: handoff handoff-set handoff-inputs handoff-layout handoff-views handoff-constraints \
+.PHONY: handoff handoff-base handoff-set handoff-inputs handoff-layout handoff-views handoff-constraints \
   handoff-paths handoff-budgets handoff-flat handoff-sums
-handoff: bank-final bank-views top-final top-views
-	$(MAKE) --no-print-directory handoff-set
+
+# release 1.3, which is ECO 1 on release 1.2
+handoff: eco-bank-views eco-top eco-top-views
+	$(MAKE) --no-print-directory handoff-set HANDOFF_LAYOUTS=build/eco HANDOFF_BANK_VIEWS=$(ECO_BANK_VIEWS) \
+	  HANDOFF_TOP_VIEWS=$(ECO_TOP_VIEWS) BANK_SIGNOFF_DIR=$(HANDOFF_ROOT)/build/signoff/salu_bank_eco \
+	  TOP_SIGNOFF_DIR=$(ECO_TOP_SIGNOFF_DIR) CHECK_DIR=$(HANDOFF_ROOT)/build/checks-eco \
+	  HANDOFF_RELEASE="release 1.3, ECO 1 on release 1.2"
+
+# release 1.2
+handoff-base: bank-final bank-views top-final top-views
+	$(MAKE) --no-print-directory handoff-set HANDOFF=$(HANDOFF_ROOT)/build/handoff-base \
+	  HANDOFF_WORK=$(HANDOFF_ROOT)/build/handoff-base_work
 
 # in order, each step on what the one before it wrote
 handoff-set:
@@ -31,9 +45,11 @@ handoff-set:
 	$(MAKE) --no-print-directory handoff-sums
 
 # every file the set is made from
-HANDOFF_INPUTS = $(foreach level,salu_bank salu,$(addprefix build/$(level)/final.,gds def v)) \
-  $(BANK_VIEWS)/salu_bank.lef $(foreach corner,$(HANDOFF_CORNERS),$(BANK_VIEWS)/salu_bank_$(corner).lib $(BANK_VIEWS)/$(corner).log) \
-  $(TOP_VIEWS)/salu.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/salu_$(corner).lib $(TOP_VIEWS)/$(corner).log) \
+HANDOFF_INPUTS = $(foreach level,salu_bank salu,$(addprefix $(HANDOFF_LAYOUTS)/$(level)/final.,gds def v)) \
+  $(HANDOFF_BANK_VIEWS)/salu_bank.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BANK_VIEWS)/salu_bank_$(corner).lib $(HANDOFF_BANK_VIEWS)/$(corner).log) \
+  $(HANDOFF_TOP_VIEWS)/salu.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_VIEWS)/salu_$(corner).lib $(HANDOFF_TOP_VIEWS)/$(corner).log) \
   $(foreach dir,$(BANK_SIGNOFF_DIR) $(TOP_SIGNOFF_DIR),$(dir)/layout/final.def $(dir)/layout/final.v \
     $(foreach process,$(HANDOFF_PROCESSES),$(dir)/parasitics/$(process).spef)) \
   $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(CHECK_DIR)/flat/$(mode)_$(corner).log \
@@ -53,21 +69,26 @@ handoff-inputs:
 handoff-layout:
 	@cd $(HANDOFF_ROOT); for level in salu_bank salu; do \
 	  signoff_dir=$$([ $$level = salu ] && echo $(TOP_SIGNOFF_DIR) || echo $(BANK_SIGNOFF_DIR)); \
-	  if [ "$$(grep -v '^#' build/$$level/final.def | sha256sum)" != "$$(grep -v '^#' $$signoff_dir/layout/final.def | sha256sum)" ]; then \
-	    echo "FAIL  $$level layout: build/$$level/final.def is not the layout in $$signoff_dir/layout"; exit 1; \
+	  layout=$(HANDOFF_LAYOUTS)/$$level; \
+	  if [ "$$(grep -v '^#' $$layout/final.def | sha256sum)" != "$$(grep -v '^#' $$signoff_dir/layout/final.def | sha256sum)" ]; then \
+	    echo "FAIL  $$level layout: $$layout/final.def is not the layout in $$signoff_dir/layout"; exit 1; \
 	  fi; \
 	  echo "PASS  $$level layout: the routed DEF is the one signed off"; \
-	  cp build/$$level/final.def $(HANDOFF)/$$level/$$level.def; \
-	  cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $$layout/final.def $(HANDOFF)/$$level/$$level.def; \
+	  cp $$layout/final.v $(HANDOFF)/$$level/$$level.v; \
 	done
-	cd $(HANDOFF_ROOT) && $(PYTHON_EXE) scripts/handoff_gds.py --top build/salu/final.gds --bank build/salu_bank/final.gds \
+	cd $(HANDOFF_ROOT) && $(PYTHON_EXE) scripts/handoff_gds.py \
+	  --top $(HANDOFF_LAYOUTS)/salu/final.gds --bank $(HANDOFF_LAYOUTS)/salu_bank/final.gds \
 	  --out-top $(HANDOFF)/salu/salu.gds --out-bank $(HANDOFF)/salu_bank/salu_bank.gds
 
 # Each view is written in a session of its own corner, so its log must
-# name that corner's cell libraries alone, one release of each group.
+# name that corner's cell libraries alone, one release of each group. It
+# must also name the level's database beside the set's layout and, for the
+# top, the set's bank view and top parasitics of that corner, since a view
+# of one release made on another's files reads like a good one.
 handoff-views:
 	@cd $(HANDOFF_ROOT); for level in salu_bank salu; do \
-	  views=$$([ $$level = salu ] && echo $(TOP_VIEWS) || echo $(BANK_VIEWS)); \
+	  views=$$([ $$level = salu ] && echo $(HANDOFF_TOP_VIEWS) || echo $(HANDOFF_BANK_VIEWS)); \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    process=$$(case $$corner in slow) echo SS;; typical) echo TT;; fast) echo FF;; esac); \
 	    read=$$(grep -c '^read .*/asap7sc7p5t_' $$views/$$corner.log); \
@@ -75,7 +96,17 @@ handoff-views:
 	    if [ "$$read" != 15 ] || [ -n "$$other" ]; then \
 	      echo "FAIL  $$level $$corner view: $$read cell libraries read, not 15 of $$process alone $$other"; exit 1; \
 	    fi; \
-	    echo "PASS  $$level $$corner view: 15 cell libraries of $$process"; \
+	    made=$(HANDOFF_LAYOUTS)/$$level/flow/results/asap7/$$level/base/6_final.odb; \
+	    if [ $$level = salu ]; then \
+	      made="$$made $(HANDOFF_BANK_VIEWS)/salu_bank_$$corner.lib $(TOP_SIGNOFF_DIR)/parasitics/$$process.spef"; \
+	    fi; \
+	    for file in $$made; do \
+	      found=$$(sed -n "s|^read \([^ ]*/$$(basename $$file)\) .*|\1|p" $$views/$$corner.log); \
+	      if [ ! "$$found" -ef $$file ]; then \
+	        echo "FAIL  $$level $$corner view: made on '$$found', not on '$$file'"; exit 1; \
+	      fi; \
+	    done; \
+	    echo "PASS  $$level $$corner view: 15 cell libraries of $$process, made on $$(echo $$made | sed 's|[^ ]*/||g')"; \
 	    cp $$views/$${level}_$$corner.lib $(HANDOFF)/$$level/; \
 	  done; \
 	  cp $$views/$$level.lef $(HANDOFF)/$$level/; \
@@ -211,6 +242,7 @@ handoff-flat:
 	done
 
 handoff-sums:
+	$(if $(HANDOFF_RELEASE),echo "Bequia-SALU $(HANDOFF_RELEASE)" > $(HANDOFF)/RELEASE)
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	cd $(HANDOFF) && sha256sum --check --quiet SHA256SUMS
 	@echo "hand-off set: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"

@@ -171,7 +171,9 @@ threads (`NUM_CORES`); their results are repeatable at that count.
     make gate             # scan shift, four-state and latency runs on the routed netlists
     make signoff          # whole sign-off runs of both levels, then the own checks
                           # (SIGNOFF_FLAGS=--record records the figures, as for a release)
-    make handoff          # hand-off set: GDS, LEF, Liberty, netlist, SPEF, SDC, budgets, flat timing
+    make handoff          # hand-off set of release 1.3 (ECO 1): GDS, LEF, Liberty, netlist, SPEF, SDC,
+                          # budgets, flat timing
+    make handoff-base     # hand-off set of release 1.2
     make ci               # everything CI runs
 
 CI from a fresh clone with an empty HOME at commit d4c681a, release 1.2's
