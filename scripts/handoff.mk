@@ -70,7 +70,8 @@ handoff-layout:
 	@cd $(HANDOFF_ROOT); for level in salu_bank salu; do \
 	  signoff_dir=$$([ $$level = salu ] && echo $(TOP_SIGNOFF_DIR) || echo $(BANK_SIGNOFF_DIR)); \
 	  layout=$(HANDOFF_LAYOUTS)/$$level; \
-	  if [ "$$(grep -v '^#' $$layout/final.def | sha256sum)" != "$$(grep -v '^#' $$signoff_dir/layout/final.def | sha256sum)" ]; then \
+	  if [ ! -s $$layout/final.def ] || [ ! -s $$signoff_dir/layout/final.def ] || \
+	    [ "$$(grep -v '^#' $$layout/final.def | sha256sum)" != "$$(grep -v '^#' $$signoff_dir/layout/final.def | sha256sum)" ]; then \
 	    echo "FAIL  $$level layout: $$layout/final.def is not the layout in $$signoff_dir/layout"; exit 1; \
 	  fi; \
 	  echo "PASS  $$level layout: the routed DEF is the one signed off"; \
