@@ -117,9 +117,12 @@ ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/asap7/salu/base
 
 eco-top: $(ECO_TOP)/final.gds
 
+# The stock flow's GDS stage writes its log into a folder that only its
+# earlier stages make, so the folder is made here.
 $(ECO_TOP)/final.gds: $(FLOW_ROOT)/build/salu/final.gds $(ECO_BANK)/final.gds $(ECO_BANK_VIEWS)/salu_bank.lef
 	rm -rf $(ECO_TOP_WORK)
 	$(call flow_inputs,build/salu/synth.v,$(TOP_FLOW_SDC),$(ECO_TOP_RESULTS))
+	mkdir -p $(ECO_TOP_WORK)/logs/asap7/salu/base
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/
 	$(MAKE) --no-print-directory -C $(ECO_TOP_WORK) -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(TOP_CLOSING) WORK_HOME=$(ECO_TOP_WORK) NUM_CORES=$(NUM_CORES) \
