@@ -7,6 +7,8 @@ HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 # so a missing or stale one stops it.
 HANDOFF = $(HANDOFF_ROOT)/build/handoff
 HANDOFF_WORK = $(HANDOFF_ROOT)/build/handoff_work
+
+# release 1.2's layouts and views unless the target names others
 HANDOFF_LAYOUTS = build
 HANDOFF_BANK_VIEWS = $(BANK_VIEWS)
 HANDOFF_TOP_VIEWS = $(TOP_VIEWS)
