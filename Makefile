@@ -46,7 +46,9 @@ help:
 	@echo "make integration-figures the skew the crossings allow at the clock ports, the banks' clock lead"
 	@echo "make signoff          ECO 1 at both levels, whole sign-off runs of the ECO bank and top, own checks"
 	@echo "make signoff-base     release 1.2's whole sign-off runs and own checks"
-	@echo "make handoff          hand-off set: GDS, LEF, Liberty, netlist, SPEF, SDC, budgets, flat timing"
+	@echo "make handoff          hand-off set of release 1.3 (ECO 1): GDS, LEF, Liberty, netlist, SPEF, SDC,"
+	@echo "                      budgets, flat timing"
+	@echo "make handoff-base     hand-off set of release 1.2"
 	@echo "make ci               what CI runs, with a pass and fail count"
 
 synth: build/salu_bank/synth.v build/salu/synth.v
