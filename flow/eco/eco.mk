@@ -40,7 +40,7 @@ eco-bank-route: $(ECO_BANK_RESULTS)/5_route.odb
 build/eco/salu_bank/synth.v: tools/synth.tcl build/eco/bench.f $(BANK_SDC)
 	$(call synthesize,salu_bank,$(ECO_BANK_RTL),$(SLOW_CELL_LIBS) $(REGFILE_LIB),constraints/salu_bank_func.sdc,)
 
-build/eco/salu_bank/synth_scan.v: build/eco/salu_bank/synth.v build/salu_bank/final.v $(FLOW_ROOT)/flow/eco/scan_view.py
+build/eco/salu_bank/synth_scan.v: build/eco/salu_bank/synth.v $(FLOW_ROOT)/build/salu_bank/final.gds $(FLOW_ROOT)/flow/eco/scan_view.py
 	python3 flow/eco/scan_view.py --routed build/salu_bank/final.v --synthesized $< --out $@
 
 # the netlist ECO on a copy of release 1.2's final database
