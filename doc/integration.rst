@@ -63,17 +63,18 @@ database in a session that reads one corner's libraries, on sign-off's
 parasitics for the unit and on the flow's for the bank, without the input
 drivers of the constraints. In release 1.3 the unit's views are written from
 release 1.2's database, whose netlist, placement and wiring the ECO keeps,
-with the ECO bank's views in place of release 1.2's. The views carry no
-on-chip variation, so the chip applies its own derates to them. Read with
-the unit's 5%, the slow view gives the same arrivals and requirements at the
-ports as flat timing within 14 ps (the request operands' hold) and 5 ps at
-every other data port, except at the reset inputs, whose bound ignores the
-clock latency that the view's arcs include. The view also has arcs to the
-scan outputs, which the functional mode declares false. A view has no
-registers from which the mode files could take the mean clock arrival, so
-with the view those files count the port delays from the clock port, and
-port slack is then off by the unit's clock latency. The run record Hand-off
-views against flat timing gives the figures. ASAP7 has one set of extraction
+with the ECO bank's views in place of release 1.2's, and the ECO bank's
+views on the parasitics of its own sign-off run. The views carry no on-chip
+variation, so the chip applies its own derates to them. Read with the unit's
+5%, the slow view gives the same arrivals and requirements at the ports as
+flat timing within 14 ps (the request operands' hold) and 5 ps at every
+other data port, except at the reset inputs, whose bound ignores the clock
+latency that the view's arcs include. The view also has arcs to the scan
+outputs, which the functional mode declares false. A view has no registers
+from which the mode files could take the mean clock arrival, so with the
+view those files count the port delays from the clock port, and port slack
+is then off by the unit's clock latency. The run record Hand-off views
+against flat timing gives the figures. ASAP7 has one set of extraction
 rules, so the three SPEF files of a level are equal.
 
 The mode files source ``/opt/signoff/sdc.tcl`` of the installed sign-off

@@ -24,7 +24,7 @@ PYTHON_EXE ?= python3
 # release 1.3, which is ECO 1 on release 1.2
 handoff: eco-bank-views eco-top eco-top-views
 	$(MAKE) --no-print-directory handoff-set HANDOFF_LAYOUTS=build/eco HANDOFF_BANK_VIEWS=$(ECO_BANK_VIEWS) \
-	  HANDOFF_TOP_VIEWS=$(ECO_TOP_VIEWS) BANK_SIGNOFF_DIR=$(HANDOFF_ROOT)/build/signoff/salu_bank_eco \
+	  HANDOFF_TOP_VIEWS=$(ECO_TOP_VIEWS) BANK_SIGNOFF_DIR=$(ECO_BANK_SIGNOFF_DIR) \
 	  TOP_SIGNOFF_DIR=$(ECO_TOP_SIGNOFF_DIR) CHECK_DIR=$(HANDOFF_ROOT)/build/checks-eco \
 	  HANDOFF_RELEASE="release 1.3, ECO 1 on release 1.2"
 

@@ -55,6 +55,9 @@ ECO_TOP_SIGNOFF_DIR = $(FLOW_ROOT)/build/signoff/salu_eco
 .PHONY: eco-top-views
 eco-top-views: $(ECO_TOP_VIEWS)/salu.lef
 
+$(ECO_TOP_SIGNOFF_DIR)/parasitics/%.spef:
+	@echo "no '$@': the ECO top's views need its sign-off run first (make signoff-salu_eco)"; exit 1
+
 $(ECO_TOP_VIEWS)/salu.lef: $(ECO_TOP)/final.gds $(FLOW_ROOT)/flow/common/write_views.tcl \
   $(addprefix $(ECO_TOP_SIGNOFF_DIR)/parasitics/,SS.spef TT.spef FF.spef)
 	$(call top_views,$(ECO_TOP_VIEWS),$(ECO_TOP_RESULTS)/6_final.odb,$(ECO_TOP_SIGNOFF_DIR),$(ECO_BANK_VIEWS))
