@@ -767,9 +767,11 @@ or more either way. Of the 4,480 inputs under 20 ps in sign-off, 4,158 were
 scan inputs, and all were launched from another leaf. Taking the chains leaf
 by leaf removes most of those links, and the remaining paths between leaves
 keep the repair's margin and the margin buffers after global routing (see
-Routing). On release 1.1's top (``make hold-correlation``), 12,666 of the
-16,341 inputs under 40 ps are launched from their own leaf, with changes of
--2.6 to +0.6 ps, and 3,675 from another leaf, with -8.8 to +4.9 ps.
+Routing). On the top of release 1.3 (``make hold-correlation`` on the ECO
+sign-off run; the top is release 1.2's), 12,907 of the 17,032 register
+inputs under 40 ps are launched from their capture's own clock net, with
+changes of -2.6 to +0.6 ps (5th to 95th percentile), and 4,125 from another
+net, with -8.0 to +5.8 ps. 13,301 of the 17,032 are scan inputs.
 
 Routing
 -------

@@ -6,9 +6,10 @@ bank ``salu_bank`` stand in two rows, and the top's own logic fills a band
 along the north edge. Figures are in um, in the unit's frame with its origin
 at the lower-left corner unless a bank's own frame is named, and describe
 the layout of release 1.2 (commit d4c681a), whose floorplan, pins and grid
-equal release 1.1's; the clock figures in the section Clocks are release
-1.1's (commit 11e68a4) and were not measured again. Their derivations are in
-Bequia-SALU floorplan and placement.
+equal release 1.1's. Release 1.3 (ECO 1) keeps the top's layout and the
+bank's outline, pins and clock tree, and the clock figures in the section
+Clocks are measured on it. Their derivations are in Bequia-SALU floorplan
+and placement.
 
 .. figure:: figures/top_routed.png
    :width: 50%
@@ -266,10 +267,14 @@ whose wires run down along the north-south channel on M7. A bank's clock pin
 is at its north-west corner, at (144.06, 241.68) for bank 0, (171.948,
 241.68) for bank 1, (144.06, 116.818) for bank 2 and (171.948, 116.818) for
 bank 3. The banks' tree should lead the top's registers by the bank's
-insertion delay at the fast corner (96.8 ps in the bank's fast view), so
-that the registers on both sides of each pin edge are balanced. Tapped at
-the port itself, it leads them by 94 ps at banks 0 and 1 and by 76 to 77 ps
-at banks 2 and 3 (early arrivals on sign-off's extraction at FF), so the
-banks' registers are clocked 22 and 38 ps after the top's. The program-table
+insertion delay at the fast corner (102.7 ps, the shortest path of the
+bank's tree in its fast view of release 1.3), so that the registers on both
+sides of each pin edge are balanced. Tapped at the port itself, it leads
+the top's registers (mean early arrival 162.3 ps on sign-off's extraction
+at FF) by 99.8 and 100.3 ps at banks 0 and 1 and by 83.4 and 86.7 ps at
+banks 2 and 3. By the view the banks' registers are then clocked 2.4 to 2.8
+ps (banks 0 and 1) and 15.9 to 19.3 ps (banks 2 and 3) after the top's; in
+flat timing, where the mean arrival of the banks' own registers counts, 9.3
+to 9.8 ps and 23.1 to 26.1 ps (``make integration-figures``). The program-table
 macros have a tree of their own that leads the registers by 25 ps, for their
 hold.

@@ -156,12 +156,14 @@ Paths between the two clocks have no synchronizer, and each is timed from
 its launching edge to the next capturing edge, one ``clk`` period in either
 direction. A skew between the two ports comes out of these paths. With the
 ports aligned, a flat timing session on the sign-off netlists and
-extraction of release 1.1 read the following worst slacks on them, so
-``axi_clk`` may reach its port at most 30.2 ps before ``clk`` and at most
-29.5 ps after it. Hold at FF sets both bounds. These bounds were not
-measured again on release 1.2's netlists.
+extraction of release 1.3 (``make integration-figures``, which ``make
+eco-own-checks`` runs) read the following
+worst slacks on them, so ``axi_clk`` may reach its port at most 20.0 ps
+before ``clk`` and at most 33.2 ps after it. Hold at FF sets both bounds.
+The top of release 1.3 is release 1.2's, and the same session on release
+1.2's banks reads the same slacks.
 
-.. list-table:: Paths between the clocks, release 1.1
+.. list-table:: Paths between the clocks, release 1.3
    :header-rows: 1
    :widths: 30 35 35
 
@@ -169,20 +171,21 @@ measured again on release 1.2's netlists.
      - Setup at SS (ps)
      - Hold at FF (ps)
    * - ``clk`` to ``axi_clk``
-     - +226.9
-     - +29.5
+     - +160.7
+     - +33.2
    * - ``axi_clk`` to ``clk``
-     - +182.2
-     - +30.2
+     - +157.2
+     - +20.0
 
 Each clock drives its own tree inside the unit. A chain of eight BUFx4f
 after the ``axi_clk`` port delays that tree to the mean arrival of ``clk``,
 so that paths between the clocks see only the trees' own skew. Port budgets
 count from the mean arrival of the clock at the unit's registers. Sign-off's
-clock check reported that mean on release 1.2 as follows, with the port
-skew, the largest distance of a port register's clock from it.
+clock check reported that mean on release 1.3 as follows, the same as on
+release 1.2, whose top it keeps, with the port skew, the largest distance
+of a port register's clock from it.
 
-.. list-table:: Mean clock arrival, release 1.2 (ps)
+.. list-table:: Mean clock arrival, release 1.3 (ps)
    :header-rows: 1
    :widths: 19 16 16 16 33
 
@@ -343,10 +346,10 @@ hold in all four placements, and each counts from the mean arrival of
 The bank's constraints drive its inputs from a BUFx4_ASAP7_75t_L and load its
 outputs with 5 fF. The top's share of these paths, measured by ``make
 port-budgets`` at SS in each of the four placements, is listed in the budget
-table of the hand-off set. On release 1.2 the worst ports of each bank used
+table of the hand-off set. On release 1.3 the worst ports of each bank used
 the following.
 
-.. list-table:: Top's use of the bank port budgets, release 1.2 (SS, ps)
+.. list-table:: Top's use of the bank port budgets, release 1.3 (SS, ps)
    :header-rows: 1
    :widths: 16 14 30 14 26
 
@@ -356,24 +359,24 @@ the following.
      - Outputs
      - Worst output
    * - ``u_bank0``
-     - 198.5
+     - 196.8
      - ``iss_op[94]``
-     - 201.4
-     - ``rtn_value[316]``
+     - 203.1
+     - ``rtn_value[317]``
    * - ``u_bank1``
-     - 229.3
+     - 227.6
      - ``iss_operand[168]``
-     - 176.3
+     - 178.1
      - ``rtn_value[317]``
    * - ``u_bank2``
-     - 177.0
+     - 175.4
      - ``iss_operand[28]``
-     - 104.8
+     - 106.5
      - ``rtn_value[37]``
    * - ``u_bank3``
-     - 173.6
+     - 171.9
      - ``iss_operand[212]``
-     - 103.8
+     - 105.5
      - ``rtn_value[37]``
 
 Every bank is within its 296.3 ps of input and 259.2 ps of output budget.

@@ -95,3 +95,11 @@ signoff,salu,closure-3 layout C2,38.1,0,10.1,,0,,"bank C, slew ECO (two drivers 
 signoff,salu,closure-3 layout A11,36.2,0,9.7,,0,,"bank A, slew ECO (one driver sized up); equiv, routing, parasitics, slack, electrical pass; port budgets pass (at most 215.8 and 184.1 ps)"
 signoff,salu_bank,release-1.2,37.4,0,14.6,,0,4071.2,"whole run with --record from a fresh clone at d4c681a: SIGNOFF PASS, 28 checks; IR 0.46%; chains leaf by leaf (bank C)"
 signoff,salu,release-1.2,38.1,0,10.1,,0,8990.0,"whole run with --record from a fresh clone at d4c681a: SIGNOFF PASS, 29 checks; IR 2.06%; slew ECO sized up 2 drivers; every own check passes (port budgets at most 201.4 and 229.3 ps)"
+eco repair,salu_bank,eco-1 E1,-80,,,,,,"new cells where the netlist update left them; -646 ps at the first OpenROAD extraction, repair stopped at -80 ps on the router's default price of area; not routed to a final"
+eco netlist,salu_bank,eco-1 E2,,,,,5077,,"every new cell at the centroid of its pins: 5,077 router violations in the update logic; rejected"
+eco repair,salu_bank,eco-1 E3,5.4,,17.2,,0,,"drivers of more than 8 loads among their loads, buffer groups on new nets of more than 20 loads; OpenROAD extraction after 3 rounds"
+signoff,salu_bank,eco-1 E4,,,,,0,,"E3 on release 1.2 rebuilt: frozen placement fails on 840 changes (603 removed, 233 resized and shifted, 4 unchanged cells moved); no fillers in the final layout"
+eco repair,salu_bank,eco-1 E5,-144.7,,17.2,,0,,"unchanged cells locked while placing and fillers put back after each round: the repair found no free site; failed"
+eco repair,salu_bank,eco-1 E6,7.1,,17.2,,0,,"fillers once after the last round: clean after 4 rounds on OpenROAD's extraction; the same 4 unchanged cells moved by the repair's own legalization (E7, with the router's option to move no cells, the same)"
+eco repair,salu_bank,eco-1 E8,-267.4,,17.3,,0,,"every cell locked before the repair: no cell sized, 5 rounds without gain; failed"
+eco repair,salu_bank,eco-1 E9,4.0,,17.2,,0,,"unchanged cells returned to their places after each round; OpenROAD extraction after 5 rounds; frozen passes; the release 1.3 layout"
