@@ -5,6 +5,9 @@ EQUIV_EXE ?= eqcheck
 TOOL_THREADS ?= 4
 SYNTH_EFFORT ?= high
 
+# the router's summary lines of a netlist update, for the ECO's log
+ECO_NETLIST_SUMMARY = ECO-002
+
 # the stock flow runs its OpenROAD steps on the router
 ifeq ($(origin OPENROAD_EXE),undefined)
 export OPENROAD_EXE := $(shell command -v $(PNR_EXE))
