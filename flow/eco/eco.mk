@@ -55,7 +55,7 @@ $(ECO_BANK_RESULTS)/5_4_eco_netlist.odb: build/eco/salu_bank/synth_scan.v $(FLOW
 	  ECO_REPLACED=$(ECO_BANK)/replaced_netlist.txt ECO_START_CELLS=$(ECO_BANK)/start_cells.txt \
 	  ECO_OUT=$(ECO_BANK_RESULTS)/5_5_eco_repair_0.odb ECO_DEF_OUT=$(ECO_BANK_RESULTS)/5_5_eco_repair_0.def \
 	  > /dev/null || { tail -5 $(ECO_BANK_LOGS)/5_4_eco_netlist.log; exit 1; }
-	grep -h "ECO-002\|FLW-096" $(ECO_BANK_LOGS)/5_4_eco_netlist.log
+	grep -h "$(ECO_NETLIST_SUMMARY)\|FLW-096" $(ECO_BANK_LOGS)/5_4_eco_netlist.log
 	cp $(ECO_BANK_RESULTS)/5_5_eco_repair_0.odb $@
 
 # repair rounds, each on OpenROAD's extraction of the round before; the
