@@ -23,8 +23,8 @@ unit's ``difference`` and ``stored_below_a``.
 
 The patched bank synthesizes to 20,963 cells, against 21,011 for release
 1.2, with the same 4,322 registers. The router's netlist update found 61 of
-20,649 register, macro and output-port inputs with another function: the
-next state of ``return_value`` and ``stored`` of each array. It brought 930
+20,649 register, macro and output-port inputs with another function. It
+brought 930
 gates of the patched netlist into the routed bank, moved 1,384 gate inputs
 and proved the other 4,400 compared nets equal. 732 cells went and 1,532
 came; 3,429 nets changed pins. These 930 gates are the patch's size at
@@ -42,6 +42,10 @@ it, at one end of its loads, it took up to 220 ps to reach the far bits.
 
 Layouts
 -------
+
+E1 to E3 ran on an earlier build of release 1.2's bank, whose logs were
+lost with that machine's build folder; their figures are those read during
+the runs. E3's rounds repeat exactly in E4, on release 1.2 rebuilt.
 
 .. list-table::
    :header-rows: 1
