@@ -172,5 +172,11 @@ patched copy (step ``eco-function``, 47 s), not the ECO layout.
 ones signed off, the four banks in the top's GDS hold the ECO bank's
 layout, each view was written in a session of its own corner on the ECO
 databases and sign-off parasitics, and the top's slow view agrees with flat
-timing port by port. ``make handoff-base`` and ``make signoff-base``, which
-keep release 1.2's set and sign-off, were not run on this release.
+timing port by port.
+
+``make signoff-base``, which keeps release 1.2's sign-off, then ran in the
+same clone on release 1.2's layouts: ``salu_bank`` SIGNOFF PASS (29
+passed, its figures within 2% of release 1.2's recorded ones) and ``salu``
+SIGNOFF PASS (30 passed), and every own check of ``make own-checks``
+passed with its fault cases. ``make handoff-base`` was not run on this
+release.

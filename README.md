@@ -36,7 +36,9 @@ Release 1.2 (commit d4c681a, tag `v1.2`) and release 1.1 (commit 0851d0c,
 tag `v1.1`) were signed off on their own runs; release 1.0 (commit
 6021d8c, tag `v1.0`) passed sign-off at both levels but was not signed off,
 since its port budgets failed for banks 0 and 2. `make signoff-base` still
-signs release 1.2 off, and `make handoff-base` writes its hand-off set.
+signs release 1.2 off: on the release 1.3 clone both levels said SIGNOFF
+PASS and every own check passed. `make handoff-base` writes its hand-off
+set.
 
 ### ECO 1
 
