@@ -185,7 +185,7 @@ $(eval $(call content_stamp,top-route,$(ROUTE_HOOKS) $(FLOW_ROOT)/tools/detail_r
 include $(FLOW_ROOT)/flow/top/eco.mk
 $(eval $(call content_stamp,top-eco,$(FLOW_ROOT)/flow/top/eco.tcl $(FLOW_ROOT)/flow/top/eco.mk \
   $(FLOW_ROOT)/flow/common/eco_slew.tcl $(FLOW_ROOT)/flow/common/open_extract.tcl $(FLOW_ROOT)/tools/eco_route.tcl))
-$(eval $(call content_stamp,top-final,$(FLOW_ROOT)/flow/top/upper_layers.tcl build/salu_bank/final.gds))
+$(eval $(call content_stamp,top-final,$(FLOW_ROOT)/flow/top/upper_layers.tcl $(FLOW_ROOT)/build/salu_bank/final.gds))
 
 $(TOP_RESULTS)/1_synth.odb: $(call stamp,top-netlist)
 	$(call flow_inputs,build/salu/synth.v,$(TOP_FLOW_SDC),$(TOP_RESULTS))
