@@ -11,6 +11,7 @@ include scripts/integration.mk
 include scripts/handoff.mk
 include model/model.mk
 include eco/eco.mk
+include eco/eco2.mk
 include scripts/eco_checks.mk
 
 SIGNOFF ?= signoff
