@@ -254,12 +254,14 @@ and ``ARRAY_WDATA`` and leaves traffic running, with the counters counting.
 While the control port is in reset, ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0. An AXI
 transfer in progress when ``axi_rst_n`` is asserted is lost, and the master
-must be reset with it. A command that the core has already accepted is
-finished by the core without a response. Once out of reset, the port
-accepts no command until the core is idle (``STATUS`` bit 0 is 0) and holds
-``s_axi_awready`` and ``s_axi_wready`` at 0 for a command write until then.
-The full rules are in Bequia-SALU specification, section Control reset
-alone.
+must be reset with it. A command write whose handshake has not happened when
+``axi_rst_n`` is asserted has no effect. A command that the core has already
+accepted is finished by the core without a response. Once out of reset, the
+port accepts no command until the core is idle, and holds ``s_axi_awready``
+and ``s_axi_wready`` at 0 for a command write until then. Outside a core
+reset ``STATUS`` bit 0 shows this. During one, the write is held until the
+core logic's registers take their reset state, and is then refused. The full
+rules are in Bequia-SALU specification, section Control reset alone.
 
 Credit link start-up
 ~~~~~~~~~~~~~~~~~~~~

@@ -61,17 +61,18 @@ Request link
        granted request and while credits are owed
 
 The link has ``CREDITS`` (16) credits. The sender spends one credit on each
-request and regains one in each cycle in which ``req_credit`` is 1. A
-request whose ``req_valid`` cycle ends at edge *t* is registered at *t*,
-enters the request buffer at *t* + 1 and can be granted at *t* + 2 at the
-earliest. In that case ``req_credit`` is driven at *t* + 3 (E1) and the
-result at *t* + 11 (E9), so a receiver that samples on rising edges sees the
-credit at *t* + 4 and ``res_valid`` at *t* + 12. ``req_credit`` is 1 in the
-cycle 8 cycles before every ``res_valid``. It is also 1 in every cycle in
-which credits are still owed, so the pulse at E1 is one request's own credit
-only when no credit is owed at its grant. A request sent while the core
-logic is in reset is dropped. A request sent without a credit is outside the
-protocol, and the unit drops it only when its buffer is full.
+request and regains one in each cycle in which ``req_credit`` is 1. A request
+whose ``req_valid`` cycle ends at edge *t* is registered at *t*, enters the
+request buffer at *t* + 1 and can be granted at *t* + 2 at the earliest. In
+that case ``req_credit`` is driven at *t* + 3 (E1) and the result at *t* + 11
+(E9), so a receiver that samples on rising edges sees the credit at *t* + 4
+and ``res_valid`` at *t* + 12. ``req_credit`` is 1 in the cycle 8 cycles
+before every ``res_valid``. It is also 1 in every cycle in which credits are
+still owed, so the pulse at E1 is one request's own credit only when no
+credit is owed at its grant. A request sent while the core logic is in reset
+is dropped. A request sent without a credit is outside the protocol, and the
+unit drops it only when its buffer is full. An entry granted at the edge at
+which the request would enter counts as in use.
 
 After a core reset the sender's count is 0. The unit drives ``req_credit`` to
 1 on at least 16 consecutive cycles. Counting the first ``clk`` edge that
@@ -222,20 +223,22 @@ The control port is an AXI4-Lite slave with 32-bit data, clocked by
      - 2
      - read data
 
-The port serves one access at a time. It takes a write when
-``s_axi_awvalid`` and ``s_axi_wvalid`` are both 1, and then drives
-``s_axi_awready`` and ``s_axi_wready`` to 1 together for one cycle. It takes
-a read when ``s_axi_arvalid`` is 1 and ``s_axi_awvalid`` and
-``s_axi_wvalid`` are not both 1, so a write is served first when both wait.
-The address, and for a write the data and strobes, are registered at the
-edge at which the access is taken, and the access is decoded from those
-registers. The master must therefore hold them from valid to the handshake,
-as AXI requires. ``s_axi_bvalid`` and ``s_axi_rvalid`` stay 1 until the
-matching ready is 1, and the next access is taken only after that handshake.
-An access that needs no command is answered in the next ``axi_clk`` cycle
-after its handshake, and a read returns the register's value at the
-handshake edge. A command is answered when it has finished, as given in
-Register map.
+The port serves one access at a time. It takes a write when ``s_axi_awvalid``
+and ``s_axi_wvalid`` are both 1, and then drives ``s_axi_awready`` and
+``s_axi_wready`` to 1 together for one cycle. An access is carried out only
+at its handshake. If its valids have fallen by the end of that cycle, as when
+the master is reset with the port, the port returns to idle and the access
+has no effect. It takes a read when ``s_axi_arvalid`` is 1 and
+``s_axi_awvalid`` and ``s_axi_wvalid`` are not both 1, so a write is served
+first when both wait. The address, and for a write the data and strobes, are
+registered at the edge at which the access is taken, and the access is
+decoded from those registers. The master must therefore hold them from valid
+to the handshake, as AXI requires. ``s_axi_bvalid`` and ``s_axi_rvalid`` stay
+1 until the matching ready is 1, and the next access is taken at the next
+``axi_clk`` edge after that handshake at the earliest. An access that needs
+no command is answered in the next ``axi_clk`` cycle after its handshake, and
+a read returns the value that the register holds just before the handshake
+edge. A command is answered when it has finished, as given in Register map.
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
@@ -616,7 +619,7 @@ the whole 32-bit value.
    * - ``ARRAY_CMD`` data other than 1 or 2, or ``ARRAY_ADDR`` array at or
        above 4 x ``ARRAYS_PER_BANK``
      - SLVERR
-     - none
+     - none, response in the next cycle
    * - command whose write was taken, or whose handshake fell, while
        ``STATUS`` bit 2 was 1
      - SLVERR
@@ -631,16 +634,18 @@ the whole 32-bit value.
      - SLVERR
      - none, read data 0
 
-A command is finished when the macros are written for ``PROG_WRITE``, when the
-value is captured at E9 for an array read, when the write lands at E10 for an
-array write, and one edge after the last clear write lands (the last clear
-slot's E11) for ``CLEAR``. The behaviour of each command, its grant slot and
-its outcome against traffic and resets are in Bequia-SALU specification,
-sections Control port, Colliding accesses and Resets. A command write is held
-off, with ``s_axi_awready`` and ``s_axi_wready`` at 0, while the core is still
-busy with an earlier command, which happens only after a control reset has cut
-one. The port serves no other access meanwhile and takes the write once the
-core is idle.
+A command is finished when the macros are written for ``PROG_WRITE``, when
+the value is captured at E9 for an array read, when the write lands at E10
+for an array write, and one edge after the last clear write lands (the last
+clear slot's E11) for ``CLEAR``. A refused program finishes at its check, one
+``clk`` edge after acceptance. ``s_axi_bvalid`` rises at the first
+``axi_clk`` edge after the finish. The behaviour of each command, its grant
+slot and its outcome against traffic and resets are in Bequia-SALU
+specification, sections Control port, Colliding accesses and Resets. A
+command write is held off, with ``s_axi_awready`` and ``s_axi_wready`` at 0,
+while the core is still busy with an earlier command, which happens only
+after a control reset has cut one. The port serves no other access meanwhile
+and takes the write once the core is idle.
 
 Program word
 ------------

@@ -381,7 +381,8 @@ at *t* + 1 and can be granted from *t* + 2 on. Each request spends one of the
 sender's credits. A request that arrives while the core logic is in reset is
 dropped. A request sent without a credit is outside the protocol. The unit
 drops it only when every buffer entry is in use, and otherwise serves it like
-any other.
+any other. An entry granted at the edge at which the request would enter
+counts as in use.
 
 ``req_credit`` carries exactly one credit in each cycle in which it is 1,
 never two, so credits that fall due in one cycle leave in consecutive
@@ -463,11 +464,12 @@ core (``PROG_WRITE``, ``ARRAY_CMD`` and ``CLEAR``). A command's write response
 is given when it has finished.
 
 The core accepts a command at the first ``clk`` edge after the write's
-handshake and takes its own copy of the command's arguments then. A program
-write copies the staging word and ``PROG_INDEX``, and an array access copies
-``ARRAY_ADDR``, ``ARRAY_WDATA`` and the read or write code. The command is
-carried out from that copy, so a control reset that clears ``PROG_STAGE``
-and ``ARRAY_ADDR`` cannot change a command that the core still owns.
+handshake, unless the control reset has reached it by then. It takes its own
+copy of the command's arguments then. A program write copies the staging word
+and ``PROG_INDEX``, and an array access copies ``ARRAY_ADDR``,
+``ARRAY_WDATA`` and the read or write code. The command is carried out from
+that copy, so a control reset that clears ``PROG_STAGE`` and ``ARRAY_ADDR``
+cannot change a command that the core still owns.
 
 Commands cross from ``axi_clk`` to ``clk`` as a toggle and answers cross back
 as a toggle, so each command acts once. While either domain is in reset, the
@@ -483,13 +485,15 @@ Grant slots
 
 A program write and an array access each need one grant slot. The control
 transaction is granted in a cycle in which no request is unblocked, and an
-array access only when its index is not locked. Once it has waited
-``CONTROL_WAIT_LIMIT`` (64) ``clk`` cycles from reaching the core, it takes
-the next slot in which its index is not locked, and no request is granted in
-that slot. A program write has no index. For an array access, an index is
-still locked at the edge at which its lock entry is released, so a release
-and a control grant never fall on one edge for one index. At full load each
-access costs the sender one grant cycle.
+array access only when its index is not locked. A control transaction can be
+granted from the second ``clk`` edge after the core accepts it. Once it has
+waited ``CONTROL_WAIT_LIMIT`` (64) ``clk`` cycles, it is granted at the 65th
+``clk`` edge after the core accepted it, or at the first later edge at which
+its index is not locked, and no request is granted at that edge. A program
+write has no index. For an array access, an index is still locked at the edge
+at which its lock entry is released, so a release and a control grant never
+fall on one edge for one index. At full load each access costs the sender one
+grant cycle.
 
 Program write
 ~~~~~~~~~~~~~
@@ -518,16 +522,18 @@ not counted.
 Clear
 ~~~~~
 
-A write to ``CLEAR`` sets every entry of every array to 0. From the cycle the
-command reaches the core, no grant is made. Once no transaction is in flight
-the core issues 512 clear slots on consecutive cycles, for indices 0 to 511,
-each with all arrays enabled, condition ``TRUE``, update ``CLEAR`` and
-commit. Clear slots take no lock entry and block no request, so requests
-that arrive meanwhile wait in the buffer unblocked. No request may be
-granted before the last clear write has landed at its slot's E10. The core
-answers at the last clear slot's E11, and the first grant after the clear
-can fall at that slot's E12. Credits of the waiting requests return only
-after they are granted, and credits still owed when the clear starts are
+A write to ``CLEAR`` sets every entry of every array to 0. A request can
+still be granted at the edge at which the core accepts the command, and none
+is granted after it until the clear ends. The first clear slot is granted at
+the later of the second edge after acceptance and the twelfth edge after the
+last grant. The core issues 512 clear slots on consecutive cycles from that
+edge, for indices 0 to 511, each with all arrays enabled, condition ``TRUE``,
+update ``CLEAR`` and commit. Clear slots take no lock entry and block no
+request, so requests that arrive meanwhile wait in the buffer unblocked. No
+request may be granted before the last clear write has landed at its slot's
+E10. The core answers at the last clear slot's E11, and the first grant after
+the clear can fall at that slot's E12. Credits of the waiting requests return
+only after they are granted, and credits still owed when the clear starts are
 returned as usual.
 
 Counters
@@ -691,13 +697,17 @@ Control reset alone
 Traffic runs on, and the counters keep counting. A command that the core has
 accepted is finished by the core from its own copy of the arguments, and its
 answer is absorbed by the toggle rule in Control port. Once out of reset, the
-control port accepts no command until the core is idle (``STATUS`` bit 0 is
-0). It holds ``s_axi_awready`` and ``s_axi_wready`` at 0 for a command write
-until then and serves no other access meanwhile, so no stale answer is
-delivered. An AXI transfer in progress when ``axi_rst_n`` is asserted is lost,
-and the master must be reset with it. Counting as in Resets, with
-``axi_clk`` edges, the control port's registers take their reset state at
-edge 3 of an assertion of ``axi_rst_n`` and leave it at edge 3 of a release.
+control port accepts no command until the core is idle. Outside a core reset
+``STATUS`` bit 0 shows this. During one, the write is held until the core
+logic's registers take their reset state, and is then refused. While it
+waits, the port holds ``s_axi_awready`` and ``s_axi_wready`` at 0 for the
+command write and serves no other access, so no stale answer is delivered. An
+AXI transfer in progress when ``axi_rst_n`` is asserted is lost, and the
+master must be reset with it. A command write whose handshake has not
+happened when ``axi_rst_n`` is asserted has no effect. Counting as in Resets,
+with ``axi_clk`` edges, the control port's registers take their reset state
+at edge 3 of an assertion of ``axi_rst_n`` and leave it at edge 3 of a
+release.
 
 The testbench run ``test=axi_reset`` tests this reset alone, with ``rst_n``
 high throughout. In mid-traffic it asserts ``axi_rst_n`` at every second
@@ -725,16 +735,17 @@ Resets in test mode
 ~~~~~~~~~~~~~~~~~~~
 
 ``test_mode`` acts on the two reset synchronizers and on nothing else. With
-``test_mode`` at 1 each ``salu_reset_sync`` passes its reset port straight
-to its output, and its two flops are bypassed. The stages of the reset
-pipeline are never bypassed, in the top or in a bank, and a bank does not
-read its ``test_mode`` pin. The top and all four banks therefore enter and
-leave reset at one edge in either mode. Each reset reaches its logic two
-edges of its own clock sooner than with ``test_mode`` at 0. Counting as in
-Resets, the core logic's registers take their reset state at edge 3 of an
-assertion and leave it at edge 3 of a release, and the first start-up
-credit is driven at edge 66. The control port's registers take and leave
-their reset state at edge 1.
+``test_mode`` at 1 each ``salu_reset_sync`` passes its reset port straight to
+its output, and its two flops are bypassed. The stages of the reset pipeline
+are never bypassed, in the top or in a bank, and a bank does not read its
+``test_mode`` pin. The top and all four banks therefore enter and leave reset
+at one edge in either mode. Each reset reaches its logic two edges of its own
+clock sooner than with ``test_mode`` at 0. Counting as in Resets, the core
+logic's registers take their reset state at edge 3 of an assertion and leave
+it at edge 3 of a release, and the first start-up credit is driven at edge
+66. The control port's registers take and leave their reset state at edge 1.
+The core sees ``axi_rst_n`` at once, so a command whose handshake is the last
+``axi_clk`` edge before ``axi_rst_n`` falls is lost.
 
 Test mode serves scan. With ``test_mode`` at 1 and ``scan_en`` at 0, as in a
 capture cycle, the unit works as in functional mode apart from the reset
