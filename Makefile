@@ -6,6 +6,7 @@ include tb/gate.mk
 include flow/flow.mk
 include flow/eco/eco.mk
 include flow/eco/eco_views.mk
+include flow/eco/eco2.mk
 include scripts/checks.mk
 include scripts/integration.mk
 include scripts/handoff.mk
@@ -13,6 +14,7 @@ include model/model.mk
 include eco/eco.mk
 include eco/eco2.mk
 include scripts/eco_checks.mk
+include scripts/eco2_checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
@@ -21,7 +23,7 @@ LEVELS := salu_bank salu
 
 .PHONY: help synth floorplan place layout check-floorplan early function equivalence ci signoff lock \
   layout-signoff layout-port-budgets handoff own-checks signoff-base \
-  signoff-salu_bank signoff-salu signoff-salu_bank_eco signoff-salu_eco
+  signoff-salu_bank signoff-salu signoff-salu_bank_eco signoff-salu_eco signoff-salu_eco2 signoff-eco1
 
 help:
 	@echo "make bench            testbench runs on the RTL"
@@ -45,10 +47,13 @@ help:
 	@echo "make hold-correlation the top's hold at FF on the flow's estimate and on sign-off's extraction"
 	@echo "make extraction-correlation the router's extraction of the routed top against sign-off's"
 	@echo "make integration-figures the skew the crossings allow at the clock ports, the banks' clock lead"
-	@echo "make signoff          ECO 1 at both levels, whole sign-off runs of the ECO bank and top, own checks"
+	@echo "make signoff          release 1.4: ECO 1's bank and top, then ECO 2 on the top, whole sign-off runs"
+	@echo "                      of the three, own checks on ECO 2's layouts"
+	@echo "make signoff-eco1     release 1.3's whole sign-off runs (ECO 1) and own checks"
 	@echo "make signoff-base     release 1.2's whole sign-off runs and own checks"
-	@echo "make handoff          hand-off set of release 1.3 (ECO 1): GDS, LEF, Liberty, netlist, SPEF, SDC,"
+	@echo "make handoff          hand-off set of release 1.4 (ECO 2): GDS, LEF, Liberty, netlist, SPEF, SDC,"
 	@echo "                      budgets, flat timing"
+	@echo "make handoff-eco1     hand-off set of release 1.3"
 	@echo "make handoff-base     hand-off set of release 1.2"
 	@echo "make ci               what CI runs, with a pass and fail count"
 
@@ -117,27 +122,43 @@ equivalence: bank-final top-final
 	$(MAKE) --no-print-directory equivalence-salu NETLIST=build/salu/final.v
 
 # Whole sign-off runs, the bank's first, since the top's levels check reads
-# it from its own folder. The own checks read both runs' netlists and
-# parasitics. signoff takes ECO 1 (release 1.3) on release 1.2's databases,
-# signoff-base release 1.2 itself.
-signoff: signoff-salu_bank_eco signoff-salu_eco eco-own-checks
-signoff-base: signoff-salu_bank signoff-salu own-checks
+# it from its own folder, and the top's views are timed on its parasitics.
+# The own checks read both runs' netlists and parasitics. signoff takes
+# ECO 2 (release 1.4) on release 1.3, whose ECO bank and top it signs off
+# first; signoff-eco1 is release 1.3 (ECO 1 on release 1.2) and
+# signoff-base release 1.2 itself. Each step is a make of its own, in
+# order, since a step reads the sign-off folder of the one before.
+signoff:
+	$(MAKE) --no-print-directory signoff-salu_bank_eco
+	$(MAKE) --no-print-directory signoff-salu_eco
+	$(MAKE) --no-print-directory signoff-salu_eco2
+	$(MAKE) --no-print-directory eco2-own-checks
+signoff-eco1:
+	$(MAKE) --no-print-directory signoff-salu_bank_eco
+	$(MAKE) --no-print-directory signoff-salu_eco
+	$(MAKE) --no-print-directory eco-own-checks
+signoff-base:
+	$(MAKE) --no-print-directory signoff-salu_bank
+	$(MAKE) --no-print-directory signoff-salu
+	$(MAKE) --no-print-directory own-checks
 # SIGNOFF_FLAGS=--record writes a run's figures to runs/signoff.csv in
 # place of comparing them, for a release or a changed level.
 SIGNOFF_FLAGS ?=
 signoff-salu_bank: bank-final
 	$(SIGNOFF) run signoff/salu_bank.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/salu_bank
-signoff-salu: top-final signoff-salu_bank
+signoff-salu: top-final
 	$(SIGNOFF) run signoff/salu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/salu
 signoff-salu_bank_eco: eco-bank eco-bank-except
 	$(SIGNOFF) run signoff/salu_bank_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/salu_bank_eco
-signoff-salu_eco: eco-top signoff-salu_bank_eco
+signoff-salu_eco: eco-top
 	$(SIGNOFF) run signoff/salu_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/salu_eco
+signoff-salu_eco2: eco2-top eco2-top-except
+	$(SIGNOFF) run signoff/salu_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/salu_eco2
 
 own-checks: flat-timing port-budgets vt-share crossing-skew cell-kinds layout-check gate checks-faults
 layout-check layout-check-fault: bank-vars top-vars
 
-CI_STEPS ?= lock bench eco-function function synth place check-floorplan early layout layout-signoff layout-port-budgets \
+CI_STEPS ?= lock bench eco-function eco2-function function synth place check-floorplan early layout layout-signoff layout-port-budgets \
   equivalence gate
 
 ci:

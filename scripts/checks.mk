@@ -65,11 +65,12 @@ port-budgets:
 # threshold-voltage mix of each level, synthesized and final
 SLVT_LIMIT_PERCENT = 35
 VT_BANK_SYNTH ?= build/salu_bank/synth.v
+VT_TOP_SYNTH ?= build/salu/synth.v
 
 vt-share:
 	@cd $(CHECKS_ROOT) && tclsh scripts/vt_share.tcl $(SLVT_LIMIT_PERCENT) \
 	  "bank synthesized" $(VT_BANK_SYNTH) "bank final" $(BANK_FINAL_NETLIST) \
-	  "top synthesized" build/salu/synth.v "top final" $(TOP_FINAL_NETLIST)
+	  "top synthesized" $(VT_TOP_SYNTH) "top final" $(TOP_FINAL_NETLIST)
 
 # the floorplan check on the routed layouts, which adds their wires
 CHECK_CELL_LEFS = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \

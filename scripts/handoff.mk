@@ -10,6 +10,8 @@ HANDOFF_WORK = $(HANDOFF_ROOT)/build/handoff_work
 
 # release 1.2's layouts and views unless the target names others
 HANDOFF_LAYOUTS = build
+HANDOFF_LAYOUT_salu_bank = $(HANDOFF_LAYOUTS)/salu_bank
+HANDOFF_LAYOUT_salu = $(HANDOFF_LAYOUTS)/salu
 HANDOFF_BANK_VIEWS = $(BANK_VIEWS)
 HANDOFF_TOP_VIEWS = $(TOP_VIEWS)
 HANDOFF_RELEASE =
@@ -18,12 +20,21 @@ HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 PYTHON_EXE ?= python3
 
-.PHONY: handoff handoff-base handoff-set handoff-inputs handoff-layout handoff-views handoff-constraints \
+.PHONY: handoff handoff-eco1 handoff-base handoff-set handoff-inputs handoff-layout handoff-views handoff-constraints \
   handoff-paths handoff-budgets handoff-flat handoff-sums
 
+# release 1.4, which is ECO 2 at the top on release 1.3's ECO 1 banks
+handoff: eco-bank-views eco2-top eco2-top-views
+	$(MAKE) --no-print-directory handoff-set HANDOFF_LAYOUT_salu_bank=build/eco/salu_bank \
+	  HANDOFF_LAYOUT_salu=build/eco2/salu HANDOFF_BANK_VIEWS=$(ECO_BANK_VIEWS) \
+	  HANDOFF_TOP_VIEWS=$(ECO2_TOP_VIEWS) BANK_SIGNOFF_DIR=$(ECO_BANK_SIGNOFF_DIR) \
+	  TOP_SIGNOFF_DIR=$(ECO2_TOP_SIGNOFF_DIR) CHECK_DIR=$(HANDOFF_ROOT)/build/checks-eco2 \
+	  HANDOFF_RELEASE="release 1.4, ECO 2 on release 1.3"
+
 # release 1.3, which is ECO 1 on release 1.2
-handoff: eco-bank-views eco-top eco-top-views
-	$(MAKE) --no-print-directory handoff-set HANDOFF_LAYOUTS=build/eco HANDOFF_BANK_VIEWS=$(ECO_BANK_VIEWS) \
+handoff-eco1: eco-bank-views eco-top eco-top-views
+	$(MAKE) --no-print-directory handoff-set HANDOFF=$(HANDOFF_ROOT)/build/handoff-eco1 \
+	  HANDOFF_WORK=$(HANDOFF_ROOT)/build/handoff-eco1_work HANDOFF_LAYOUTS=build/eco HANDOFF_BANK_VIEWS=$(ECO_BANK_VIEWS) \
 	  HANDOFF_TOP_VIEWS=$(ECO_TOP_VIEWS) BANK_SIGNOFF_DIR=$(ECO_BANK_SIGNOFF_DIR) \
 	  TOP_SIGNOFF_DIR=$(ECO_TOP_SIGNOFF_DIR) CHECK_DIR=$(HANDOFF_ROOT)/build/checks-eco \
 	  HANDOFF_RELEASE="release 1.3, ECO 1 on release 1.2"
@@ -47,7 +58,7 @@ handoff-set:
 	$(MAKE) --no-print-directory handoff-sums
 
 # every file the set is made from
-HANDOFF_INPUTS = $(foreach level,salu_bank salu,$(addprefix $(HANDOFF_LAYOUTS)/$(level)/final.,gds def v)) \
+HANDOFF_INPUTS = $(foreach level,salu_bank salu,$(addprefix $(HANDOFF_LAYOUT_$(level))/final.,gds def v)) \
   $(HANDOFF_BANK_VIEWS)/salu_bank.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BANK_VIEWS)/salu_bank_$(corner).lib $(HANDOFF_BANK_VIEWS)/$(corner).log) \
   $(HANDOFF_TOP_VIEWS)/salu.lef \
@@ -71,7 +82,7 @@ handoff-inputs:
 handoff-layout:
 	@cd $(HANDOFF_ROOT); for level in salu_bank salu; do \
 	  signoff_dir=$$([ $$level = salu ] && echo $(TOP_SIGNOFF_DIR) || echo $(BANK_SIGNOFF_DIR)); \
-	  layout=$(HANDOFF_LAYOUTS)/$$level; \
+	  layout=$$([ $$level = salu ] && echo $(HANDOFF_LAYOUT_salu) || echo $(HANDOFF_LAYOUT_salu_bank)); \
 	  if [ ! -s $$layout/final.def ] || [ ! -s $$signoff_dir/layout/final.def ] || \
 	    [ "$$(grep -v '^#' $$layout/final.def | sha256sum)" != "$$(grep -v '^#' $$signoff_dir/layout/final.def | sha256sum)" ]; then \
 	    echo "FAIL  $$level layout: $$layout/final.def is not the layout in $$signoff_dir/layout"; exit 1; \
@@ -81,7 +92,7 @@ handoff-layout:
 	  cp $$layout/final.v $(HANDOFF)/$$level/$$level.v; \
 	done
 	cd $(HANDOFF_ROOT) && $(PYTHON_EXE) scripts/handoff_gds.py \
-	  --top $(HANDOFF_LAYOUTS)/salu/final.gds --bank $(HANDOFF_LAYOUTS)/salu_bank/final.gds \
+	  --top $(HANDOFF_LAYOUT_salu)/final.gds --bank $(HANDOFF_LAYOUT_salu_bank)/final.gds \
 	  --out-top $(HANDOFF)/salu/salu.gds --out-bank $(HANDOFF)/salu_bank/salu_bank.gds
 
 # Each view is written in a session of its own corner, so its log must
@@ -99,7 +110,7 @@ handoff-views:
 	    if [ "$$read" != 15 ] || [ -n "$$other" ]; then \
 	      echo "FAIL  $$level $$corner view: $$read cell libraries read, not 15 of $$process alone $$other"; exit 1; \
 	    fi; \
-	    made=$(HANDOFF_LAYOUTS)/$$level/flow/results/asap7/$$level/base/6_final.odb; \
+	    made=$$([ $$level = salu ] && echo $(HANDOFF_LAYOUT_salu) || echo $(HANDOFF_LAYOUT_salu_bank))/flow/results/asap7/$$level/base/6_final.odb; \
 	    if [ $$level = salu ]; then \
 	      made="$$made $(HANDOFF_BANK_VIEWS)/salu_bank_$$corner.lib $(TOP_SIGNOFF_DIR)/parasitics/$$process.spef"; \
 	    fi; \
