@@ -52,8 +52,8 @@ eco2-bench: $(ECO2_BENCH_DIR)/obj/salu_tb
 # module that the library folders hold. Arguments: folder, control port
 # file, error.
 ECO2_FAULT_DIR = $(ECO2_BENCH_DIR)/faults
-ECO2_ERROR_WRITE ?= ^ERROR cycle [0-9]+: 
-ECO2_ERROR_READ ?= ^ERROR cycle [0-9]+: 
+ECO2_ERROR_WRITE ?= ^ERROR cycle [0-9]+: write of 2 to ARRAY_CMD cut before its handshake: array 6 index 322 holds 1f5e4feea5520da1 10 cycles after the release, expected 0{16}$$
+ECO2_ERROR_READ ?= ^ERROR cycle [0-9]+: read of ID cut before its handshake was answered: bvalid 0 and rvalid 1, first at cycle [0-9]+$$
 ECO2_PORT = $(ECO2_DIR)/rtl/top/salu_control_port.sv
 
 define eco2_bench_fault
