@@ -731,6 +731,17 @@ at which they leave it. That read comes one control cycle sooner than
 AXI4-Lite allows a master, because the port shows nothing of the release
 until it takes an access.
 
+Last, the run resets the master with the port in functional mode after the
+port has taken an access and before the edge that would complete its
+handshake, so the valids are 0 at that edge. This is done for a write of 2
+to ``ARRAY_CMD`` (array 6, index 0x142) and for ``PROG_WRITE``, each once
+with the unit idle and once at full load, and for ``CLEAR``, a read of
+``ID`` and a write to ``ARRAY_WDATA_LO`` at full load. Neither
+``s_axi_bvalid`` nor ``s_axi_rvalid`` may rise for the access until 10
+cycles after the release. Requests read the entries or run the program
+entry 10 cycles after the release and again once the core is idle, and must
+find them unchanged. At full load no grant slot may go to the control port.
+
 Resets in test mode
 ~~~~~~~~~~~~~~~~~~~
 
