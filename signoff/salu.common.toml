@@ -64,10 +64,18 @@ reason = "core reset: two-flop synchronizer on clk, then the equal-depth reset p
 # Past the synchronizer, the raw rst_n reaches the reset pipeline and the
 # control port's core-side registers only through the test-mode bypass
 # gate (test_mode ? rst_n : second stage), which test_mode = 0 closes in
-# functional mode.
+# functional mode. The entry names exactly the registers behind that gate:
+# the first stage of the top's reset pipeline and of each bank's, and the
+# control port's registers that read the core-in-reset status.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
+to = ["u_reset_control.core_stage[0]", "u_reset_control.bank_stage[0]", "u_reset_control.bank_stage[1]",
+  "u_reset_control.bank_stage[2]", "u_reset_control.bank_stage[3]", "u_control_port.state",
+  "u_control_port.taken_in_reset", "u_control_port.s_axi_bvalid", "u_control_port.s_axi_bresp",
+  "u_control_port.command_toggle", "u_control_port.command_program", "u_control_port.command_access",
+  "u_control_port.command_access_write", "u_control_port.s_axi_rdata[0]", "u_control_port.s_axi_rdata[1]",
+  "u_control_port.s_axi_rdata[2]"]
 modes = ["func"]
 reason = "reaches the reset pipeline and the control port only through the test-mode bypass gate of the core synchronizer, closed by test_mode = 0 in functional mode"
 
