@@ -15,7 +15,7 @@ ECO2_REPAIR_ROUNDS = 3
 ECO2_SETUP_AIM = 10
 ECO2_HOLD_AIM = 0
 
-$(eval $(call content_stamp,eco2-top,$(FLOW_ROOT)/flow/eco/eco2.mk $(FLOW_ROOT)/flow/eco/scan_view.py \
+$(eval $(call content_stamp,eco2-top,$(FLOW_ROOT)/flow/eco/eco2.mk $(FLOW_ROOT)/flow/eco/scan_connect.py \
   $(FLOW_ROOT)/flow/eco/netlist_update.tcl $(FLOW_ROOT)/flow/eco/repair_round.tcl \
   $(FLOW_ROOT)/flow/common/open_extract.tcl $(FLOW_ROOT)/tools/eco_route.tcl $(FLOW_ROOT)/tools/eco_netlist.tcl \
   $(FLOW_ROOT)/tools/eco_repair.tcl))
@@ -43,8 +43,8 @@ $(eval $(call content_stamp,eco2-rtl,$(ECO_RTL_PATCHES) $(wildcard rtl/*.sv rtl/
 build/eco2/salu/synth.v: tools/synth.tcl $(call stamp,eco2-rtl) $(TOP_SDC) $(ECO_BANK_VIEWS)/salu_bank.lef | build/eco2/bench.f
 	$(call synthesize,salu,$(ECO2_TOP_RTL),$(SLOW_CELL_LIBS) $(PROGRAM_RAM_LIB) $(ECO_BANK_VIEWS)/salu_bank_slow.lib,constraints/salu_func.sdc,salu_bank)
 
-build/eco2/salu/synth_scan.v: build/eco2/salu/synth.v $(ECO_TOP)/final.gds $(FLOW_ROOT)/flow/eco/scan_view.py
-	python3 flow/eco/scan_view.py --routed $(ECO_TOP)/final.v --synthesized $< --out $@
+build/eco2/salu/synth_scan.v: build/eco2/salu/synth.v $(ECO_TOP)/final.gds $(FLOW_ROOT)/flow/eco/scan_connect.py
+	python3 flow/eco/scan_connect.py --routed $(ECO_TOP)/final.v --synthesized $< --out $@
 
 # the netlist ECO on a copy of release 1.3's final database
 $(ECO2_TOP_RESULTS)/5_4_eco_netlist.odb: build/eco2/salu/synth_scan.v $(ECO_TOP)/final.gds $(call stamp,eco2-top)
