@@ -12,18 +12,19 @@ the chip needs to place the unit, connect it, time it and test it.
 Hand-off views
 --------------
 
-``make handoff`` writes the set of release 1.3, which is ECO 1 on release
-1.2. It builds the ECO layouts of both levels and their views where they
-are out of date, and then assembles the set in ``build/handoff`` from them,
-from the whole ECO sign-off runs (``build/signoff/salu_bank_eco`` and
-``build/signoff/salu_eco``) and from the flat timing and port budgets on
-those runs in ``build/checks-eco``. ``make handoff-base`` assembles release
-1.2's set in the same way in ``build/handoff-base``, from release 1.2's
-layouts, views and sign-off runs and from ``make flat-timing`` and ``make
-port-budgets``. Neither remakes the sign-off runs or the checks, and each
-stops at the first input that is missing, older than the sign-off run it
-rests on, or failing. ``SHA256SUMS`` is written last, so a set without it
-is incomplete.
+``make handoff`` writes the set of release 1.4, which is ECO 2 at the top on
+release 1.3, whose bank is ECO 1 on release 1.2. It builds the ECO layouts
+of both levels and their views where they are out of date, and then
+assembles the set in ``build/handoff`` from them, from the whole ECO
+sign-off runs (``build/signoff/salu_bank_eco`` and
+``build/signoff/salu_eco2``) and from the flat timing and port budgets on
+those runs in ``build/checks-eco2``. ``make handoff-eco1`` assembles release
+1.3's set. ``make handoff-base`` assembles release 1.2's set in the same way
+in ``build/handoff-base``, from release 1.2's layouts, views and sign-off
+runs and from ``make flat-timing`` and ``make port-budgets``. None
+remakes the sign-off runs or the checks, and each stops at the first input
+that is missing, older than the sign-off run it rests on, or failing.
+``SHA256SUMS`` is written last, so a set without it is incomplete.
 
 .. list-table::
    :header-rows: 1
@@ -56,15 +57,15 @@ is incomplete.
    * - ``timing/view_against_flat.tsv``, ``.rst``
      - the unit's slow view against flat timing, port by port
    * - ``RELEASE``
-     - the release of the set, in release 1.3's set only
+     - the release of the set, in the sets of releases 1.3 and 1.4 only
 
 ``LEVEL`` is ``salu`` or ``salu_bank``. Each view is written from the routed
 database in a session that reads one corner's libraries, on sign-off's
 parasitics for the unit and on the flow's for the bank, without the input
-drivers of the constraints. In release 1.3 the unit's views are written from
-release 1.2's database, whose netlist, placement and wiring the ECO keeps,
-with the ECO bank's views in place of release 1.2's, and the ECO bank's
-views on the parasitics of its own sign-off run. The views carry no on-chip
+drivers of the constraints. In release 1.4 the unit's views are written from
+the ECO 2 database, on the parasitics of its own sign-off run, with the ECO
+bank's views in place of release 1.2's, and the ECO bank's views on the
+parasitics of its own sign-off run. The views carry no on-chip
 variation, so the chip applies its own derates to them. Read with the unit's
 5%, the slow view gives the same arrivals and requirements at the ports as
 flat timing within 14 ps (the request operands' hold) and 5 ps at every

@@ -1023,7 +1023,9 @@ nine cycles behind the unit and checks every grant. A run is chosen with
 bank's mutants inside all four banks. ECO 1 is applied as patches to a copy
 of the RTL and testbench in ``build/eco``, because the released sources are
 frozen. ``make eco-bench`` runs the eleven runs and ``sub_sat`` on that
-copy, and its sign-off configurations run the same twelve.
+copy, and its sign-off configurations run the same twelve. ECO 2 applies
+its own patches after ECO 1's, to a copy in ``build/eco2``, and ``make
+eco2-bench`` and its sign-off configuration run the same twelve on it.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -1048,7 +1050,8 @@ copy, and its sign-off configurations run the same twelve.
    * - ``core_reset``
      - Core reset alone and Resets in test mode
    * - ``axi_reset``
-     - Control reset alone and Resets in test mode
+     - Control reset alone and Resets in test mode, with ECO 2 also
+       accesses cut by a control reset before their handshake
    * - ``workload``
      - one request a cycle on distinct indices, throughput, counters past
        bit 14
