@@ -125,12 +125,14 @@ equivalence: bank-final top-final
 # it from its own folder, and the top's views are timed on its parasitics.
 # The own checks read both runs' netlists and parasitics. signoff takes
 # ECO 2 (release 1.4) on release 1.3, whose ECO bank and top it signs off
-# first; signoff-eco1 is release 1.3 (ECO 1 on release 1.2) and
+# first, with the check that stands in for release 1.3's frozen top
+# (signoff/pending); signoff-eco1 is release 1.3 (ECO 1 on release 1.2) and
 # signoff-base release 1.2 itself. Each step is a make of its own, in
 # order, since a step reads the sign-off folder of the one before.
 signoff:
 	$(MAKE) --no-print-directory signoff-salu_bank_eco
 	$(MAKE) --no-print-directory signoff-salu_eco
+	$(MAKE) --no-print-directory eco-top-unchanged eco-top-unchanged-fault CHECK_DIR=$(CHECKS_ROOT)/build/checks-eco
 	$(MAKE) --no-print-directory signoff-salu_eco2
 	$(MAKE) --no-print-directory eco2-own-checks
 signoff-eco1:
