@@ -1,4 +1,4 @@
-include = ["signoff/salu.limits.toml", "signoff/salu.bumps.toml", "signoff/salu.common.toml"]
+include = ["signoff/salu.limits.toml", "signoff/salu.bumps.toml", "signoff/salu.common.toml", "signoff/salu_eco2.except.toml"]
 design = "designs/salu_eco2.json"
 patience = 3
 
@@ -23,4 +23,27 @@ report = "build/signoff/salu_bank_eco/report.json"
 start = "build/eco/salu/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["V7", "M8", "V8", "M9", "V9"]
-reason = "ECO 2 replaces the control port logic whose registers the handshake test changes, on release 1.3's routed top; signal routing stays on M1 to M7, so the power grid above it is unchanged"
+reason = "ECO 2 replaces the control port logic whose registers the handshake test changes, on release 1.3's routed top; the cells under except were removed; signal routing stays on M1 to M7, so the power grid above it is unchanged"
+
+# Goals from the patch's size at synthesis, P = 5 gates of the patched
+# netlist that the update brings in, by the rules of ECO 1: each may bring
+# up to three more cells (buffer groups on a broadcast enable, repair and
+# hold buffers), 4 P added; the removed cone is no larger than the new
+# one, P removed; up to one in two of that many start cells may be sized
+# up and shifted to fit, P / 2 moved; each new gate may touch up to
+# fifteen nets, 15 P rerouted.
+[[goal]]
+figure = "cells_added"
+max = 20
+
+[[goal]]
+figure = "cells_removed"
+max = 5
+
+[[goal]]
+figure = "cells_moved"
+max = 2
+
+[[goal]]
+figure = "nets_rerouted"
+max = 75
