@@ -103,3 +103,6 @@ eco repair,salu_bank,eco-1 E5,-144.7,,17.2,,0,,"unchanged cells locked while pla
 eco repair,salu_bank,eco-1 E6,7.1,,17.2,,0,,"fillers once after the last round: clean after 4 rounds on OpenROAD's extraction; the same 4 unchanged cells moved by the repair's own legalization (E7, with the router's option to move no cells, the same)"
 eco repair,salu_bank,eco-1 E8,-267.4,,17.3,,0,,"every cell locked before the repair: no cell sized, 5 rounds without gain; failed"
 eco repair,salu_bank,eco-1 E9,4.0,,17.2,,0,,"unchanged cells returned to their places after each round; OpenROAD extraction after 5 rounds; frozen passes; the release 1.3 layout"
+eco netlist,salu,eco-2 E1,,,,,,,"ECO 1's scan connection script on the top: stopped at the reset synchronizer flops, which are off the chains; no layout"
+eco netlist,salu,eco-2 E2,37.8,,8.1,0,0,,"netlist update on release 1.3's top (5 gates in, 2 cells out, 9 in, 3 buffer groups); OpenROAD extraction within the aims with no repair round; the release 1.4 layout"
+signoff,salu,eco-2 E2,38.1,0,10.1,,0,,"whole sign-off run before the release run: every check passed but record (not recorded); frozen 12 of 12, goals 8 of 8"
