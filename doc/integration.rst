@@ -157,14 +157,14 @@ Paths between the two clocks have no synchronizer, and each is timed from
 its launching edge to the next capturing edge, one ``clk`` period in either
 direction. A skew between the two ports comes out of these paths. With the
 ports aligned, a flat timing session on the sign-off netlists and
-extraction of release 1.3 (``make integration-figures``, which ``make
-eco-own-checks`` runs) read the following
+extraction of release 1.4 (``make integration-figures``, which ``make
+eco2-own-checks`` runs) read the following
 worst slacks on them, so ``axi_clk`` may reach its port at most 20.0 ps
 before ``clk`` and at most 33.2 ps after it. Hold at FF sets both bounds.
-The top of release 1.3 is release 1.2's, and the same session on release
-1.2's banks reads the same slacks.
+Release 1.3's top, which is release 1.2's, reads the same hold slacks, and
+a setup slack of +160.7 ps from ``clk`` to ``axi_clk`` at SS.
 
-.. list-table:: Paths between the clocks, release 1.3
+.. list-table:: Paths between the clocks, release 1.4
    :header-rows: 1
    :widths: 30 35 35
 
@@ -172,21 +172,21 @@ The top of release 1.3 is release 1.2's, and the same session on release
      - Setup at SS (ps)
      - Hold at FF (ps)
    * - ``clk`` to ``axi_clk``
-     - +160.7
+     - +154.8
      - +33.2
    * - ``axi_clk`` to ``clk``
-     - +157.2
+     - +157.3
      - +20.0
 
 Each clock drives its own tree inside the unit. A chain of eight BUFx4f
 after the ``axi_clk`` port delays that tree to the mean arrival of ``clk``,
 so that paths between the clocks see only the trees' own skew. Port budgets
 count from the mean arrival of the clock at the unit's registers. Sign-off's
-clock check reported that mean on release 1.3 as follows, the same as on
-release 1.2, whose top it keeps, with the port skew, the largest distance
+clock check reported that mean on release 1.4 as follows, the same as on
+releases 1.2 and 1.3, with the port skew, the largest distance
 of a port register's clock from it.
 
-.. list-table:: Mean clock arrival, release 1.3 (ps)
+.. list-table:: Mean clock arrival, release 1.4 (ps)
    :header-rows: 1
    :widths: 19 16 16 16 33
 
@@ -349,10 +349,10 @@ hold in all four placements, and each counts from the mean arrival of
 The bank's constraints drive its inputs from a BUFx4_ASAP7_75t_L and load its
 outputs with 5 fF. The top's share of these paths, measured by ``make
 port-budgets`` at SS in each of the four placements, is listed in the budget
-table of the hand-off set. On release 1.3 the worst ports of each bank used
-the following.
+table of the hand-off set. On release 1.4 the worst ports of each bank used
+the following, as on release 1.3.
 
-.. list-table:: Top's use of the bank port budgets, release 1.3 (SS, ps)
+.. list-table:: Top's use of the bank port budgets, release 1.4 (SS, ps)
    :header-rows: 1
    :widths: 16 14 30 14 26
 
