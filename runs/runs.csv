@@ -106,3 +106,6 @@ eco repair,salu_bank,eco-1 E9,4.0,,17.2,,0,,"unchanged cells returned to their p
 eco netlist,salu,eco-2 E1,,,,,,,"ECO 1's scan connection script on the top: stopped at the reset synchronizer flops, which are off the chains; no layout"
 eco netlist,salu,eco-2 E2,37.8,,8.1,0,0,,"netlist update on release 1.3's top (5 gates in, 2 cells out, 9 in, 3 buffer groups); OpenROAD extraction within the aims with no repair round; the release 1.4 layout"
 signoff,salu,eco-2 E2,38.1,0,10.1,,0,,"whole sign-off run before the release run: every check passed but record (not recorded); frozen 12 of 12, goals 8 of 8"
+signoff,salu_bank_eco,release 1.4,4.1,0,17.2,,0,,"release run at f6222c0: SIGNOFF PASS, 29 passed"
+signoff,salu,release 1.4 (release 1.3's top),38.1,0,10.1,,0,,"release run at f6222c0: SIGNOFF OPEN, 29 passed, frozen pending (tool); crossings pass with the narrowed rst_n entry"
+signoff,salu,release 1.4 (ECO 2),38.1,0,10.1,,0,,"release run at f6222c0: SIGNOFF PASS, 30 passed; frozen 12 of 12, goals 8 of 8; own checks pass"

@@ -73,3 +73,22 @@ salu_eco,setup_slack_ns,0.03805
 salu_eco,synth_cells,36285
 salu_eco,timed_endpoints,63494
 salu_eco,wire_length_um,1.1186e+06
+salu_eco2,bench_cycles,37629
+salu_eco2,bench_read_latency_cycles,7
+salu_eco2,bench_txn_per_kcycle,1000
+salu_eco2,bench_workload_end_ns,5755
+salu_eco2,bench_workload_start_ns,2795
+salu_eco2,bench_write_latency_cycles,14
+salu_eco2,cell_area_um2,8990.77
+salu_eco2,core_area_um2,59868.5
+salu_eco2,die_area_um2,99856
+salu_eco2,excepted_endpoints,1444
+salu_eco2,exceptions,11
+salu_eco2,hold_slack_ns,0.010104
+salu_eco2,max_delays_ns,9.2221
+salu_eco2,period_ns,0.7407
+salu_eco2,power_mw,883.835
+salu_eco2,setup_slack_ns,0.03805
+salu_eco2,synth_cells,36401
+salu_eco2,timed_endpoints,63494
+salu_eco2,wire_length_um,1.11871e+06
