@@ -135,11 +135,15 @@ Hand-off set
 ``make`` drew the top's picture. The two makes raced on the bank netlist's
 content stamp (one moved the checksum file that the other was comparing),
 the stamp was written again, and ``make handoff`` began to rebuild the ECO
-bank and, after it, the ECO 2 top from their netlists. The flow is
-repeatable at 8 threads, and the hand-off set's layout step compares each
-routed DEF with the one that sign-off read, so a rebuild that differs stops
-it. The hand-off set of release 1.4 was not complete at the time of this
-record. Two makes must not share one build folder.
+bank and, after it, the ECO 2 top from their netlists. The first
+``make handoff`` was stopped by its 25-minute time-out during the ECO 2
+top's final stage, and a second one finished the rebuild and wrote the set:
+57 files, ``SHA256SUMS`` checked, and both levels' routed DEFs equal to the
+ones that sign-off read (``PASS  salu_bank layout: the routed DEF is the
+one signed off``, the same for ``salu``), so the rebuilt layouts are the
+signed-off ones. Its flat timing, budgets and views pass as in the release
+run. The top's picture in the README is layout E2 of run record ECO 2,
+drawn before the release run. Two makes must not share one build folder.
 
 What was not run: ``make handoff-eco1`` and ``make signoff-base`` on this
 clone; release 1.3's and release 1.2's sets and runs stand from their own
