@@ -526,15 +526,15 @@ A write to ``CLEAR`` sets every entry of every array to 0. A request can
 still be granted at the edge at which the core accepts the command, and none
 is granted after it until the clear ends. The first clear slot is granted at
 the later of the second edge after acceptance and the twelfth edge after the
-last grant. The core issues 512 clear slots on consecutive cycles from that
-edge, for indices 0 to 511, each with all arrays enabled, condition ``TRUE``,
-update ``CLEAR`` and commit. Clear slots take no lock entry and block no
-request, so requests that arrive meanwhile wait in the buffer unblocked. No
-request may be granted before the last clear write has landed at its slot's
-E10. The core answers at the last clear slot's E11, and the first grant after
-the clear can fall at that slot's E12. Credits of the waiting requests return
-only after they are granted, and credits still owed when the clear starts are
-returned as usual.
+last grant of a request or an array access. The core issues 512 clear slots
+on consecutive cycles from that edge, for indices 0 to 511, each with all
+arrays enabled, condition ``TRUE``, update ``CLEAR`` and commit. Clear slots
+take no lock entry and block no request, so requests that arrive meanwhile
+wait in the buffer unblocked. No request may be granted before the last clear
+write has landed at its slot's E10. The core answers at the last clear slot's
+E11, and the first grant after the clear can fall at that slot's E12. Credits
+of the waiting requests return only after they are granted, and credits still
+owed when the clear starts are returned as usual.
 
 Counters
 ~~~~~~~~
@@ -755,8 +755,8 @@ clock sooner than with ``test_mode`` at 0. Counting as in Resets, the core
 logic's registers take their reset state at edge 3 of an assertion and leave
 it at edge 3 of a release, and the first start-up credit is driven at edge
 66. The control port's registers take and leave their reset state at edge 1.
-The core sees ``axi_rst_n`` at once, so a command whose handshake is the last
-``axi_clk`` edge before ``axi_rst_n`` falls is lost.
+The core sees ``axi_rst_n`` at once, so a command is lost if ``axi_rst_n``
+falls between its handshake and the next ``clk`` edge.
 
 Test mode serves scan. With ``test_mode`` at 1 and ``scan_en`` at 0, as in a
 capture cycle, the unit works as in functional mode apart from the reset
